@@ -1,0 +1,177 @@
+Merak-Demod interface
+=====================
+
+This document gives what is seen at the ports and registers of ``merak_demod``.
+The processing behind them is in the design plan (Merak-Demod design plan).
+
+Ports
+-----
+
+==================  =====  =========  ================================================================
+port                dir    clock      function
+==================  =====  =========  ================================================================
+clk_core            in               core clock, 117.5 MHz
+rst_core_n          in     async      core reset, active low
+clk_ncr             in               network clock reference, 27 MHz
+rst_ncr_n           in     async      network-clock reset, active low
+clk_fe              in               front-end clock, 80 MHz
+rst_fe_n            in     async      front-end reset, active low
+fe_i[7:0]           in     clk_fe     sample I, signed
+fe_q[7:0]           in     clk_fe     sample Q, signed
+fe_valid            in     clk_fe     sample valid
+fe_stop_req         in     clk_fe     channelizer asks to stop clk_fe
+fe_stop_ack         out    clk_fe     stop granted
+hclk                in               AHB clock, 50 MHz
+hresetn             in     async      AHB reset, active low
+hsel                in     hclk       slave select
+haddr[11:0]         in     hclk       byte address
+htrans[1:0]         in     hclk       transfer type
+hwrite              in     hclk       write
+hsize[2:0]          in     hclk       transfer size
+hwdata[31:0]        in     hclk       write data
+hready              in     hclk       bus ready
+hrdata[31:0]        out    hclk       read data
+hreadyout           out    hclk       this slave's ready
+hresp               out    hclk       error response
+dec_data[15:0]      out    clk_core   header word or soft symbol
+dec_header          out    clk_core   beat is a header or status beat
+dec_last            out    clk_core   last beat of a burst
+dec_valid           out    clk_core   beat valid
+dec_ready           in     clk_core   decoder ready
+clk_scan            in               scan clock, 25 MHz
+test_mode           in     static     selects clk_scan and bypasses reset synchronizers
+scan_en             in     clk_scan   scan shift enable
+scan_in[7:0]        in     clk_scan   scan chain inputs
+scan_out[7:0]       out    clk_scan   scan chain outputs
+==================  =====  =========  ================================================================
+
+Front end
+---------
+
+A sample is taken on every rising ``clk_fe`` edge with ``fe_valid`` high. The
+block never refuses a sample.
+
+The channelizer raises ``fe_stop_req`` before a retune and waits for
+``fe_stop_ack``. The block raises ``fe_stop_ack`` only when no burst window is
+open, no start event is waiting and no descriptor is waiting to cross to the
+core, so a stop request inside a burst window is held until the window
+closes. The channelizer may then stop ``clk_fe``. It lowers ``fe_stop_req``
+after the restart, and ``fe_stop_ack`` falls on the next edge. A burst whose
+start event is taken while ``fe_stop_ack`` is high is reported with the lost
+flag and no symbols.
+
+Decoder link
+------------
+
+A beat passes on a rising ``clk_core`` edge with ``dec_valid`` and ``dec_ready``
+both high. While ``dec_valid`` is high and ``dec_ready`` low, the beat holds
+still. ``dec_valid`` does not wait for ``dec_ready``.
+
+Each planned burst gives six header beats (``dec_header`` high), then its
+symbols (``dec_header`` low), one beat each as ``{I[7:0], Q[7:0]}``, both signed.
+
+====  ============================================================================
+beat  contents
+====  ============================================================================
+H0    15 detected, 14 lost, 13 overrun, 12 zero, 11:9 code, 8:5 zero, 4:0 nsym
+H1    start tick, bits 31:16
+H2    start tick, bits 15:0
+H3    carrier frequency ``f`` after the last preamble loop update, signed, 2^-16 cycles per sample
+H4    15:13 peak bin, 12:8 timing adjustment ``adj`` after the last preamble update (signed), 7:0 start offset ``p* - 64`` (signed)
+H5    marker, sample count bits 15:0
+====  ============================================================================
+
+``dec_last`` marks the last beat of the burst: the last symbol, or H5 when no
+symbols follow. H3 and the adjustment field of H4 are zero for a burst that is
+not detected, and H3 and H4 are zero for a lost burst and for one overrun
+before its header. When an overrun ends a burst after its header has left, one
+status beat follows the last good symbol: ``dec_header`` and ``dec_last`` high,
+data in the H0 layout with the detected and overrun flags set.
+
+If ``dec_ready`` stays low, tracking stops at the full link queue (8 beats) and
+the writer eventually overruns the ring; the burst then ends with the overrun
+report above.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit aligned word accesses (``hsize`` = 2, ``haddr[1:0]`` =
+0) with ``htrans`` NONSEQ or SEQ. Other sizes, unaligned addresses and
+unmapped addresses get a two-cycle ERROR response. Writes to read-only
+registers are ignored with OKAY. Reads and most writes complete with no wait
+state; the exceptions are listed under Collisions.
+
+Registers
+~~~~~~~~~
+
+==========  ============  ====  ==============================================================  ===========
+address     name          type  fields                                                          reset
+==========  ============  ====  ==============================================================  ===========
+0x000       ID            RO    block identifier                                                0x4D440001
+0x004       CTRL          RW    0 SOFT_RESET                                                    0
+0x008       STATUS        RO    0 core in reset, 1 front end in reset, 2 network clock in       \-
+                                reset, 3 time plan idle, 11:8 free time-plan entries
+0x00C       TIME          RO    network time in ticks (a recent snapshot)                       0
+0x010       TP_TICK       RW    start tick of the next time-plan entry                          0
+0x014       TP_PUSH       RW    4:0 nsym (0 to 28), 10:8 code; a write pushes an entry          0
+0x018       TP_LEADS      RW    15:0 window lead, 31:16 wake lead, in ticks                     0x00800100
+0x020       DETECT        RW    7:0 threshold                                                   0x00000040
+0x024       LOOP          RW    3:0 kp, 7:4 kf, 11:8 kt, 15:12 shift                            0x00007482
+0x040+8c    CODE_LO[c]    RW    chips 31:0 of code c (c = 0 to 7)                               0
+0x044+8c    CODE_HI[c]    RW    chips 63:32 of code c                                           0
+0x080       STAT_BURSTS   RO    15:0 headers sent, 31:16 bursts detected                        0
+0x084       STAT_EVENTS   RO    15:0 lost bursts, 31:16 overruns                                0
+0x088       STAT_GATE     RO    15:0 core clock gate closures                                   0
+0x08C       STAT_CYCLES   RO    16:0 ``burst_cycles`` of the last burst searched                0
+==========  ============  ====  ==============================================================  ===========
+
+Fields not listed read as zero. DETECT, LOOP and CODE are the configuration:
+each write updates the shadow that reads return and is posted into the
+16-entry configuration queue towards the core's copy. A burst latches its code
+and loop settings when its search starts, so a configuration write changes no
+burst in progress.
+
+A write to TP_PUSH pushes ``{TP_TICK, code, nsym}`` into the 8-entry time-plan
+queue. TP_LEADS is read by the network-clock logic directly and may only be
+changed while STATUS shows the time plan idle (queue empty, no entry waiting
+and no window open). The window lead must be at least 87 ticks plus 3 ticks of
+synchronizer plus the channelizer's longest retune; the default of 256 ticks
+allows a retune of 6 us.
+
+The status counters (0x080 to 0x08C) count in the core and wrap at 2^16. The
+core and soft resets clear them. They reach hclk through a transfer that
+repeats continuously, so a read returns values at most about 20 hclk cycles
+old.
+
+Collisions
+~~~~~~~~~~
+
+=============================================  ======================================================================
+case                                           outcome
+=============================================  ======================================================================
+write to DETECT, LOOP or CODE, queue full      ``hreadyout`` low until an entry frees (the core drains one a cycle)
+write to TP_PUSH, time-plan queue full         ERROR at once, nothing pushed; STATUS shows the free entries
+write to TP_PUSH with nsym above 28            ERROR, nothing pushed
+write to TP_PUSH, network clock in reset       ERROR, nothing pushed
+time-plan entry whose tick has passed          start event at once with the late flag; header with the lost flag
+code or loop write during a burst              the burst keeps the values latched at its search start
+configuration write and burst start together   the order is free: the write applies to the next burst at the latest
+stop request inside a burst window             ``fe_stop_ack`` waits until the window closes
+start event while a stop is granted            header with the lost flag, no symbols
+soft reset or core reset after an accepted     the write still lands in the core copy; queue and copy take
+configuration write                            only hresetn
+hresetn during a transfer                      the transfer is abandoned, as for the master
+access in the first cycle after hresetn        captured and carried out; ``hreadyout`` stalls its data phase until
+                                               the synchronized reset has released
+access in the first cycle after another reset  carried out normally, or ERROR for TP_PUSH while STATUS still shows
+                                               the network clock in reset
+decoder holds ``dec_ready`` low                tracking stalls; on overrun the burst ends with the overrun report
+=============================================  ======================================================================
+
+Test
+----
+
+``test_mode`` selects ``clk_scan`` for every domain and makes every reset
+synchronizer pass its input through. In shift mode (``test_mode`` and
+``scan_en`` high) the eight chains shift on ``clk_scan`` from ``scan_in[n]`` to
+``scan_out[n]``. ``test_mode`` is static in functional use and must be low.

@@ -1,0 +1,570 @@
+Merak-Demod design plan
+=======================
+
+Merak-Demod is the burst demodulator of one return-carrier group of the hub
+receiver. The channelizer writes 8-bit I/Q samples into a ring of six SRAMs.
+For every burst in the time plan, the search engine finds the code phase and
+frequency bin of the burst's preamble, the peak picker decides whether a burst
+is there, and the tracking unit locks a carrier loop and a chip-timing loop and
+despreads the payload into soft symbols for the decoder. Software loads codes,
+loop settings and the time plan through an AHB-Lite slave.
+
+The block is one flat level, ``merak_demod``, on IHP SG13G2, with eight SRAM
+macros and about 30,000 placed cells. Ports and registers are specified in the
+interface document (Merak-Demod interface). This document is the
+specification: every number that the reference model, the RTL and the
+testbench share is given here once.
+
+Signal processing
+-----------------
+
+Samples and the ring
+~~~~~~~~~~~~~~~~~~~~
+
+A sample is ``fe_i`` and ``fe_q``, each a signed 8-bit two's complement value,
+taken on a rising edge of ``clk_fe`` with ``fe_valid`` high. The nominal rate
+is 20 Msps, one sample every four ``clk_fe`` cycles, but any pattern of
+``fe_valid`` is legal. A sample packs into 16 bits as ``{I, Q}`` (I in bits
+15:8).
+
+Samples are numbered from the front-end reset: the first sample after
+``rst_fe_n`` (or the soft reset) releases has sample count 0. Two consecutive
+samples form a ring word, the even one in bits 15:0 and the odd one in bits
+31:16, so the word count is the sample count divided by two. The ring holds
+3,072 words (6,144 samples) in six 512-word banks. Word ``w`` of the stream is
+stored at ring address ``w mod 3072``, which is bank ``address / 512`` and row
+``address mod 512``. A ring sample address is ``2 x ring address + (count mod
+2)``, from 0 to 6,143.
+
+The core side names samples in two ways at once: a 17-bit sample count (modulo
+2^17) for comparisons with the writer, and a 13-bit ring sample address for
+reads. Both advance together, the ring sample address wrapping from 6,143 to 0.
+
+Codes and the burst format
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip lasts two samples (10 Mchip/s at 20 Msps). A code is 64 chips, so one
+code period is 128 samples. The code table holds eight codes. Chip ``c`` of a
+code is bit ``c mod 32`` of code word ``c / 32``, and a chip bit of 0 means +1
+and 1 means -1. The chip that applies to sample offset ``k`` from the start of
+a burst is ``(k mod 128) / 2``.
+
+A burst starts with a preamble of 512 samples (four code periods) whose symbol
+is +1, followed by ``nsym`` payload symbols (0 to 28) of one code period each.
+Payload symbols take one of the four values +1, +j, -1, -j. The burst length is
+``512 + 128 x nsym`` samples, so a full burst fills a 4,096-sample slot.
+
+Marker and search window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst's marker is the sample count of the next sample to be written when
+``fe_ingest`` takes the burst's start event, together with its ring sample
+address. The search window starts 64 samples before the marker:
+``W = marker - 64``. The search tests 128 phase hypotheses ``p`` (0 to 127),
+hypothesis ``p`` meaning that the preamble starts at sample ``W + p``. A burst
+that starts within 64 samples of its marker is therefore found, and the header
+reports ``p - 64`` as the start offset.
+
+Search
+~~~~~~
+
+The search covers eight frequency bins. Bin ``b`` (0 to 7) has the phase
+increment ``inc(b) = 32 x (2b - 7)`` in units of 2^-16 cycles per sample, so
+bins are spaced 64 units (1/1,024 cycle per sample, 19.53 kHz at 20 Msps) and
+span -224 to +224.
+
+``CORRELATORS`` (C) correlators per bin run in parallel. A search is two bin
+groups, bins 0 to 3 and bins 4 to 7, each of ``Q = ceil(128 / C)`` passes. Pass
+``q`` of a group covers the phases ``p0 = q x C`` to ``min(p0 + C, 128) - 1``;
+when C does not divide 128 the last pass covers only the phases left, so a
+search always gives exactly 1,024 energies. A pass reads 512 samples
+``x[W + p0 + n]``, ``n = 0 .. 511``, one per cycle.
+
+Each sample is first rotated into the four bins of the group. With the phase
+``phi = (n x inc(b)) mod 2^16`` and the sector ``t = phi >> 12`` (0 to 15):
+
+==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+t   0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+cs  31   29   22   12   0    -12  -22  -29  -31  -29  -22  -12  0    12   22   29
+sn  0    12   22   29   31   29   22   12   0    -12  -22  -29  -31  -29  -22  -12
+==  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The rotated sample is ``rI = (I x cs + Q x sn) >>> 5`` and ``rQ = (Q x cs -
+I x sn) >>> 5``, where ``>>>`` is an arithmetic shift (rounding towards minus
+infinity). Both are 9-bit signed values.
+
+Correlator ``j`` of the pass (phase ``p = p0 + j``) multiplies the rotated
+sample by the chip ``code[((n - j) mod 128) / 2]`` and adds it into an 18-bit
+signed accumulator pair ``(AI, AQ)``, so each pass updates ``4 x C`` complex
+accumulators. Samples before the preamble's start take the code cyclically,
+which costs at most C of 512 samples of correlation and lets every pass last
+exactly 512 cycles.
+
+At the end of a pass the accumulators are copied to dump registers and
+cleared. The energy of each accumulator pair is
+
+``E = min((AI x AI + AQ x AQ) >> 16, 65535)``
+
+a 16-bit unsigned value, computed from the dump registers while the next pass
+runs. Energy ``(b, p)`` is written to search-grid word ``64 x b + p / 2``, bits
+15:0 for even ``p`` and bits 31:16 for odd ``p``, with the SRAM's bit mask
+selecting the half.
+
+Detection
+~~~~~~~~~
+
+The peak picker reads the 512 grid words in address order. The peak is the
+largest energy; on equal energies the first in the order ``e = 128 x b + p``
+wins. It also sums all 1,024 energies into ``S`` and forms the mean
+``M = S >> 10``. The burst is detected when
+
+``Emax x 8 > M x threshold``
+
+with ``threshold`` the 8-bit register field (default 64, that is eight times
+the mean). Neighbour energies are read after the scan. A neighbour outside the
+grid (phase below 0 or above 127, bin below 0 or above 7) counts as 0.
+
+The seeds for tracking are:
+
+- start sample ``S0 = W + p*``;
+- frequency ``f0 = inc(b*) + 16`` when ``E(b*+1, p*) > E(b*-1, p*)``,
+  ``inc(b*) - 16`` when ``E(b*-1, p*) > E(b*+1, p*)``, otherwise ``inc(b*)``;
+- timing fraction ``tau0 = +2048`` when ``E(b*, p*-1) > E(b*, p*+1)``,
+  ``-2048`` when ``E(b*, p*+1) > E(b*, p*-1)``, otherwise 0.
+
+Tracking
+~~~~~~~~
+
+Tracking reads the burst once, one sample per cycle at most, from its first
+preamble sample. Processing step ``k`` runs from 0 to ``512 + 128 x nsym - 1``
+and takes the ring sample ``S0 + k + adj``, where ``adj`` is the timing
+adjustment, starting at 0.
+
+The carrier NCO holds a 16-bit phase ``theta`` and a 16-bit signed frequency
+``f`` (units of 2^-16 cycles per sample), seeded with ``theta = 0`` and
+``f = f0``. The sample of step ``k`` is derotated with ``t = theta >> 10`` (0 to
+63), ``cs = round(127 cos(2 pi t / 64))`` and ``sn = round(127 sin(2 pi t /
+64))`` (rounding half away from zero), as ``yI = (I x cs + Q x sn) >>> 7`` and
+``yQ = (Q x cs - I x sn) >>> 7``. Between steps the NCO advances:
+``theta(k+1) = theta(k) + f(k+1) + dtheta(k+1)`` modulo 2^16, where
+``f(k+1)`` and ``dtheta(k+1)`` carry the loop updates described below.
+
+Three despreaders share the derotated sample. The prompt takes the chip of step
+``k``, the early one the chip of step ``k + 1`` and the late one the chip of
+step ``k - 1`` (all cyclic over 128). Each keeps a 32-step partial sum (15-bit
+signed, complex). The prompt also keeps a 128-step symbol sum (16-bit signed,
+complex) over each payload symbol.
+
+The loops run once every 32 steps, on the sums of the segment that ends with
+step ``k = 32s + 31``, and their result takes effect at step ``k + 4``, so the
+loop delay is fixed in steps and does not depend on stalls. With the prompt
+partial sum ``(PI, PQ)``:
+
+- In the preamble (``k < 512``) the carrier error is data aided:
+  ``e = PQ`` when ``PI >= 0``, ``e = PQ - PI`` when ``PI < 0`` and ``PQ >= 0``,
+  ``e = PQ + PI`` when both are negative.
+- In the payload it is decision directed on the four points: when
+  ``|PI| >= |PQ|``, ``e = PQ`` if ``PI >= 0`` and ``-PQ`` otherwise; when
+  ``|PI| < |PQ|``, ``e = -PI`` if ``PQ >= 0`` and ``PI`` otherwise.
+- The carrier loop filter updates in one cycle with power-of-two gains:
+  ``f = sat16(f + ((16 e) >>> kf))`` and ``dtheta = (16 e) >>> kp``.
+- The timing error is ``et = (|EI| + |EQ|) - (|LI| + |LQ|)``. The timing
+  fraction becomes ``tau = tau + (et >>> kt)``, held in 18 signed bits with
+  saturation. When ``tau >= 4096`` the loop takes ``adj = adj - 1`` and
+  ``tau = tau - 4096``; when ``tau <= -4096`` it takes ``adj = adj + 1`` and
+  ``tau = tau + 4096``. ``adj`` is held between -16 and +15: at a limit the
+  step in ``adj`` is not taken but ``tau`` still moves by 4,096.
+- A positive timing error means that the early replica matches better, so the
+  burst arrived earlier than assumed and a sample is repeated.
+
+``sat16`` saturates to -32,768 .. 32,767. ``kp``, ``kf`` and ``kt`` are 4-bit
+register fields. The new ``f``, ``dtheta`` and ``adj`` apply from step
+``k + 4`` on, ``dtheta`` for that one step.
+
+At the end of payload symbol ``m`` (step ``512 + 128 m + 127``) its soft value
+is ``{sat8(SI >>> shift), sat8(SQ >>> shift)}``, with ``shift`` the 4-bit
+register field (default 7) and ``sat8`` saturating to -128 .. 127.
+
+Header and symbols
+~~~~~~~~~~~~~~~~~~
+
+Each burst in the time plan gives one header of six 16-bit beats on the
+decoder link, followed by its symbols. The header leaves when tracking has
+finished the preamble, or at once for a burst that is lost, not detected or
+overrun before that point. The beats are listed in the interface document. A
+burst that is not detected, or lost, carries no symbols and its last header
+beat has ``dec_last``. Otherwise the last symbol has ``dec_last``.
+
+An overrun ends the burst where it is found. If the header has not left yet, it
+leaves with the overrun flag and ``dec_last`` and no symbols follow. If it has,
+the symbols stop and one status beat follows, with ``dec_header`` and
+``dec_last`` both high and the first header beat's layout, overrun flag set.
+The decoder therefore always learns that a burst was cut short, and every
+symbol that it receives was despread from samples that were still in the ring.
+
+Throughput
+~~~~~~~~~~
+
+A search takes ``2 x Q x 512`` cycles (11,264 at C = 12), the peak picker
+about 540 and tracking one cycle a step. ``burst_cycles`` counts the core
+cycles from the start of a burst's search to the end of its tracking, leaving
+out the cycles in which the search or tracking waits for samples that are not
+yet in the ring. At C = 12 a full burst takes about 15,900 cycles, against the
+24,064 cycles of a 4,096-sample slot at 20 Msps. Bursts are processed one at a
+time in time-plan order.
+
+Units
+-----
+
+============================  ===========  ==============================================================
+unit                          clock        function
+============================  ===========  ==============================================================
+``fe_ingest``                 clk_fe       sample pairing, ring write, write count, markers, stop handshake
+``sample_ring``               both         six ``ram_2p_512x32``, capture registers, read multiplexer
+``ncr_timer``                 clk_ncr      network time, time-plan queue read side, wake, window, start
+``burst_sequencer``           clk_core     burst order, ring read ownership, header, overrun, status
+``core_clock_control``        clk_core     root gate enable on the free-running branch
+``search_engine``             clk_core     passes, rotator, correlator array, dump registers, energies
+``search_grid``               clk_core     two ``ram_1p_512x32``, ping-pong select
+``peak_picker``               clk_core     grid scan, peak, neighbours, mean, detection, seeds
+``tracking``                  clk_core     NCO, derotator, despreaders, loops, symbol scaling
+``decoder_link``              clk_core     header and symbol queue, valid/ready
+``ahb_regs``                  hclk         AHB-Lite slave, shadow, queues into the core and ncr_timer
+============================  ===========  ==============================================================
+
+The wrappers are ``ram_2p_512x32``, ``ram_1p_512x32``, ``clock_gate``
+(sg13g2_slgcp_1), ``clock_mux``, ``sync_bit`` (two flops), ``reset_sync``,
+``handshake`` (four-phase request and acknowledge with held data) and
+``async_fifo`` (Gray pointers, power-of-two depth).
+
+Burst flow
+~~~~~~~~~~
+
+1. Software writes a time-plan entry (start tick, code, ``nsym``). It crosses
+   to ``ncr_timer`` through the 8-entry time-plan queue.
+2. ``ncr_timer`` raises the wake level ``wake_lead`` ticks before the start
+   tick and the window level ``window_lead`` ticks before it. At the start
+   tick it pushes a start event (tick, code, ``nsym``, late flag) into the
+   4-entry start queue towards ``fe_ingest``.
+3. ``fe_ingest`` takes the event, records the marker, keeps its own burst
+   window open until sample ``marker + length + 79`` has been written, and
+   pushes a burst descriptor (marker count and address, tick, code, ``nsym``,
+   lost flag) into the 4-entry descriptor queue towards the core.
+4. ``burst_sequencer`` pops the descriptor, latches the code and the loop
+   settings for the burst, and runs the search, the peak picker and tracking in
+   turn. It owns the ring's read port and the header.
+
+Entries whose start tick has already passed when they reach the head of the
+queue in ``ncr_timer`` are not dropped silently: their start event leaves at
+once with the late flag, and their header carries the lost flag. The same
+happens to a start event that ``fe_ingest`` takes while a stop is granted.
+
+Core sequencing
+~~~~~~~~~~~~~~~
+
+The search engine, peak picker and tracking each report when they wait for
+samples. A position ``q`` is written when ``2 x write_count - q``, taken as a
+17-bit signed difference, is at least 1. The ring is overrun when that
+difference for the oldest sample that the burst still needs (``W`` during the
+search and peak picking, the current tracking position afterwards) reaches
+``6144 - 64``. The 64-sample guard covers the synchronizer delay of the write
+count. An overrun, and a front-end reset seen by the core, end the burst as
+described above and count in the overrun counter.
+
+Memories
+--------
+
+=============================  ================================  =============================================
+instances                      macro                             use
+=============================  ================================  =============================================
+``u_sample_ring.u_bank[0..5]`` RM_IHPSG13_2P_512x32_c2_bm_bist   ring; port A writes on clk_fe, port B reads on clk_core
+``u_search_grid.u_bank[0..1]`` RM_IHPSG13_1P_512x32_c2_bm_bist   search grid, one bank per burst in turn
+=============================  ================================  =============================================
+
+Port A of the ring never reads and port B never writes. The ring is written a
+whole word at a time with the bit mask tied high. Every ``*_DLY`` pin is tied to
+1 and the BIST inputs are tied off. Each read data pin goes straight to a
+capture register placed at the macro; the read multiplexer follows one cycle
+later, so a ring or grid read returns its data in a register two cycles after
+the request. The SRAM read sets the core clock: clock to data out is 6.4 to
+6.9 ns at the slow corner against 8.51 ns less 5% derate and 0.2553 ns of
+uncertainty.
+
+Clocks and modes
+----------------
+
+=========  =========  =========  ===================  ===================  =======
+clock      frequency  period ns  setup uncertainty ns  hold uncertainty ns  modes
+=========  =========  =========  ===================  ===================  =======
+clk_core   117.5 MHz  8.510      0.2553               0.050                func
+clk_fe     80 MHz     12.500     0.375                0.050                func
+hclk       50 MHz     20.000     0.600                0.050                func
+clk_ncr    27 MHz     37.037     1.1111               0.050                func
+clk_scan   25 MHz     40.000     1.200                0.050                shift
+=========  =========  =========  ===================  ===================  =======
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both
+high). Each domain's root is a ``clock_mux`` that selects ``clk_scan`` in test
+mode. The four functional clocks are asynchronous to each other, and every
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``.
+
+clk_core is gated at its root, after its mux, by a ``clock_gate`` whose test
+enable is ``scan_en``. ``core_clock_control`` runs on the free-running branch
+with the core reset synchronizer, the synchronizers of every request that
+reaches the core, and the source side of the status transfer to hclk. The gate
+is open while a descriptor, a configuration write or a wake is pending, while
+a burst is in progress, while the decoder link holds a beat, and while the
+core reset or soft reset is asserted or releasing. The status transfer needs no
+gated clock: it sends a fresh snapshot of the counters each time the previous
+one is acknowledged, so a stopped hclk only pauses it and never holds the gate
+open. A 16-bit counter of gate closures is readable in the status registers.
+
+Stop and restart follow three rules. No domain waits on hclk. Every crossing is
+level based (toggle, four-phase handshake or Gray-pointer queue), so a stopped
+clock freezes a transfer and a restart completes it. A retune never overlaps a
+burst window: ``fe_stop_ack`` rises only while neither the window level from
+``ncr_timer`` nor the front end's own burst window is open, the start queue is
+empty and no descriptor waits to be pushed. The window lead must be at least
+64 samples (87 ticks) plus three ticks of synchronizer plus the channelizer's
+longest retune, as the integration notes state.
+
+Crossings
+~~~~~~~~~
+
+=====================  ==============  ===========================  ======================================
+crossing               scheme          from, to                     cleared by
+=====================  ==============  ===========================  ======================================
+time-plan queue        async_fifo x8   hclk to clk_ncr              hresetn, rst_ncr_n, soft reset
+configuration queue    async_fifo x16  hclk to clk_core             hresetn only
+start queue            async_fifo x4   clk_ncr to clk_fe            rst_ncr_n, rst_fe_n, soft reset
+descriptor queue       async_fifo x4   clk_fe to clk_core           rst_fe_n, rst_core_n, soft reset
+write count            16-bit Gray     clk_fe to clk_core           rst_fe_n, rst_core_n, soft reset
+window level           sync_bit        clk_ncr to clk_fe            its source's reset
+wake level             sync_bit        clk_ncr to clk_core          its source's reset
+core status            handshake       clk_core to hclk             rst_core_n, hresetn, soft reset
+network time           handshake       clk_ncr to hclk              rst_ncr_n, hresetn, soft reset
+reset states           sync_bit x3     each domain to hclk          hresetn
+=====================  ==============  ===========================  ======================================
+
+A crossing that two resets can clear takes both raw resets, ANDed, as an
+asynchronous reset on both halves, and each half releases through a
+``reset_sync`` on its own clock. So a reset of either side clears both halves
+at once, even while the other side's clock is stopped.
+
+Resets
+------
+
+=========== ======== ======================================== ================================
+reset       domain   released by                              minimum length
+=========== ======== ======================================== ================================
+rst_core_n  clk_core ``reset_sync`` on the free-running branch two clk_core cycles (17.0 ns)
+rst_fe_n    clk_fe   ``reset_sync`` in clk_fe                 two clk_fe cycles (25.0 ns)
+hresetn     hclk     ``reset_sync`` in hclk                   two hclk cycles (40.0 ns)
+rst_ncr_n   clk_ncr  ``reset_sync`` in clk_ncr                two clk_ncr cycles (74.1 ns)
+=========== ======== ======================================== ================================
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its domain. Every control register takes its domain's reset
+asynchronously, so assertion needs no clock edge and a reset of the minimum
+length clears all control state even with the domain's clock stopped. The
+release then takes two edges of the domain's own clock. Datapath registers
+without a reset are qualified by a reset valid flag.
+
+The soft reset bit (CTRL.SOFT_RESET) resets the core, front-end and
+network-clock logic, and the crossings between them, for as long as it is
+set. It does not reset ``ahb_regs``, the configuration queue or the core's
+copy of the configuration.
+
+What a reset of one domain does:
+
+- ``rst_core_n`` alone: the burst in progress is abandoned without a header
+  or further symbols, the decoder link empties, the descriptor queue and
+  write-count synchronizer are cleared on both sides, and the status counters
+  clear. The code table and loop settings keep their values.
+- ``rst_fe_n`` alone: the sample count restarts at 0, the start and descriptor
+  queues are cleared on both sides, and a burst in progress in the core ends as
+  overrun (its samples are gone).
+- ``hresetn`` alone: the shadow registers and the core's copy of the
+  configuration return to their reset values together, because the
+  configuration queue and the core copy take only this reset. The time-plan
+  queue is cleared on both sides. Bursts already in ``ncr_timer`` go on.
+- ``rst_ncr_n`` alone: the network time restarts at 0 and the time-plan and
+  start queues are cleared on both sides. Bursts already in the front end or
+  core go on.
+
+No port accepts a transfer while the logic behind it is in reset. The AHB
+address phase is captured in registers without reset, ``hreadyout`` stays high
+while no transfer is captured, and a transfer captured while the synchronized
+hresetn is still asserted is stalled in its data phase until release and then
+carried out. A write to the time-plan registers while the network-clock domain
+is in reset gets an ERROR response. In test mode every ``reset_sync`` passes
+its input straight through, so the test controller holds the resets inactive
+during shift.
+
+Floorplan
+---------
+
+The outline is an L with a 1.4:1 bounding box and a notch of half the width by
+half the height at the north-east corner, where the channelizer sits. The
+macros cover 1.063 mm2. With the synthesized cell area ``A``, the L's core is
+``(1.063 mm2 + A) / 0.52`` and the bounding box four thirds of that. The sizes
+are derived in the run records of the first floorplan.
+
+The ring's six macros stand three in each arm of the L beside the notch, so the
+front-end logic in the inner corner reaches all six within about a
+millimetre. Macros are R0 or MX only, since their pins lie on the bottom edge,
+and pairs that stack share one pin channel. The search engine fills the west
+column south of the corner with the two grid macros beside it, tracking and the
+decoder link lie towards the west edge, and ``ahb_regs`` and ``ncr_timer``
+along the south edge. Front-end pins sit on the notch's inner edges, the
+decoder on the west edge, and AHB, clk_core, clk_ncr, their resets and the test
+ports on the south edge.
+
+Signals route on Metal1 to Metal5. The power grid is horizontal Metal5 straps
+and vertical TopMetal1 straps, with the block's supply pins on TopMetal1. Metal5
+straps cross the macros' Metal4 supply pins. TopMetal2 belongs to the chip.
+
+Test
+----
+
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each inside
+one clock domain, so no lockup latches are needed. Flops are swapped to scan
+flops after the floorplan and stitched by location after the first global
+placement. ``scan_en`` gets its own buffer tree. No chain ends on a
+synchronizer's first stage. In the RTL the scan outputs are tied low.
+
+Verification
+------------
+
+The reference model (``model/``) is bit exact at the decoder link for a given
+sample stream, time plan, register settings and burst marker. Its generator
+writes the test inputs and expected outputs into ``tests/cases/``. Because the
+marker depends on where the start event meets the sample stream, the generator
+writes each burst's expected output for every marker within 8 samples of the
+burst's start, and the testbench picks the one that the header's marker field
+names.
+
+The top-level testbench runs in the simulator and in Verilator, in at most
+twelve runs under 40 s together. Its runs and what they check are listed in the
+testbench's own description.
+
+Unit interfaces
+---------------
+
+The units meet at the signals below. Widths are in bits; every signal is
+active high and registered at its source unless noted. Ring and grid reads
+return their data in a register two cycles after the request (``rd_en`` at
+edge ``t``, data valid after edge ``t + 2``), whoever asks.
+
+Core units
+~~~~~~~~~~
+
+``search_engine`` (gated clk_core, core reset):
+
+=================  ===  ======  =====================================================
+signal             dir  width   meaning
+=================  ===  ======  =====================================================
+start              in   1       one-cycle pulse, begins a search
+win_addr           in   13      ring sample address of ``W``
+win_count          in   17      sample count of ``W``
+code               in   64      the burst's code, latched by the sequencer
+write_count        in   17      samples written (twice the synchronized word count)
+abort              in   1       one-cycle pulse, stops at once and returns to idle
+ring_rd_en         out  1       ring read request
+ring_rd_addr       out  12      ring word address
+ring_rd_data       in   32      ring word, two cycles after the request
+grid_wr_en         out  1       grid write
+grid_wr_addr       out  9       grid word address
+grid_wr_data       out  32      energy in both halves
+grid_wr_mask       out  32      0x0000FFFF for even phases, 0xFFFF0000 for odd
+busy               out  1       from start until done
+waiting            out  1       stalled because a needed sample is not written yet
+done               out  1       one-cycle pulse after the last energy is written
+=================  ===  ======  =====================================================
+
+``peak_picker``:
+
+=================  ===  ======  =====================================================
+start              in   1       one-cycle pulse
+threshold          in   8       DETECT.threshold latched for the burst
+abort              in   1       as above
+grid_rd_en         out  1       grid read request
+grid_rd_addr       out  9       grid word address
+grid_rd_data       in   32      grid word, two cycles after the request
+busy               out  1
+done               out  1       one-cycle pulse, results valid from then until the next start
+detected           out  1
+peak_bin           out  3       ``b*``
+peak_phase         out  7       ``p*``
+freq_seed          out  16      ``f0``
+tau_seed           out  18      ``tau0``
+=================  ===  ======  =====================================================
+
+``tracking``:
+
+=================  ===  ======  =====================================================
+start              in   1       one-cycle pulse
+start_addr         in   13      ring sample address of ``S0``
+start_count        in   17      sample count of ``S0``
+code               in   64
+nsym               in   5
+freq_seed          in   16
+tau_seed           in   18
+kp, kf, kt, shift  in   4 each  LOOP fields latched for the burst
+write_count        in   17
+abort              in   1
+ring_rd_en         out  1
+ring_rd_addr       out  12
+ring_rd_data       in   32
+sym_valid          out  1       soft symbol beat
+sym_data           out  16      ``{I, Q}``
+sym_last           out  1       last symbol of the burst
+sym_ready          in   1
+preamble_done      out  1       one-cycle pulse once the update from steps 480 to 511 is known
+freq_out           out  16      ``f`` after that update (H3)
+adj_out            out  5       ``adj`` after that update (H4)
+position           out  17      sample count of the oldest sample still needed
+busy               out  1
+waiting            out  1       stalled because a needed sample is not written yet
+done               out  1       one-cycle pulse after the last symbol is accepted
+=================  ===  ======  =====================================================
+
+``decoder_link``: a header port (``hdr_valid``, ``hdr_data[15:0]``,
+``hdr_last``, ``hdr_ready``) from ``burst_sequencer`` and a symbol port
+(``sym_valid``, ``sym_data[15:0]``, ``sym_last``, ``sym_ready``) from
+``tracking`` feed an 8-beat queue that drives the ``dec_`` ports. The header
+port wins when both are valid. ``empty`` tells the clock control that no beat
+is held. The queue's reset clears ``dec_valid``.
+
+``search_grid``: ``sel`` (bank for this burst, from the sequencer), the search
+engine's write port and the peak picker's read port. Both go to bank ``sel``.
+
+``sample_ring``: on clk_fe ``wr_en``, ``wr_addr[11:0]``, ``wr_data[31:0]``; on
+clk_core ``rd_en``, ``rd_addr[11:0]``, ``rd_data[31:0]``.
+
+``burst_sequencer`` pops descriptors, holds the core copy of the configuration
+(it pops the configuration queue), latches the code and loop fields at each
+search start, muxes the ring read port between the search engine and
+tracking, drives ``search_grid.sel``, builds the header beats, checks for
+overrun (``write_count`` against ``win_count`` or ``tracking.position``),
+counts ``burst_cycles`` and the status counters, and reports ``busy``.
+
+``core_clock_control`` runs on the free-running branch. It synchronizes the
+wake level, computes the gate enable from the requests and the busy flags,
+counts gate closures, and is the source of the status transfer to hclk.
+
+Crossing payloads
+~~~~~~~~~~~~~~~~~
+
+======================  ====  =========================================================================
+payload                 bits  layout, most significant first
+======================  ====  =========================================================================
+time-plan entry         40    tick[31:0], code[2:0], nsym[4:0]
+start event             41    late, tick[31:0], code[2:0], nsym[4:0]
+burst descriptor        71    lost, tick[31:0], code[2:0], nsym[4:0], marker count[16:0], marker address[12:0]
+configuration write     38    register word index[5:0] (byte address bits 7:2), data[31:0]
+core status             97    cycles[16:0], closures[15:0], overruns[15:0], lost[15:0], detected[15:0], headers[15:0]
+network time            32    time[31:0]
+======================  ====  =========================================================================
