@@ -157,7 +157,7 @@ signed, complex). The prompt also keeps a 128-step symbol sum (16-bit signed,
 complex) over each payload symbol.
 
 The loops run once every 32 steps, on the sums of the segment that ends with
-step ``k = 32s + 31``, and their result takes effect at step ``k + 4``, so the
+step ``k = 32s + 31``, and their result takes effect at step ``k + 8``, so the
 loop delay is fixed in steps and does not depend on stalls. With the prompt
 partial sum ``(PI, PQ)``:
 
@@ -180,7 +180,7 @@ partial sum ``(PI, PQ)``:
 
 ``sat16`` saturates to -32,768 .. 32,767. ``kp``, ``kf`` and ``kt`` are 4-bit
 register fields. The new ``f``, ``dtheta`` and ``adj`` apply from step
-``k + 4`` on, ``dtheta`` for that one step.
+``k + 8`` on, ``dtheta`` for that one step.
 
 At the end of payload symbol ``m`` (step ``512 + 128 m + 127``) its soft value
 is ``{sat8(SI >>> shift), sat8(SQ >>> shift)}``, with ``shift`` the 4-bit
@@ -472,6 +472,7 @@ win_count          in   17      sample count of ``W``
 code               in   64      the burst's code, latched by the sequencer
 write_count        in   17      samples written (twice the synchronized word count)
 abort              in   1       one-cycle pulse, stops at once and returns to idle
+test_enable        in   1       ``scan_en``, to the dump registers' clock gates
 ring_rd_en         out  1       ring read request
 ring_rd_addr       out  12      ring word address
 ring_rd_data       in   32      ring word, two cycles after the request
