@@ -1,0 +1,170 @@
+Merak-Demod design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each finding
+below was worked through as a concrete case, fixed in the plan, and is covered
+by the testbench run or flow run named in its last column. The testbench runs
+are described in the testbench's own notes (tb/README.rst).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A code table loaded with zero-wait AHB writes overruns a single posted
+       handshake into the core, so later writes are dropped while read-back
+       from the shadow looks right.
+     - A 16-entry address-and-data queue from hclk into the core. hreadyout
+       falls only while it is full. A non-empty queue opens the core gate.
+     - bench run ``config``
+   * - R2
+     - high
+     - A core or soft reset clears the core's code and gains while the shadow
+       still reads them, and hresetn alone clears the shadow while the core
+       keeps old values.
+     - The configuration queue and the core copy take only hresetn, so the
+       shadow and the copy return to reset values together and no other reset
+       touches either. This replaces the plan's replay of the shadow, which
+       had the same aim.
+     - bench runs ``config`` and ``resets``
+   * - R3
+     - high
+     - An AHB transfer in the cycles after hresetn releases meets address-phase
+       registers still in reset and completes with OKAY, and writes to a domain
+       in reset are lost.
+     - Address-phase registers without reset, hreadyout stalling the data phase
+       of a captured transfer until the synchronized reset releases, and ERROR
+       for time-plan writes while the network-clock domain is in reset.
+     - bench runs ``resets`` and ``ahb``
+   * - R4
+     - high
+     - A stop acknowledged just before a start tick or just after a burst's
+       last sample cuts samples inside the search window, so the burst comes
+       out shifted with no flag.
+     - A window level from ``ncr_timer`` a programmed lead before each start
+       tick, a front-end window until marker + length + 79, no acknowledge
+       while either is open, and the lost flag for a start taken during a
+       granted stop.
+     - bench run ``stops``
+   * - R5
+     - medium
+     - A burst ends while hclk is stopped, and the open status handshake holds
+       clk_core running through the whole idle gap.
+     - The gate counts only core-side work. The status transfer runs on the
+       free-running branch and sends fresh snapshots, so a stopped hclk never
+       holds the gate.
+     - bench run ``stop_restart`` (gate closures in every idle gap)
+   * - R6
+     - medium
+     - A Gray count over the 3,072-word ring changes three bits at the wrap,
+       so the core can decode a wrong count and read stale samples.
+     - A free-running 16-bit Gray word count, and each side keeps its own ring
+       address.
+     - bench run ``workload`` (the ring wraps more than twice, tracking close
+       behind the writer)
+   * - R7
+     - medium
+     - At 18 or 24 correlators the pass plan yields 1,152 energies for a
+       512-word grid, and 18 is padding.
+     - The last pass of each bin group covers only the phases left, and the
+       parameter is chosen among 8, 9, 10, 11, 12, 13, 15, 16, 19 and 22.
+     - search engine unit test at the chosen value and at one that does not
+       divide 128, and the model's own test
+   * - R8
+     - high
+     - Hold into the SRAMs is up to 1.07 ns at slow and 0.41 ns at fast, and
+       an early macro clock breaks the skew target.
+     - Macro clocks balanced with the flops, and hold on the address and data
+       pins met at the launching registers, by delay cells or falling-edge
+       launch, chosen at the first clock-tree run.
+     - the first run through clock tree synthesis (hold at both corners on
+       every SRAM pin)
+   * - R9
+     - medium
+     - The cell estimates leave out the adder cost, the ties on unused SRAM
+       inputs and the clock tree, so 16 correlators come to about 40,000
+       placed cells.
+     - Estimates corrected, dump registers clock gated, and ``CORRELATORS``
+       set from the first synthesis.
+     - first synthesis record (cells by unit and the chosen value)
+   * - R10
+     - medium
+     - With a rectangular die the notch counts in the core and the front-end
+       pins lie far inside the die.
+     - Rectilinear die and core, checked through pin placement and the LEF
+       abstract, with a fallback that keeps rows and utilization to the L.
+     - first floorplan run and the floorplan check
+   * - R11
+     - medium
+     - The decoder holds ready low for about 230 us, and the writer overruns
+       samples that tracking then despreads without a flag.
+     - The core compares the write count with the oldest sample the burst
+       still needs, and an overrun is reported to the decoder and counted.
+     - bench run ``overrun``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Software writes the last word of a code, gets OKAY and sets the soft
+       reset. The entry is still in the configuration queue, the reset clears
+       the queue, and the core keeps the old word while reads show the new
+       one.
+     - The configuration queue, its write path and the core copy take only
+       hresetn.
+     - bench run ``config`` (soft reset right after an accepted write)
+   * - S2
+     - high
+     - The decoder stalls after a burst's header has left, the ring is
+       overrun, and the remaining symbols leave as valid data from newer
+       samples. The flag was meant for the header, which has gone.
+     - The overrun stops the symbols and ends the burst with a status beat
+       (``dec_header`` and ``dec_last`` high, overrun flag set). Before the
+       header has left, the header itself carries the flag.
+     - bench run ``overrun``
+   * - S3
+     - high
+     - A write to a full time-plan queue waits for a burst 20 ms away, which
+       blocks the bus for a million hclk cycles, and an entry whose tick has
+       passed waits for the counter to wrap.
+     - A write to a full time-plan queue gets ERROR at once, STATUS gives the
+       free entries, and an entry whose tick has passed leaves at once with
+       the lost flag.
+     - bench runs ``ahb`` and ``mixed``
+   * - S4
+     - high
+     - hresetn rises and a NONSEQ write arrives in the first hclk cycle with
+       hready from the fabric's default slave. The address-phase registers are
+       still in reset, and the write completes with OKAY without being done.
+     - Address-phase registers without reset, hreadyout high while no transfer
+       is captured, and a captured transfer stalled in its data phase until
+       the reset has released.
+     - bench run ``resets`` (hready held high by the fabric)
+   * - S5
+     - high
+     - With hclk asleep, rst_ncr_n pulsed alone clears the read pointer of the
+       time-plan queue but not its write pointer, so old bursts are replayed
+       with false windows and headers.
+     - Each crossing that two resets clear takes both raw resets on both
+       halves, and each half releases through a synchronizer on its own clock.
+     - bench run ``sleep_reset``
