@@ -288,10 +288,6 @@ def make_config(codes, detect=DEFAULT_DETECT, loop=DEFAULT_LOOP):
     }
 
 
-def loop_word(config):
-    return config["kp"] | config["kf"] << 4 | config["kt"] << 8 | config["shift"] << 12
-
-
 def burst_beats(stream, marker, code, nsym, config, correlators, lost=False):
     """Decoder-link beats (header, last, data16) of one burst, with H1 and H2 written as 0.
 
