@@ -30,10 +30,6 @@ SLOT = 4096
 LEAD_IN = 256
 TAIL = 256
 
-# A noise-only search window has energies of 0 to about 20 and a mean M of 1,
-# so DETECT = 64 (8 x M) flags almost every such window. The scene with an
-# absent burst raises the threshold to 255 to keep it undetected.
-STRICT_DETECT = 0xFF
 
 SYMBOL_POINTS = [1, 1j, -1, -1j]
 
@@ -105,7 +101,7 @@ def scenes():
         Scene("workload", 101, workload, LEAD_IN + 4 * SLOT + TAIL),
         Scene("gaps", 102, gaps, gaps[-1].start + gaps[-1].length + TAIL),
         Scene("codes", 103, codes, codes[-1].start + codes[-1].length + TAIL),
-        Scene("mixed", 104, mixed, follower.start + follower.length + TAIL, detect=STRICT_DETECT),
+        Scene("mixed", 104, mixed, follower.start + follower.length + TAIL),
         Scene("overrun", 105, overrun, LEAD_IN + 9216),
     ]
 

@@ -38,7 +38,7 @@ DETECTED = 1 << 15
 LOST = 1 << 14
 OVERRUN = 1 << 13
 
-DEFAULT_DETECT = 0x00000040
+DEFAULT_DETECT = 0x000000A0
 DEFAULT_LOOP = 0x00007482
 
 
@@ -117,7 +117,7 @@ def pick(energies, threshold):
             best = index
     peak_bin, peak_phase = divmod(best, PHASES)
     peak = energies[best]
-    mean = sum(energies) >> 10
+    mean = sum(energies) >> 6
 
     def energy(b, p):
         if 0 <= b < BINS and 0 <= p < PHASES:
@@ -141,7 +141,7 @@ def pick(energies, threshold):
         tau_seed = -2048
 
     return {
-        "detected": peak * 8 > mean * threshold,
+        "detected": peak * 128 > mean * threshold,
         "bin": peak_bin,
         "phase": peak_phase,
         "freq_seed": freq_seed,

@@ -114,12 +114,13 @@ def test_pick_first_wins_and_seeds():
 
 
 def test_detection_rule():
-    # M = S >> 10 is 1 here, where S / 1000 would give 2
-    energies = [2] * 984 + [1] * 39 + [40]
-    assert model.pick(energies, 255)["detected"]
+    # M = S >> 6 keeps four fraction bits: 2,009 >> 6 is 31, where S / 64 would round to 32
+    energies = [2] * 984 + [1] * 39 + [2]
+    assert model.pick(energies, 255)["mean"] == 31
 
-    # Emax x 8 must exceed M x threshold
+    # Emax x 128 must exceed M x threshold
     energies = [2] * 1023 + [32]
+    assert model.pick(energies, 128)["mean"] == 32
     assert not model.pick(energies, 128)["detected"]
     assert model.pick(energies, 127)["detected"]
 
@@ -141,11 +142,11 @@ def test_detects_burst_in_noise():
         assert (found["bin"], found["phase"]) == (7, 64 - offset)
 
 
-def test_noise_not_detected_at_strict_threshold():
+def test_noise_not_detected_at_default_threshold():
     rng = np.random.RandomState(5)
     for trial in range(20):
         stream = gen_cases.quantize(noise(rng, 700))
-        found = model.pick(model.search_energies(stream, 20, CODE, 12), gen_cases.STRICT_DETECT)
+        found = model.pick(model.search_energies(stream, 20, CODE, 12), model.DEFAULT_DETECT)
         assert not found["detected"], trial
 
 
@@ -258,7 +259,7 @@ def test_header_beats():
     assert beats[5][2] == START - 2
 
     codes[4] = CODE ^ 0x0F0F00FF00F0F0FF
-    strict = model.make_config(codes, detect=gen_cases.STRICT_DETECT)
+    strict = model.make_config(codes, detect=0xFF)
     missed = model.burst_beats(stream, START - 2, 4, 2, strict, 12)
     assert len(missed) == 6 and missed[5][1]
     assert missed[0][2] == 4 << 9 | 2
@@ -277,7 +278,9 @@ def test_header_beats():
 def test_cases_match_generator(tmp_path):
     assert gen_cases.main(["--out", str(tmp_path)]) == 0
     generated = sorted(path.name for path in tmp_path.iterdir())
-    committed = sorted(path.name for path in gen_cases.CASES.glob("*.hex"))
+    assert generated
+    # unit-test vectors in the same folder come from their own generators
+    committed = sorted(path.name for path in gen_cases.CASES.glob("*.hex") if not path.name.startswith("unit_"))
     assert generated == committed
     for name in generated:
         assert (tmp_path / name).read_text() == (gen_cases.CASES / name).read_text(), name
