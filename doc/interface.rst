@@ -115,7 +115,7 @@ address     name          type  fields                                          
 0x010       TP_TICK       RW    start tick of the next time-plan entry                          0
 0x014       TP_PUSH       RW    4:0 nsym (0 to 28), 10:8 code; a write pushes an entry          0
 0x018       TP_LEADS      RW    15:0 window lead, 31:16 wake lead, in ticks                     0x00800100
-0x020       DETECT        RW    7:0 threshold                                                   0x00000040
+0x020       DETECT        RW    7:0 threshold, in eighths of the mean energy                    0x000000A0
 0x024       LOOP          RW    3:0 kp, 7:4 kf, 11:8 kt, 15:12 shift                            0x00007482
 0x040+8c    CODE_LO[c]    RW    chips 31:0 of code c (c = 0 to 7)                               0
 0x044+8c    CODE_HI[c]    RW    chips 63:32 of code c                                           0

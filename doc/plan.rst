@@ -116,13 +116,17 @@ Detection
 
 The peak picker reads the 512 grid words in address order. The peak is the
 largest energy; on equal energies the first in the order ``e = 128 x b + p``
-wins. It also sums all 1,024 energies into ``S`` and forms the mean
-``M = S >> 10``. The burst is detected when
+wins. It also sums all 1,024 energies into ``S`` and forms the mean with
+four fraction bits, ``M = S >> 6``. The burst is detected when
 
-``Emax x 8 > M x threshold``
+``Emax x 128 > M x threshold``
 
-with ``threshold`` the 8-bit register field (default 64, that is eight times
-the mean). Neighbour energies are read after the scan. A neighbour outside the
+with ``threshold`` the 8-bit register field in eighths of the mean (default
+160, that is 20 times the mean). The fraction bits matter because a window of
+noise alone gives energies of 0 to about 20, whose whole-number mean is often
+0 or 1. Over 200 windows of noise at a deviation of 12 the largest peak was
+15.4 times the mean, and bursts at the generator's level give at least 120
+times it. Neighbour energies are read after the scan. A neighbour outside the
 grid (phase below 0 or above 127, bin below 0 or above 7) counts as 0.
 
 The seeds for tracking are:
