@@ -121,7 +121,7 @@ module burst_sequencer (
 
   always_ff @(posedge clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      detect_threshold <= 8'h40;
+      detect_threshold <= 8'hA0;
       loop_fields <= 16'h7482;
       for (int i = 0; i < 16; i++) begin
         code_words[i] <= '0;
