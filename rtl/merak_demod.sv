@@ -106,10 +106,14 @@ module merak_demod #(
   assign ncr_raw_n = rst_ncr_n & ~soft_reset;
 
   // Domain resets
+  // The core, front-end and network-clock resets also enter hclk as data, through the reset-state
+  // synchronizers, so that register writes to a domain in reset can be refused.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
   logic fe_rst_n;
-  logic bus_rst_n;
   logic ncr_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic bus_rst_n;
 
   reset_sync u_core_reset_sync (
     .clk       (clk_core_free),
@@ -158,7 +162,10 @@ module merak_demod #(
   logic start_write_rst_n;
   logic start_read_rst_n;
   logic descriptor_write_rst_n;
+  // The sequencer synchronizes the ring reset as data, to end a burst whose samples were reset.
+  /* verilator lint_off SYNCASYNCNET */
   logic ring_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic status_source_rst_n;
   logic status_dest_rst_n;
   logic time_source_rst_n;
