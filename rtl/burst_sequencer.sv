@@ -201,13 +201,13 @@ module burst_sequencer (
   logic [16:0] oldest_needed;
   logic [16:0] write_distance;
   logic        distance_valid;
+  logic        distance_over;
   logic        sample_check;
   logic        overrun;
 
   assign oldest_needed = track_running ? track_position : search_win_count;
 
   always_comb begin
-    sample_check = 1'b0;
     case (state)
       SEARCH,
       PEAK,
@@ -218,18 +218,21 @@ module burst_sequencer (
     endcase
   end
 
-  // The difference is a 17-bit signed value, and only a non-negative one can reach the limit.
-  assign overrun = sample_check && (!ring_running || (distance_valid && !write_distance[16] && write_distance >= OVERRUN_LIMIT));
-
+  // The distance is a 17-bit signed value, and only a non-negative one can reach the limit. The
+  // subtraction and the comparison take a cycle each, which the 64-sample guard easily covers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_distance <= '0;
       distance_valid <= 1'b0;
+      distance_over <= 1'b0;
     end else begin
       write_distance <= write_count - oldest_needed;
       distance_valid <= sample_check;
+      distance_over <= distance_valid && sample_check && !write_distance[16] && write_distance >= OVERRUN_LIMIT;
     end
   end
+
+  assign overrun = sample_check && (!ring_running || distance_over);
 
   // Burst cycle count
   logic        counting;
