@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Tracking unit test in Verilator against the reference model's vectors
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/rtl_track/unit}
+cases=${CASES_DIR:-$root/tests/cases}
+rm -rf "$build"
+mkdir -p "$build"
+
+passed=0
+failed=0
+figure=
+
+record() {
+  if [[ $2 == pass ]]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $1"
+  fi
+}
+
+finish() {
+  if [[ -n $figure ]]; then
+    echo "FIGURE carrier_loop_cycles $figure"
+  fi
+  echo "$passed passed, $failed failed"
+  [[ $failed -eq 0 && $passed -gt 0 ]]
+  exit
+}
+
+# The committed vectors must be what the model gives today.
+if python3 "$root/tests/unit/gen_tracking_vectors.py" --out "$build/cases" > "$build/generate.log" 2>&1; then
+  status=pass
+  for file in "$build"/cases/unit_tracking_*.hex; do
+    if ! cmp -s "$file" "$cases/$(basename "$file")"; then
+      echo "differs from the model: $(basename "$file")"
+      status=fail
+    fi
+  done
+  record "vectors match the model" $status
+else
+  tail -5 "$build/generate.log"
+  record "vectors match the model" fail
+fi
+
+rtl=(derotator despreader carrier_loop timing_loop tracking)
+sources=()
+for unit in "${rtl[@]}"; do
+  sources+=("$root/rtl/$unit.sv")
+done
+
+if ! (cd "$build" && verilator --binary --timing --assert -j 4 --timescale 1ns/1ps --top-module tracking_tb \
+        -Mdir obj "${sources[@]}" "$root/tests/unit/tracking_tb.sv" > build.log 2>&1); then
+  tail -20 "$build/build.log"
+  record "testbench build" fail
+  finish
+fi
+
+vectors=("$cases"/unit_tracking_*.hex)
+if [[ ! -f ${vectors[0]} ]]; then
+  echo "no vectors in $cases"
+  record "vectors present" fail
+  finish
+fi
+
+# free: writer far ahead; stall: slow writer and random sym_ready; tight: the writer
+# only moves while tracking waits; abort: an aborted attempt first
+runs=("free 1" "stall 1" "stall 2" "tight 1" "abort 3")
+for file in "${vectors[@]}"; do
+  name=$(basename "$file" .hex)
+  for run in "${runs[@]}"; do
+    read -r mode seed <<< "$run"
+    log="$build/$name.$mode.$seed.log"
+    timeout 120 "$build/obj/Vtracking_tb" +vectors="$file" +mode="$mode" +seed="$seed" > "$log" 2>&1
+    status=$?
+    if [[ $status -eq 0 ]] && grep -qx "PASS" "$log"; then
+      record "${name#unit_tracking_} $mode $seed" pass
+    else
+      grep -E "^ERROR|FAIL|%Error" "$log" | head -5
+      record "${name#unit_tracking_} $mode $seed (exit $status)" fail
+    fi
+    cycles=$(sed -n 's/^FIGURE carrier_loop_cycles \([0-9]*\)$/\1/p' "$log")
+    if [[ -n $cycles && ( -z $figure || $cycles -gt $figure ) ]]; then
+      figure=$cycles
+    fi
+  done
+done
+
+finish
