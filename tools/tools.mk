@@ -1,0 +1,67 @@
+# Tool commands for the layout flow. Synthesis runs on gatesyn, layout on laypnr, equivalence on eqcheck; the
+# pictures come from OpenROAD, which reads the DEF that laypnr writes.
+
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+EQCHECK_TOOL := eqcheck
+GUI_TOOL     := openroad
+
+SYNTH_SCRIPT := tools/synth.tcl
+HOOK_DIR     := tools/hooks
+
+# Synthesis: the script reads its inputs from the environment.
+# $(1) the output folder, $(2) units kept for the count by unit (empty for the layout netlist)
+define synth_run
+	mkdir -p $(1)
+	SYNTH_DIR=$(1) SYNTH_KEEP_UNITS="$(2)" $(SYNTH_TOOL) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042" $(1)/synth.log || true
+endef
+
+# One layout stage: $(1) the stage script, $(2) the stage folder, $(3) the log's name (stage), $(4) more settings
+define pnr_run
+	mkdir -p $(2)/reports
+	$(4) STAGE_DIR=$(2) REPORT_DIR=$(2)/reports HOOK_DIR=$(HOOK_DIR) \
+	  $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(2)/$(or $(3),stage).log $(1) \
+	  > $(2)/$(or $(3),stage).stdout 2>&1 || { grep -h "ERROR\|Error" $(2)/$(or $(3),stage).log | tail -20; exit 1; }
+endef
+
+# Messages that fail the CI flow: a constraint that names nothing, or a path command left empty.
+PNR_UNMATCHED := STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471
+
+# Endpoints that check_setup lists as unconstrained in every one of the given reports, a name a line
+define unconstrained
+	for report in $(1); do \
+	  awk '/^Warning: There (are|is) [0-9]+ unconstrained endpoints?/ {list = 1; next} /^[^ ]/ {list = 0} list {print $$1}' \
+	    $$report | sort -u > $$report.endpoints; done; \
+	first=$(firstword $(1)).endpoints; \
+	for report in $(wordlist 2,9,$(1)); do comm -12 $$first $$report.endpoints > $$first.common; mv $$first.common $$first; done; \
+	cat $$first
+endef
+
+# Picture of a placed DEF: $(1) the script, $(2) the log
+define gui_run
+	QT_QPA_PLATFORM=offscreen $(GUI_TOOL) -no_splash -exit -gui $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# Equivalence of the CI flow's last netlist with the RTL. eqcheck refuses paths through links and inputs in its
+# working folder, so it runs in the real folder with its inputs one below.
+# $(1) the folder, $(2) the netlist, $(3) the ports taken off both sides, $(4) inputs held at 0
+EQCHECK_WALL_S := 1800
+EQCHECK_CLOCKS := clk_core clk_fe hclk clk_ncr clk_scan
+define eqcheck_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(3),--remove-port $(port)) \
+	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	cp -r $(BUILD)/synth/stages $(1)/in/stages
+	python3 tools/eqcheck_job.py --folder $(1) --top $(DESIGN) --netlist $(2) --remove $(3) --constants $(4) \
+	  --clocks $(EQCHECK_CLOCKS) --libs $(SLOW_LIBS) --hints in/stages --wall $(EQCHECK_WALL_S)
+	cd $$(realpath $(1)) && $(EQCHECK_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -5 eqcheck.log; exit $$status
+endef
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@$(EQCHECK_TOOL) --version
