@@ -1,0 +1,133 @@
+# merak_demod build
+
+DESIGN      := merak_demod
+BUILD       := build/flow
+DESIGN_JSON ?= design.json
+FUNC_SDC    ?= constraints/func.sdc
+SHIFT_SDC   ?= constraints/shift.sdc
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 8
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci-flow
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# Kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+export SLOW_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SLOW_MACRO_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
+export RC_SCRIPT := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# Design sources, from the design description
+design_field = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); v=d$(1); print(" ".join(v) if isinstance(v,list) else (v or ""))' 2>/dev/null)
+export DESIGN_TOP := $(DESIGN)
+export RTL_FILES := $(call design_field,["files"])
+export RTL_INCLUDES := $(call design_field,.get("inc") or [])
+export FUNC_SDC
+export SYNTH_SDC := $(FUNC_SDC)
+export SYNTH_THREADS
+export FLOW_DIR := flow
+
+UNITS := fe_ingest sample_ring ncr_timer burst_sequencer core_clock_control search_engine search_grid \
+         peak_picker tracking decoder_link ahb_regs
+
+FLOW_SCRIPTS := flow/settings.tcl flow/open.tcl
+KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SCRIPT)
+
+# Content stamps
+# A stage is redone when the sum over its inputs changes, whatever their dates: the stamp is rewritten only then.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
+endef
+
+.PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow eqcheck early floorplan-check \
+        floorplan-check-test picture clean-flow
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+$(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) $(RTL_FILES) $(RTL_INCLUDES))
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(call synth_run,$(BUILD)/synth,)
+synth: $(BUILD)/synth/$(DESIGN).v
+
+$(BUILD)/units/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) $(RTL_FILES) $(UNITS))
+$(BUILD)/units/$(DESIGN).v: $(BUILD)/units/inputs.sha
+	$(call synth_run,$(BUILD)/units,$(UNITS))
+cell-count: $(BUILD)/units/$(DESIGN).v
+	python3 tools/cell_table.py $(BUILD)/units/cells_by_module.rpt | tee $(BUILD)/units/cell_table.rst
+
+# Layout stages, each a script and a database
+# $(1) stage, $(2) script, $(3) inputs
+define stage
+$(BUILD)/$(1)/inputs.sha: $(3) $(2) $(FLOW_SCRIPTS) $(KIT_FILES) FORCE
+	$$(call stamp,$(3) $(2) $(FLOW_SCRIPTS) $(KIT_FILES),$(PNR_TOOL) $(FUNC_SDC))
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
+	$$(call pnr_run,$(2),$(BUILD)/$(1))
+endef
+
+export NETLIST := $(BUILD)/synth/$(DESIGN).v
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(NETLIST) $(FUNC_SDC)))
+$(eval $(call stage,grid,flow/power_grid.tcl,$(BUILD)/floorplan/floorplan.odb))
+$(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/grid/grid.odb))
+$(eval $(call stage,global,flow/global_place.tcl,$(BUILD)/scan/scan.odb))
+$(eval $(call stage,stitch,flow/scan_stitch.tcl,$(BUILD)/global/global.odb))
+$(eval $(call stage,detail,flow/detail_place.tcl,$(BUILD)/stitch/stitch.odb))
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+grid: $(BUILD)/grid/grid.odb
+scan: $(BUILD)/scan/scan.odb
+global: $(BUILD)/global/global.odb
+stitch: $(BUILD)/stitch/stitch.odb
+detail: $(BUILD)/detail/detail.odb
+place: detail
+
+# CI: through global placement and the scan stitch. Illegal macros stop the floorplan and unconnected supplies the
+# grid; here the run fails on a constraint that matches nothing, in either mode, and on an endpoint that no mode
+# constrains (scan paths are false in func and timed in shift).
+MODES := func shift
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
+$(BUILD)/stitch/reports/check_setup_%.rpt: $(BUILD)/stitch/stitch.odb flow/check_constraints.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	$(call pnr_run,flow/check_constraints.tcl,$(BUILD)/stitch,check_$*,MODE=$* MODE_SDC=$(call mode_sdc,$*))
+
+ci-flow: $(foreach m,$(MODES),$(BUILD)/stitch/reports/check_setup_$(m).rpt)
+	@! grep -E "$(PNR_UNMATCHED)" $(BUILD)/*/stage.log $(BUILD)/stitch/check_*.log || { echo "constraints that match nothing"; exit 1; }
+	@$(call unconstrained,$(foreach m,$(MODES),$(BUILD)/stitch/reports/check_setup_$(m).rpt)) > $(BUILD)/stitch/reports/unconstrained.txt
+	@! grep . $(BUILD)/stitch/reports/unconstrained.txt || { echo "endpoints that no mode constrains"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(BUILD)/stitch/stitch.def --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(BUILD)/stitch/reports/floorplan_check.rpt
+
+# Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en held low
+eqcheck: $(BUILD)/stitch/stitch.odb
+	$(call eqcheck_run,$(BUILD)/eqcheck,$(BUILD)/stitch/$(DESIGN).v,scan_out,scan_en)
+
+# Sign-off's early checks on the placed design
+early: $(BUILD)/detail/detail.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail/placed.def --out build/signoff/$(DESIGN).early
+
+floorplan-check: $(BUILD)/detail/detail.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/detail/placed.def --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(BUILD)/detail/reports/floorplan_check.rpt
+
+floorplan-check-test:
+	tests/flow/run.sh
+
+picture: doc/placed.png
+doc/placed.png: $(BUILD)/detail/detail.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/detail/placed.def PICTURE_PNG=$(BUILD)/detail/placed.png $(call gui_run,flow/picture.tcl,$(BUILD)/detail/picture.log)
+	cp $(BUILD)/detail/placed.png $@
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
+	  $(BUILD)/stitch $(BUILD)/detail $(BUILD)/eqcheck

@@ -1,0 +1,60 @@
+# merak_demod layout settings, by stage
+
+# Design
+set design merak_demod
+set ring_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set grid_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+set site CoreSite
+
+# Floorplan
+set utilization 0.52
+set max_utilization 0.70
+set aspect_ratio 1.4
+set core_margin 10.0
+# The polygon outline is kept as an option: the abstract written from it blocks the whole notch.
+set outline box
+set notch_margin 10.0
+set ring_corner_gap 150.0
+set macro_gap 20.0
+set channel_min 40.0
+set channel_track_use 0.7
+set channel_cell_density 0.5
+set macro_halo 10.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch 4.0
+set notch_pins {clk_fe rst_fe_n fe_*}
+set west_pins {dec_*}
+set south_pins {clk_core rst_core_n clk_ncr rst_ncr_n h* clk_scan test_mode scan_en scan_in* scan_out*}
+
+# Routing
+set signal_layer_bottom Metal1
+set signal_layer_top Metal5
+
+# Power grid
+set rail_width 0.44
+set strap_horizontal_layer Metal5
+set strap_vertical_layer TopMetal1
+set strap_vertical_width 2.2
+set strap_vertical_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 30.0
+
+# Scan
+set scan_domains {clk_core clk_fe hclk clk_ncr}
+set scan_chain_count 8
+set scan_strip 50.0
+set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set sync_modules {sync_bit reset_sync handshake async_fifo}
+set sync_first_stage {*.meta* *.stage_0* *.stage0* *.sync_0* *.sync0*}
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# Placement
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* sg13g2_dl*}
+set tie_low sg13g2_tielo/L_LO
+set tie_high sg13g2_tiehi/L_HI
+set place_density 0.62
+set setup_margin 0.0
