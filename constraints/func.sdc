@@ -62,10 +62,15 @@ set_output_delay {*}$outside -max 9.000 $ahb_outputs
 set_output_delay {*}$outside -min 0.000 $ahb_outputs
 
 # Scan ports
-# The tester drives scan_in and reads scan_out only in shift, where they are timed against clk_scan.
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_out is read only in shift, so functional mode leaves it untimed.
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains carry nothing while scan_en is low, and shift times their ports against clk_scan. Here the ports only
+# keep a bound, the tester's 20 ns, because a port with no delay and a full false path counts as unconstrained.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] 20.000
+# The scan_in paths are dead in functional mode, so they need no hold check.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# The last flop of each chain is a functional register, so scan_out is bounded as scan_in.
+set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] 20.000
+# The scan_out paths are dead in functional mode, so they need no hold check.
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Reset inputs
 # Resets assert through the asynchronous clears of their synchronizers and release from those synchronizers, so the
