@@ -155,7 +155,7 @@ module peak_picker (
           end
         end
 
-        // The last word needs three cycles to return, one to update the peak and one to fold its carry
+        // Wait for the last word to reach the peak and the sum
         SCAN_FLUSH: begin
           if (read_valid == 4'd0 && !word_valid) begin
             state <= NEIGHBOURS;
