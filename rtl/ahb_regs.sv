@@ -1,8 +1,8 @@
-// AHB-Lite slave with the register shadow, the write side of the configuration and time-plan queues, and the status
-// mirrors. The address phase is held in registers without reset, so a transfer that starts while the synchronized
-// reset is still asserted is kept and carried out once it releases, and one caught by a new reset is dropped.
-// Configuration writes are posted into their queue and wait only while it is full. A TP_PUSH write takes one wait
-// state, in which its checks are registered, and then completes or gets the two-cycle ERROR.
+// The AHB-Lite slave holds the register shadow, the write side of the configuration and time-plan queues, and the
+// status mirrors. The address phase is held in registers without reset, so a transfer that starts while the
+// synchronized reset is still asserted is kept and carried out once it releases, and one caught by a new reset is
+// dropped. Configuration writes are posted into their queue and wait only while it is full. A TP_PUSH write takes one
+// wait state, in which its checks are registered, and then completes or gets the two-cycle ERROR.
 module ahb_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -57,7 +57,7 @@ module ahb_regs (
   localparam logic [9:0] INDEX_STAT_GATE   = 10'h022;
   localparam logic [9:0] INDEX_STAT_CYCLES = 10'h023;
 
-  // The status and time words hold still between transfers, so the strobes are not needed
+  // The status and time words hold still between transfers, so their strobes are not needed.
   /* verilator lint_off UNUSEDSIGNAL */
   logic strobes_unused;
   assign strobes_unused = status_valid | time_valid;
@@ -88,7 +88,7 @@ module ahb_regs (
   end
   /* verilator lint_on SYNCASYNCNET */
 
-  // A transfer captured out of reset is current until the next capture, and a reset in between drops it
+  // A transfer captured out of reset stays current until the next capture, and a reset in between drops it.
   logic phase_current;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -68,7 +68,7 @@ module async_fifo #(
     end
   end
 
-  // Entries are qualified by the pointers, so the storage has no reset
+  // Entries are qualified by the pointers, so the storage has no reset.
   always_ff @(posedge wr_clk) begin
     if (push) begin
       storage[write_binary[DEPTH_LOG2-1:0]] <= wr_data;

@@ -41,7 +41,7 @@ module handshake #(
     end
   end
 
-  // The held word is only sampled while the request is up, so it needs no reset
+  // The held word is only sampled while the request is up, so it needs no reset.
   always_ff @(posedge src_clk) begin
     if (load) begin
       held <= src_data;

@@ -10,7 +10,7 @@ module ram_2p_512x32 (
   output logic [31:0] read_data
 );
 
-  // Port A never reads, so its data output is left open
+  // Port A never reads, so its data output is left open.
   /* verilator lint_off PINCONNECTEMPTY */
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk_write),

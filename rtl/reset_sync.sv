@@ -19,7 +19,7 @@ module reset_sync (
     end
   end
 
-  // Test mode passes the port straight through so the tester controls the reset during shift
+  // Test mode passes the port straight through, so the tester holds the reset during shift.
   assign rst_n_out = test_mode ? rst_n_in : sync;
 
 endmodule
