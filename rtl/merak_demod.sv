@@ -1,6 +1,6 @@
 // Merak-Demod burst demodulator top level
 module merak_demod #(
-  parameter int CORRELATORS = 12
+  parameter int CORRELATORS = 8
 ) (
   // core and network clocks
   input  logic        clk_core,
