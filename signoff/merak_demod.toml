@@ -102,6 +102,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats BUSY as IDLE, so htrans[1] alone tells a NONSEQ or SEQ transfer"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
