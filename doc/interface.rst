@@ -99,7 +99,9 @@ The slave takes 32-bit aligned word accesses (``hsize`` = 2, ``haddr[1:0]`` =
 0) with ``htrans`` NONSEQ or SEQ. Other sizes, unaligned addresses and
 unmapped addresses get a two-cycle ERROR response. Writes to read-only
 registers are ignored with OKAY. Reads and most writes complete with no wait
-state; the exceptions are listed under Collisions.
+state. A write to TP_PUSH takes one wait state, because its response depends
+on the write data (``nsym``) and the data phase leaves no time to decide it in
+the same cycle. The other exceptions are listed under Collisions.
 
 Registers
 ~~~~~~~~~
@@ -150,7 +152,8 @@ Collisions
 case                                           outcome
 =============================================  ======================================================================
 write to DETECT, LOOP or CODE, queue full      ``hreadyout`` low until an entry frees (the core drains one a cycle)
-write to TP_PUSH, time-plan queue full         ERROR at once, nothing pushed; STATUS shows the free entries
+write to TP_PUSH                               one wait state, then OKAY or the ERROR cases below
+write to TP_PUSH, time-plan queue full         ERROR after the wait state, nothing pushed; STATUS shows the free entries
 write to TP_PUSH with nsym above 28            ERROR, nothing pushed
 write to TP_PUSH, network clock in reset       ERROR, nothing pushed
 time-plan entry whose tick has passed          start event at once with the late flag; header with the lost flag
