@@ -74,8 +74,8 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Reset inputs
 # Resets assert through the asynchronous clears of their synchronizers and release from those synchronizers, so the
-# ports carry no clock. Each raw reset also clears both halves of the crossings that it shares with another domain,
-# some of them in clk_core, so every reset is bounded at one core period.
+# ports carry no clock. A raw reset also feeds the synchronizers on both sides of every crossing that it clears, so all
+# four are bounded at one core period, the shortest, and both sides of a crossing enter reset within one core cycle.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n hresetn rst_ncr_n}] 8.510
 # Release is timed from the synchronizers, so the ports need no removal check.
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n hresetn rst_ncr_n}]
