@@ -181,8 +181,12 @@ module top_smoke_tb;
   logic [31:0] events;
   logic [31:0] gate;
   logic [31:0] cycles;
+  int          passes;
+  int          search_cycles;
 
   initial begin
+    passes = (128 + u_merak_demod.CORRELATORS - 1) / u_merak_demod.CORRELATORS;
+    search_cycles = 2 * passes * 512;
     #200;
     rst_core_n = 1'b1;
     rst_ncr_n = 1'b1;
@@ -207,7 +211,7 @@ module top_smoke_tb;
     ahb_read(12'h084, events);
     ahb_read(12'h088, gate);
     ahb_read(12'h08C, cycles);
-    $display("STAT_BURSTS %08h STAT_EVENTS %08h STAT_GATE %08h STAT_CYCLES %0d", bursts, events, gate, cycles);
+    $display("STAT_BURSTS %08h STAT_EVENTS %08h STAT_GATE %08h STAT_CYCLES %0d (search alone %0d)", bursts, events, gate, cycles, search_cycles);
 
     check(burst_done, "burst ends with dec_last");
     check(header_beats == 6, $sformatf("six header beats (%0d)", header_beats));
@@ -221,7 +225,7 @@ module top_smoke_tb;
     check(bursts == 32'h0001_0001, "one header sent and one burst detected");
     check(events == 32'd0, "no lost burst and no overrun");
     check(gate[15:0] != 16'd0, "core clock gate closed at least once");
-    check(cycles > 32'd11264 && cycles <= 32'd24064, "burst cycles above the search and within the slot");
+    check(cycles > search_cycles && cycles <= 32'd24064, "burst cycles above the search and within the slot");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
