@@ -2,6 +2,7 @@
 """Write the eqcheck job for the stitched netlist, and its copy without the scan outputs."""
 
 import argparse
+import json
 import os
 import re
 
@@ -27,6 +28,9 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--hints")
     parser.add_argument("--wall", default="1800")
+    parser.add_argument("--design", help="design description with the resets")
+    parser.add_argument("--reset-cycles", default="4")
+    parser.add_argument("--threads", default="4")
     args = parser.parse_args()
 
     strip_ports(args.netlist, os.path.join(args.folder, "in", "netlist.v"), args.remove)
@@ -53,6 +57,13 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck_detail.log'",
     ]
+    if args.design:
+        design = json.load(open(args.design))
+        resets = [design["reset"]] + design.get("more_resets", [])
+        levels = ", ".join("%s: %d" % (reset["port"], 0 if reset["active"] == "low" else 1) for reset in resets)
+        lines.append("reset: {%s}" % levels)
+        lines.append("reset_cycles: %s" % args.reset_cycles)
+    lines.append("threads: %s" % args.threads)
     if args.hints:
         lines.append("hints: ['%s']" % args.hints)
     open(os.path.join(args.folder, "job.yaml"), "w").write("\n".join(lines) + "\n")

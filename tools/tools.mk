@@ -56,7 +56,7 @@ define eqcheck_run
 	  || { tail -20 $(1)/reference.log; exit 1; }
 	cp -r $(BUILD)/synth/stages $(1)/in/stages
 	python3 tools/eqcheck_job.py --folder $(1) --top $(DESIGN) --netlist $(2) --remove $(3) --constants $(4) \
-	  --clocks $(EQCHECK_CLOCKS) --libs $(SLOW_LIBS) --hints in/stages --wall $(EQCHECK_WALL_S)
+	  --clocks $(EQCHECK_CLOCKS) --libs $(SLOW_LIBS) --hints in/stages --wall $(EQCHECK_WALL_S) --design $(DESIGN_JSON)
 	cd $$(realpath $(1)) && $(EQCHECK_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -5 eqcheck.log; exit $$status
 endef
