@@ -15,15 +15,19 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # Kit
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The standard cells' technology LEF, cell LEF and Liberty are the IHP platform's copies that sign-off reads:
+# the kit's own technology LEF has via rules (viaTop1Array) that the platform's lacks, so a DEF made with it does
+# not read back there. The SRAM views come from the kit.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
-export SLOW_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export SLOW_MACRO_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach m,$(MACROS),$(SRAM)/lef/$(m).lef)
+export SLOW_CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SLOW_MACRO_LIBS := $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 export SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
-export RC_SCRIPT := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export RC_SCRIPT := $(PLATFORM)/setRC.tcl
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # Design sources, from the design description
@@ -126,7 +130,7 @@ floorplan-check-test:
 picture: doc/placed.png
 doc/placed.png: $(BUILD)/detail/detail.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/detail/placed.def PICTURE_PNG=$(BUILD)/detail/placed.png $(call gui_run,flow/picture.tcl,$(BUILD)/detail/picture.log)
-	cp $(BUILD)/detail/placed.png $@
+	convert $(BUILD)/detail/placed.png -colors 16 -strip $@
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \

@@ -225,7 +225,9 @@ proc split_loads {loads} {
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$span_x >= $span_y ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
+    # Cut at a multiple of the fan-out, so that all groups but one are full.
+    set groups [expr {([llength $sorted] + $::scan_fanout - 1) / $::scan_fanout}]
+    set half [expr {min([llength $sorted] - 1, (($groups + 1) / 2) * $::scan_fanout)}]
     concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]
 }
 proc load_location {iterm} {

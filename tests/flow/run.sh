@@ -2,9 +2,10 @@
 # The floorplan check must fail on each doctored copy of the placed DEF and settings, and pass on the originals.
 set -u
 cd "$(dirname "$0")/../.."
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-lefs="$kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-      $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef
+      $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
 placed=${1:-build/flow/detail/placed.def}
 work=build/flow/tests
 mkdir -p $work
