@@ -101,9 +101,15 @@ module merak_demod #(
   logic fe_raw_n;
   logic ncr_raw_n;
 
-  assign core_raw_n = rst_core_n & ~soft_reset;
-  assign fe_raw_n = rst_fe_n & ~soft_reset;
-  assign ncr_raw_n = rst_ncr_n & ~soft_reset;
+  logic soft_reset_applied;
+
+  // The soft reset flop sits on a scan chain, so test mode masks it to keep
+  // shifted data from resetting the other domains.
+  assign soft_reset_applied = soft_reset & ~test_mode;
+
+  assign core_raw_n = rst_core_n & ~soft_reset_applied;
+  assign fe_raw_n = rst_fe_n & ~soft_reset_applied;
+  assign ncr_raw_n = rst_ncr_n & ~soft_reset_applied;
 
   // Domain resets
   // The core, front-end and network-clock resets also enter hclk as data, through the reset-state

@@ -457,10 +457,16 @@ module search_engine #(
         accumulator_q[k][j] <= base_q + term_q;
       end
 
+      logic signed [17:0] dump_reg_i;
+      logic signed [17:0] dump_reg_q;
+
       always_ff @(posedge dump_clk[k]) begin
-        dump_i[k][j] <= accumulator_i[k][j];
-        dump_q[k][j] <= accumulator_q[k][j];
+        dump_reg_i <= accumulator_i[k][j];
+        dump_reg_q <= accumulator_q[k][j];
       end
+
+      assign dump_i[k][j] = dump_reg_i;
+      assign dump_q[k][j] = dump_reg_q;
     end
 
     clock_gate u_dump_gate (
