@@ -34,7 +34,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Units are kept for the cell count by unit; the layout netlist is written flat.
+# The units are kept in place, so every cell, not only the registers, carries its unit's path in the flat netlist.
+# That gives the count by unit and lets the floorplan give each unit its area.
 if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne ""} {
     set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_UNITS)
 }
@@ -49,4 +50,4 @@ report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_estimate > $out_dir/estimate.rpt
 write_register_record $out_dir/registers.tsv
-write_netlist -flat $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
