@@ -60,17 +60,13 @@ endef
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 $(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) $(RTL_FILES) $(RTL_INCLUDES))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) $(RTL_FILES) $(RTL_INCLUDES) $(UNITS) $(RTL_PARAMETERS))
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
-	$(call synth_run,$(BUILD)/synth,)
+	$(call synth_run,$(BUILD)/synth,$(UNITS))
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/units/inputs.sha: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) $(RTL_FILES) $(UNITS))
-$(BUILD)/units/$(DESIGN).v: $(BUILD)/units/inputs.sha
-	$(call synth_run,$(BUILD)/units,$(UNITS))
-cell-count: $(BUILD)/units/$(DESIGN).v
-	python3 tools/cell_table.py $(BUILD)/units/cells_by_module.rpt | tee $(BUILD)/units/cell_table.rst
+cell-count: $(BUILD)/synth/$(DESIGN).v
+	python3 tools/cell_table.py $(BUILD)/synth/cells_by_module.rpt | tee $(BUILD)/synth/cell_table.rst
 
 # Layout stages, each a script and a database
 # $(1) stage, $(2) script, $(3) inputs
@@ -133,5 +129,5 @@ doc/placed.png: $(BUILD)/detail/detail.odb flow/picture.tcl
 	convert $(BUILD)/detail/placed.png -colors 16 -strip $@
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
 	  $(BUILD)/stitch $(BUILD)/detail $(BUILD)/eqcheck

@@ -117,6 +117,7 @@ proc tied {net} {
 proc macro_channel {inst} {
     set live 0
     set capture 0
+    set registers {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
@@ -124,13 +125,17 @@ proc macro_channel {inst} {
         incr live
         if {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} { incr capture }
+                if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+                    incr capture
+                    lappend registers [$load getInst]
+                }
             }
         }
     }
     set width [um [[$inst getMaster] getWidth]]
     set tracks [expr {$live / $::channel_track_use / $::horizontal_tracks_per_um}]
     set rows [expr {$capture * $::capture_register_area / $width / $::channel_cell_density}]
+    dict set ::capture_registers [$inst getName] $registers
     return [list $live $capture [expr {$tracks + $rows}]]
 }
 
@@ -153,6 +158,7 @@ if {[llength $ring_insts] != 6 || [llength $grid_insts] != 2} {
     error "expected six ring and two grid macros, found [llength $ring_insts] and [llength $grid_insts]"
 }
 
+set capture_registers [dict create]
 set channel_report [open $reports/channels.rpt w]
 puts $channel_report [format "%-48s %6s %8s %9s" macro live capture channel_um]
 set channel {}
@@ -222,6 +228,64 @@ foreach inst [concat $ring_insts $grid_insts] {
     $inst setPlacementStatus FIRM
 }
 close $channel_report
+
+# Capture registers at the pins
+# The read data leaves the macro late, so each capture register stands in the band of rows in front of its macro's
+# pins: as deep as the macro's own channel, or half a channel that two macros share.
+proc pins_face_up {inst} { expr {[$inst getOrient] eq "MX"} }
+set all_macros [concat $ring_insts $grid_insts]
+foreach inst $all_macros {
+    set box [$inst getBBox]
+    set up [pins_face_up $inst]
+    set edge [um [expr {$up ? [$box yMax] : [$box yMin]}]]
+    set depth [dict get $channel [$inst getName]]
+    foreach other $all_macros {
+        set near [$other getBBox]
+        if {$other eq $inst || [$near xMax] <= [$box xMin] || [$near xMin] >= [$box xMax]} continue
+        set gap [expr {$up ? [um [$near yMin]] - $edge : $edge - [um [$near yMax]]}]
+        if {$gap < 0} continue
+        set room [expr {[pins_face_up $other] != $up ? $gap / 2 - $macro_halo : $gap - 2 * $macro_halo}]
+        set depth [expr {min($depth, $room)}]
+    }
+    set bottom [expr {$up ? $edge + $macro_halo : $edge - $macro_halo - $depth}]
+    set name "[$inst getName]_capture"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] [dbu $bottom] [$box xMax] [dbu [expr {$bottom + $depth}]]
+    set group [odb::dbGroup_create $region $name]
+    foreach register [dict get $capture_registers [$inst getName]] { $group addInst $register }
+}
+
+# Unit areas, following the data: the front end in the inner corner, the search engine in the west column south
+# of the corner beside the grid macros, tracking and the decoder link towards the west edge of the north arm, the
+# bus slave and the network timer along the south edge. Each unit's cells must stay in its area, which other cells
+# may share.
+set grid_right [expr {$margin_x + $grid_width + $macro_gap}]
+set areas [dict create \
+    corner [list $inner_x [expr {$inner_y - $corner_depth}] [expr {$east_x - $macro_gap}] $inner_y] \
+    south_west [list $grid_right [expr {$margin_y + $south_strip}] $inner_x $inner_y] \
+    north_west [list $margin_x $inner_y [expr {$north_x - $macro_gap}] [expr {$height - $margin_y}]] \
+    south_edge [list $margin_x $margin_y [expr {$east_x - $macro_gap}] [expr {$margin_y + $south_strip}]]]
+set area_report [open $reports/unit_areas.rpt w]
+foreach area [lsort -unique [dict values $unit_areas]] {
+    set box [dict get $areas $area]
+    set region [odb::dbRegion_create $block $area]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap v $box { dbu $v }]
+    set group [odb::dbGroup_create $region $area]
+    set units [lmap {unit place} $unit_areas { if {$place ne $area} continue; set unit }]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach unit $units {
+            if {[string match "$unit.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+    }
+    puts $area_report [format "%-11s %-36s %5d cells  %.0f %.0f %.0f %.0f" $area $units $members {*}$box]
+}
+close $area_report
 
 # Rows follow the L and stop at the macros.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

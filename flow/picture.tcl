@@ -8,6 +8,7 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Regions" visible false
 
 # Below about 700 pixels across the cells are too small to be drawn. Without an area the offscreen window has no size yet, and the image stays empty.
 set die [[ord::get_db_block] getDieArea]

@@ -11,7 +11,8 @@ set db [ord::get_db]
 set enable_net [[$block findBTerm scan_en] getNet]
 if {$enable_net eq "NULL"} { error "scan_en drives nothing" }
 
-# A scan twin keeps every pin of its flop and adds SCD and SCE, so the flop is built anew under its own name.
+# A scan twin keeps every pin of its flop and adds SCD and SCE, so the flop is built anew under its own name, in
+# its own placement group.
 set twins [dict create {*}$scan_swap]
 set swapped [dict create]
 foreach inst [$block getInsts] {
@@ -28,6 +29,8 @@ foreach inst [$block getInsts] {
         [$twin findITerm $pin] connect $net
     }
     [$twin findITerm SCE] connect $enable_net
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { $group addInst $twin }
     odb::dbInst_destroy $inst
     $twin rename $name
     dict incr swapped $master_name

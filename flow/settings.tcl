@@ -20,6 +20,16 @@ set channel_min 40.0
 set channel_track_use 0.7
 set channel_cell_density 0.5
 set macro_halo 10.0
+set south_strip 180.0
+set corner_depth 300.0
+set unit_areas {
+    u_fe_ingest corner
+    u_search_engine south_west
+    u_tracking north_west
+    u_decoder_link north_west
+    u_ahb_regs south_edge
+    u_ncr_timer south_edge
+}
 
 # Pins
 set pin_layer_horizontal Metal3
