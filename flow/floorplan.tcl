@@ -222,11 +222,6 @@ set grid_stack [expr {2 * $grid_height + $grid_channel}]
 set grid_lower_y [expr {$margin_y + ($inner_y - $margin_y - $grid_stack) / 2}]
 place_at $grid_lower $margin_x $grid_lower_y MX
 place_at $grid_upper $margin_x [expr {$grid_lower_y + $grid_height + $grid_channel}] R0
-
-foreach inst [concat $ring_insts $grid_insts] {
-    $inst setHalo [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo]
-    $inst setPlacementStatus FIRM
-}
 close $channel_report
 
 # Capture registers at the pins
