@@ -120,8 +120,15 @@ run is to settle as the plan says.
 The floorplan check (``make floorplan-check``) passed: notch clear, pins on their edges, macros R0 or MX in the
 core, eight chains each in one domain (four of 1,489 flops on clk_core, two of 893 and 892 on hclk, 550 on clk_fe,
 421 on clk_ncr), none ending on a synchronizer's first stage, signal layers Metal1 to Metal5. Its bad-input test
-(``make floorplan-check-test``) fails each doctored copy as it should. eqcheck proved the stitched netlist equal to
-the RTL, and sign-off's early run passed its constraint checks on the placed DEF.
+(``make floorplan-check-test``) fails each doctored copy as it should::
+
+    FAIL: macro u_sample_ring.u_bank[0].u_ram.u_macro has orientation E, not R0 or MX
+    FAIL: _06643_ lies in the notch
+    FAIL: chain 0 does not run from scan_in[0] to scan_out[0]
+    FAIL: signal layers Metal1 to TopMetal1, not Metal1 to Metal5
+
+eqcheck proved the stitched netlist equal to the RTL, and sign-off's early run passed its constraint checks on the
+placed DEF.
 
 Not checked yet: global routing and congestion at the channel mouths, the clock tree, and IR drop with Metal5 kept
 to the SRAMs.
