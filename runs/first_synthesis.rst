@@ -82,7 +82,9 @@ merak_demod          7399    138627       1840                     4785    12140
 total               41550    735193       8712                    32540    674661
 ==================  =====  ========  =========  =======================  ========
 
-The flat netlist at 8 has 41,208 cells and 8,710 registers (733,007 um2 of cells).
+The flat netlist at 8 has 41,208 cells and 8,710 registers (733,007 um2 of cells). From commit 2b49e0d on, the
+layout netlist keeps the units in place as this count does, so that each unit's cells can be given an area of the
+floorplan; it then has 41,590 cells (735,571 um2).
 
 What is open
 ------------
