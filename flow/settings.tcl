@@ -13,7 +13,6 @@ set aspect_ratio 1.4
 set core_margin 10.0
 # The polygon outline is kept as an option: the abstract written from it blocks the whole notch.
 set outline box
-set notch_margin 10.0
 set ring_corner_gap 150.0
 set macro_gap 20.0
 set channel_min 40.0
@@ -57,8 +56,8 @@ set scan_domains {clk_core clk_fe hclk clk_ncr}
 set scan_chain_count 8
 set scan_strip 50.0
 set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
-set sync_modules {sync_bit reset_sync handshake async_fifo}
-set sync_first_stage {*.meta* *.stage_0* *.stage0* *.sync_0* *.sync0*}
+# The synchronizer wrappers name their first stage meta; any register fed from another domain counts too.
+set sync_first_stage {*.meta*}
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8
 

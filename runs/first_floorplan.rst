@@ -34,8 +34,8 @@ Macros
 ------
 
 Every live pin of a macro is a net that runs along its channel to the open end, and the read data pins each get a
-capture register in the channel. With Metal3 and Metal5 running along a channel (4.76 tracks per um), half of them
-given to these nets, and the capture registers' rows at half density, a 2P ring macro (120 live pins, 32 capture
+capture register in the channel. With Metal3 and Metal5 running along a channel (4.76 tracks per um), seven tenths
+of them given to these nets, and the capture registers' rows at half density, a 2P ring macro (120 live pins, 32 capture
 registers) needs 41.9 um and a 1P grid macro (109 and 32) 42.5 um. A channel that two macros share takes the sum.
 
 ======================  ===========  =================  ===========  =======================================
