@@ -65,3 +65,9 @@ tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) --version
 	@$(EQCHECK_TOOL) --version
+
+# Tools that the machine provides and no registry serves; CI stops at once when one is missing
+SIM_TOOL := poppy
+REQUIRED_TOOLS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQCHECK_TOOL) $(SIM_TOOL) $(GUI_TOOL) signoff verilator
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
