@@ -131,3 +131,29 @@ doc/placed.png: $(BUILD)/detail/detail.odb flow/picture.tcl
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
 	  $(BUILD)/stitch $(BUILD)/detail $(BUILD)/eqcheck
+
+# Verification
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+UNIT_TESTS := $(sort $(wildcard tests/unit/run_*.sh))
+
+.PHONY: tools-check model-test unit-test bench ci-signoff ci
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+# Each unit test prints its own summary; every one runs, and any failure fails the target.
+unit-test:
+	@failed=""; for test in $(UNIT_TESTS); do \
+	  name=$$(basename $$test .sh); echo "== $$name"; \
+	  BUILD_DIR=$(abspath build/unit/$$name) bash $$test > build/unit-$$name.log 2>&1 || failed="$$failed $$name"; \
+	  tail -n 1 build/unit-$$name.log; done; \
+	[ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+# The test command of the README
+ci: tools-check model-test unit-test ci-signoff ci-flow eqcheck early floorplan-check-test
