@@ -252,7 +252,9 @@ Burst flow
    tick it pushes a start event (tick, code, ``nsym``, late flag) into the
    4-entry start queue towards ``fe_ingest``.
 3. ``fe_ingest`` takes the event, records the marker, keeps its own burst
-   window open until sample ``marker + length + 79`` has been written, and
+   window open until sample ``marker + length + 79`` has been written (63
+   samples for the latest start that the search accepts, and 16 for the timing
+   loop's adjustment), and
    pushes a burst descriptor (marker count and address, tick, code, ``nsym``,
    lost flag) into the 4-entry descriptor queue towards the core.
 4. ``burst_sequencer`` pops the descriptor, latches the code and the loop
@@ -350,7 +352,13 @@ wake level             sync_bit        clk_ncr to clk_core          its source's
 core status            handshake       clk_core to hclk             rst_core_n, hresetn, soft reset
 network time           handshake       clk_ncr to hclk              rst_ncr_n, hresetn, soft reset
 reset states           sync_bit x3     each domain to hclk          hresetn
+time plan idle         sync_bit        clk_ncr to hclk              hresetn
+window and wake leads  static          hclk to clk_ncr              none (changed only while idle)
 =====================  ==============  ===========================  ======================================
+
+The window and wake leads are read by ``ncr_timer`` straight from the TP_LEADS
+register. Software may change them only while STATUS shows the time plan idle,
+so the network-clock side never samples them while they change.
 
 A crossing that two resets can clear takes both raw resets, ANDed, as an
 asynchronous reset on both halves, and each half releases through a
