@@ -210,13 +210,19 @@ symbol that it receives was despread from samples that were still in the ring.
 Throughput
 ~~~~~~~~~~
 
-A search takes ``2 x Q x 512`` cycles (11,264 at C = 12), the peak picker
-about 540 and tracking one cycle a step. ``burst_cycles`` counts the core
-cycles from the start of a burst's search to the end of its tracking, leaving
-out the cycles in which the search or tracking waits for samples that are not
-yet in the ring. At C = 12 a full burst takes about 15,900 cycles, against the
-24,064 cycles of a 4,096-sample slot at 20 Msps. Bursts are processed one at a
-time in time-plan order.
+``burst_cycles`` counts the core cycles from the start of a burst's search to
+the end of its tracking, leaving out the cycles in which the search or tracking
+waits for samples that are not yet in the ring. Bursts are processed one at a time in time-plan order.
+
+With the decoder always ready, the count is exact. The search takes
+``2 x Q x 512 + 92`` cycles (the 92 load the chip lines, fill the pipeline and
+drain the last pass), the peak picker 529, and tracking ``K + 2 x K / 32 + 4``
+for ``K = 512 + 128 x nsym`` steps, because each loop update holds the reads
+for two cycles. So at C = 8 a full burst (``nsym`` = 28) counts
+16,476 + 529 + 4,356 = 21,361 cycles, against the 24,064 cycles of a
+4,096-sample slot at 20 Msps, and a burst that is not detected counts 17,005.
+Cycles in which the decoder holds ``dec_ready`` low and stalls tracking do
+count.
 
 Units
 -----
