@@ -1,0 +1,55 @@
+# The project's own checks beside sign-off, for inclusion after tools/tools.mk
+# Each target fails on a miss and when its check cannot run. Stage paths can be given on make's command line.
+
+CHECK_OUT ?= build/checks
+CHECK_FLOW ?= build/flow
+CHECK_DESIGN ?= merak_demod
+CHECK_STITCHED ?= $(CHECK_FLOW)/stitch/$(CHECK_DESIGN).v
+
+# The latest routed stage, or what stands in for it until routing exists
+CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,final route,$(CHECK_FLOW)/$(stage)/$(CHECK_DESIGN).v)) \
+                   $(CHECK_STITCHED))
+CHECK_DB ?= $(firstword $(wildcard $(foreach stage,final route clocks,$(CHECK_FLOW)/$(stage)/$(stage).odb)) \
+              $(CHECK_FLOW)/route/route.odb)
+CHECK_DEF ?= $(firstword $(wildcard $(CHECK_FLOW)/final/$(CHECK_DESIGN).def $(CHECK_FLOW)/route/route.def) \
+               $(CHECK_FLOW)/final/$(CHECK_DESIGN).def)
+CHECK_SPEF_SLOW ?=
+CHECK_SPEF_FAST ?=
+spef_options = $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST))
+
+CHECKS := check-scan check-four-state check-clock-tree check-sram-hold check-gate-closures check-floorplan-final
+
+.PHONY: checks checks-test $(CHECKS)
+
+# Every check runs; any miss fails the target.
+checks:
+	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	[ -z "$$failed" ] || { echo "checks missed:$$failed"; exit 1; }
+
+check-scan:
+	python3 scripts/checks/scan_shift.py --stitched $(CHECK_STITCHED) --netlist $(CHECK_NETLIST) \
+	  --chains-report $(dir $(CHECK_STITCHED))reports/chains.rpt --out $(CHECK_OUT)/scan_shift
+
+check-four-state:
+	python3 scripts/checks/four_state.py --out $(CHECK_OUT)/four_state
+
+check-clock-tree:
+	TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
+	  --out $(CHECK_OUT)/clock_tree
+
+check-sram-hold:
+	TIMER="$(PNR_TOOL)" python3 scripts/checks/sram_hold.py --db "$(CHECK_DB)" $(spef_options) \
+	  --out $(CHECK_OUT)/sram_hold
+
+# The log of sign-off's own bench run, which make signoff runs ahead of these checks
+CHECK_BENCH_LOG ?= build/signoff/$(CHECK_DESIGN)/bench/run.test=stop_restart.log
+check-gate-closures:
+	python3 scripts/checks/gate_closures.py --log "$(CHECK_BENCH_LOG)"
+
+check-floorplan-final:
+	@test -f "$(CHECK_DEF)" || { echo "floorplan check: FAIL cannot run: missing input $(CHECK_DEF)"; exit 2; }
+	python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(CHECK_OUT)/floorplan_check.rpt
+
+checks-test:
+	TIMER="$(PNR_TOOL)" tests/checks/run.sh

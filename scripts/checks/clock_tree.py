@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Clock skew, insertion delay and reset release spread per clock domain, one timing session a corner."""
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import kit  # noqa: E402
+
+NAME = "clock tree"
+
+
+def measure(args, corner):
+    folder = args.out
+    table = os.path.join(folder, f"{corner}.tsv")
+    if os.path.exists(table):
+        os.remove(table)
+    parasitics = args.parasitics
+    spef = getattr(args, f"spef_{corner}")
+    if spef:
+        kit.require(spef)
+        parasitics = f"spef:{spef}"
+    env = {
+        "CHECK_DB": args.db,
+        "CHECK_LIBS": " ".join(kit.libraries(corner)),
+        "CHECK_LEFS": " ".join(kit.lefs()),
+        "CHECK_SDC": args.sdc,
+        "CHECK_RC": os.path.join(kit.platform(), "setRC.tcl"),
+        "CHECK_RULES": os.path.join(kit.platform(), "rcx_patterns.rules"),
+        "CHECK_PARASITICS": parasitics,
+        "CHECK_OUT": table,
+    }
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree.tcl")
+    log = os.path.join(folder, f"{corner}.log")
+    kit.run_timer(script, log, env)
+    kit.require(table)
+    used = [line.split(": ", 1)[1].strip() for line in open(log) if line.startswith("parasitics: ")]
+    return read_table(table), (used[0] if used else "unknown")
+
+
+def read_table(path):
+    sinks = {}
+    resets = {}
+    reset_pins = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        try:
+            if fields[0] == "sink":
+                _, clock, pin, cell, arrival = fields
+                sinks.setdefault(clock, []).append((pin, cell, float(arrival)))
+            elif fields[0] == "reset":
+                _, clock, pin, arrival, start, start_clock = fields
+                resets.setdefault(clock, []).append((pin, float(arrival), start, start_clock))
+            elif fields[0] == "reset_pins":
+                reset_pins[fields[1]] = int(fields[2])
+            else:
+                raise ValueError(fields[0])
+        except ValueError:
+            raise kit.CannotRun(f"{path}:{number}: unparsed line")
+    if not sinks:
+        raise kit.CannotRun(f"{path}: no clock sinks")
+    return sinks, resets, reset_pins
+
+
+def judge(args, corner, data):
+    sinks, resets, reset_pins = data
+    rows = []
+    misses = []
+    for clock in sorted(sinks):
+        timed = [(pin, cell, arrival) for pin, cell, arrival in sinks[clock] if math.isfinite(arrival)]
+        if len(timed) < len(sinks[clock]):
+            misses.append(f"{corner} {clock}: {len(sinks[clock]) - len(timed)} clock pins without arrival")
+        if not timed:
+            misses.append(f"{corner} {clock}: no timed clock pin")
+            continue
+        # Skew is taken over the whole domain (latest minus earliest late arrival), which bounds every pair's skew.
+        latest = max(timed, key=lambda item: item[2])
+        earliest = min(timed, key=lambda item: item[2])
+        skew = latest[2] - earliest[2]
+        macros = sum(1 for _, cell, _ in timed if cell.startswith("RM_"))
+
+        # Release is timed from the domain's own synchronizers. Paths from other clocks or from the raw reset ports
+        # end at the synchronizers' own clears, which the release does not pass through.
+        released = [item for item in resets.get(clock, []) if item[3] == clock and math.isfinite(item[1])]
+        if released:
+            last = max(released, key=lambda item: item[1])
+            first = min(released, key=lambda item: item[1])
+            spread = last[1] - first[1]
+            sources = len({item[2] for item in released})
+        else:
+            last = first = None
+            spread = float("nan")
+            sources = 0
+            misses.append(f"{corner} {clock}: no reset release path")
+
+        rows.append({
+            "clock": clock, "sinks": len(timed), "macros": macros,
+            "insertion": latest[2], "earliest": earliest[2], "skew": skew,
+            "latest_pin": latest[0], "earliest_pin": earliest[0],
+            "reset_pins": len(released), "reset_sources": sources,
+            "tied": reset_pins.get(clock, 0) - len(resets.get(clock, [])),
+            "spread": spread, "first": first, "last": last,
+        })
+        if latest[2] > args.insertion:
+            misses.append(f"{corner} {clock} insertion {latest[2]:.3f} ns > {args.insertion}")
+        if skew > args.skew:
+            misses.append(f"{corner} {clock} skew {skew:.3f} ns > {args.skew}")
+        if released and spread > args.reset_spread:
+            misses.append(f"{corner} {clock} reset spread {spread:.3f} ns > {args.reset_spread}")
+    return rows, misses
+
+
+def write_report(path, args, results, misses):
+    with open(path, "w") as report:
+        report.write(f"database {args.db}\nconstraints {args.sdc}\n")
+        report.write(f"targets: skew {args.skew} ns, insertion {args.insertion} ns, reset spread {args.reset_spread} ns\n")
+        for corner, (parasitics, rows) in results.items():
+            report.write(f"\n{corner} corner, parasitics {parasitics}, late arrivals with the constraints' derates\n")
+            report.write(f"{'clock':10} {'sinks':>6} {'macros':>6} {'insert':>8} {'earliest':>8} {'skew':>7} "
+                         f"{'resets':>7} {'sources':>7} {'spread':>7}\n")
+            for row in rows:
+                report.write(f"{row['clock']:10} {row['sinks']:6d} {row['macros']:6d} {row['insertion']:8.3f} "
+                             f"{row['earliest']:8.3f} {row['skew']:7.3f} {row['reset_pins']:7d} "
+                             f"{row['reset_sources']:7d} {row['spread']:7.3f}\n")
+            for row in rows:
+                report.write(f"  {row['clock']}: latest clock pin {row['latest_pin']}, earliest {row['earliest_pin']}\n")
+                if row["first"]:
+                    report.write(f"  {row['clock']}: reset first at {row['first'][0]} from {row['first'][2]}, "
+                                 f"last at {row['last'][0]} from {row['last'][2]}\n")
+                if row["tied"]:
+                    report.write(f"  {row['clock']}: {row['tied']} reset pins without a timed release "
+                                 f"(tied, or cleared from a port)\n")
+        for line in misses:
+            report.write(f"MISS {line}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--db", required=True, help="database (.odb) or DEF of a stage with a clock tree")
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(kit.CORNERS))
+    parser.add_argument("--parasitics", default="auto", choices=["auto", "placement", "extract"])
+    parser.add_argument("--spef-slow")
+    parser.add_argument("--spef-fast")
+    parser.add_argument("--skew", type=float, default=0.6)
+    parser.add_argument("--insertion", type=float, default=2.7)
+    parser.add_argument("--reset-spread", type=float, default=1.5)
+    parser.add_argument("--out", default="build/checks/clock_tree")
+    args = parser.parse_args()
+
+    try:
+        kit.require(args.db, args.sdc)
+        os.makedirs(args.out, exist_ok=True)
+        results = {}
+        misses = []
+        for corner in args.corners:
+            data, parasitics = measure(args, corner)
+            rows, corner_misses = judge(args, corner, data)
+            results[corner] = (parasitics, rows)
+            misses += corner_misses
+    except kit.CannotRun as reason:
+        kit.cannot_run(NAME, reason)
+
+    report = os.path.join(args.out, "clock_tree.rpt")
+    write_report(report, args, results, misses)
+    worst = {key: max(row[key] for _, rows in results.values() for row in rows) for key in ("skew", "insertion")}
+    spreads = [row["spread"] for _, rows in results.values() for row in rows if math.isfinite(row["spread"])]
+    text = (f"worst skew {worst['skew']:.3f} ns, insertion {worst['insertion']:.3f} ns, reset spread "
+            f"{max(spreads) if spreads else float('nan'):.3f} ns over {', '.join(args.corners)} on {args.db}; "
+            f"table in {report}")
+    if misses:
+        text += f"; {len(misses)} misses, first: {misses[0]}"
+    kit.finish(NAME, not misses, text)
+
+
+if __name__ == "__main__":
+    main()
