@@ -19,37 +19,35 @@ spef_options = $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CH
 
 CHECKS := check-scan check-four-state check-clock-tree check-sram-hold check-gate-closures check-floorplan-final
 
-.PHONY: checks checks-test $(CHECKS)
+check-scan_command = python3 scripts/checks/scan_shift.py --stitched $(CHECK_STITCHED) --netlist $(CHECK_NETLIST) \
+  --chains-report $(dir $(CHECK_STITCHED))reports/chains.rpt --out $(CHECK_OUT)/scan_shift
 
-# Every check runs; any miss fails the target.
-checks:
-	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	[ -z "$$failed" ] || { echo "checks missed:$$failed"; exit 1; }
+check-four-state_command = python3 scripts/checks/four_state.py --out $(CHECK_OUT)/four_state
 
-check-scan:
-	python3 scripts/checks/scan_shift.py --stitched $(CHECK_STITCHED) --netlist $(CHECK_NETLIST) \
-	  --chains-report $(dir $(CHECK_STITCHED))reports/chains.rpt --out $(CHECK_OUT)/scan_shift
+check-clock-tree_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
+  --out $(CHECK_OUT)/clock_tree
 
-check-four-state:
-	python3 scripts/checks/four_state.py --out $(CHECK_OUT)/four_state
-
-check-clock-tree:
-	TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
-	  --out $(CHECK_OUT)/clock_tree
-
-check-sram-hold:
-	TIMER="$(PNR_TOOL)" python3 scripts/checks/sram_hold.py --db "$(CHECK_DB)" $(spef_options) \
-	  --out $(CHECK_OUT)/sram_hold
+check-sram-hold_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/sram_hold.py --db "$(CHECK_DB)" $(spef_options) \
+  --out $(CHECK_OUT)/sram_hold
 
 # The log of sign-off's own bench run, which make signoff runs ahead of these checks
 CHECK_BENCH_LOG ?= build/signoff/$(CHECK_DESIGN)/bench/run.test=stop_restart.log
-check-gate-closures:
-	python3 scripts/checks/gate_closures.py --log "$(CHECK_BENCH_LOG)"
+check-gate-closures_command = python3 scripts/checks/gate_closures.py --log "$(CHECK_BENCH_LOG)"
 
-check-floorplan-final:
-	@test -f "$(CHECK_DEF)" || { echo "floorplan check: FAIL cannot run: missing input $(CHECK_DEF)"; exit 2; }
-	python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --settings flow/settings.tcl \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(CHECK_OUT)/floorplan_check.rpt
+check-floorplan-final_command = { test -f "$(CHECK_DEF)" || \
+  { echo "floorplan check: FAIL cannot run: missing input $(CHECK_DEF)"; exit 2; }; } && \
+  python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --settings flow/settings.tcl \
+  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(CHECK_OUT)/floorplan_check.rpt
+
+.PHONY: checks checks-test $(CHECKS)
+
+$(CHECKS):
+	$($@_command)
+
+# Every check runs, and any miss fails the target.
+checks:
+	@failed=""; $(foreach check,$(CHECKS),( $($(check)_command) ) || failed="$$failed $(check)";) \
+	[ -z "$$failed" ] || { echo "checks missed:$$failed"; exit 1; }
 
 checks-test:
 	TIMER="$(PNR_TOOL)" tests/checks/run.sh
