@@ -143,10 +143,11 @@ model-test:
 
 # Each unit test prints its own summary; every one runs, and any failure fails the target.
 unit-test:
+	@mkdir -p build/unit
 	@failed=""; for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$test .sh); echo "== $$name"; \
-	  BUILD_DIR=$(abspath build/unit/$$name) bash $$test > build/unit-$$name.log 2>&1 || failed="$$failed $$name"; \
-	  tail -n 1 build/unit-$$name.log; done; \
+	  BUILD_DIR=$(abspath build/unit/$$name) bash $$test > build/unit/$$name.log 2>&1 || failed="$$failed $$name"; \
+	  tail -n 1 build/unit/$$name.log; done; \
 	[ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
 
 bench:
