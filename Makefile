@@ -13,6 +13,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include scripts/checks/checks.mk
 
 # Kit
 # The standard cells' technology LEF, cell LEF and Liberty are the IHP platform's copies that sign-off reads:

@@ -33,29 +33,29 @@ found() {
 
 # Scan shift: chain 5 has a flop whose scan enable is tied low
 expect scan_enable_tied 1 "chain 5 gave" \
-    python3 scripts/checks/scan_shift.py --stitched tests/checks/scan_enable_tied.v --out $work/scan_enable_tied
+    python3 scripts/checks/scan_shift.py --stitched tests/cases/checks/scan_enable_tied.v --out $work/scan_enable_tied
 
 # Four-state: an error response from a register without reset
 expect unreset_response 1 "hresp unknown" \
-    python3 scripts/checks/four_state.py --rtl tests/checks/unreset_response.sv --orders together --out $work/unreset_response
+    python3 scripts/checks/four_state.py --rtl tests/cases/checks/unreset_response.sv --orders together --out $work/unreset_response
 
 # Clock tree: a far flop behind two delay cells, its reset behind four more
 expect clock_skew 1 "skew 1\.[0-9]* ns > 0.6" \
-    python3 scripts/checks/clock_tree.py --db tests/checks/skewed.def --sdc tests/checks/skewed.sdc --out $work/clock_skew
+    python3 scripts/checks/clock_tree.py --db tests/cases/checks/skewed.def --sdc tests/cases/checks/skewed.sdc --out $work/clock_skew
 found reset_spread "reset spread 2\.[0-9]* ns > 1.5" $work/clock_skew/clock_tree.rpt
 
 # SRAM hold: an address launched on the early clock into a macro on the late one
 expect sram_hold 1 "A_ADDR\[0\] hold -" \
-    python3 scripts/checks/sram_hold.py --db tests/checks/skewed.def --sdc tests/checks/skewed.sdc --out $work/sram_hold
+    python3 scripts/checks/sram_hold.py --db tests/cases/checks/skewed.def --sdc tests/cases/checks/skewed.sdc --out $work/sram_hold
 
 # Gate closures: a gap in which the gate stayed open, and a log cut short
 expect gap_open 1 "gate stayed open in the gap after tick 5452" \
-    python3 scripts/checks/gate_closures.py --log tests/checks/gap_open.log
-expect cut_short 2 "cannot run" python3 scripts/checks/gate_closures.py --log tests/checks/cut_short.log
+    python3 scripts/checks/gate_closures.py --log tests/cases/checks/gap_open.log
+expect cut_short 2 "cannot run" python3 scripts/checks/gate_closures.py --log tests/cases/checks/cut_short.log
 
 # The simulator keeps a flop behind zero-delay clock buffers on its old input, which the scan shift relies on.
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 expect clock_tree_race 0 "RACE PASS" sh -c "tools/simulate.sh $work/race/simulation.log clock_tree_race \
-    $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v tests/checks/clock_tree_race.sv && cat $work/race/simulation.log"
+    $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v tests/cases/checks/clock_tree_race.sv && cat $work/race/simulation.log"
 
 [ $failures -eq 0 ] && echo "check tests: PASS" || { echo "check tests: FAIL"; exit 1; }
