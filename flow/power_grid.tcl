@@ -6,6 +6,7 @@ set reports $::env(REPORT_DIR)
 
 open_stage $::env(STAGE_DIR)/../floorplan/floorplan.odb
 set block [ord::get_db_block]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -17,14 +18,17 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Core grid, with the block's supply pins on the vertical straps
-# Metal5 straps over the standard cells leave the rails beside them without vias to TopMetal1, which the grid
-# builder reports as channels it cannot repair, so the rails join TopMetal1 directly and Metal5 is kept for the
-# SRAMs.
+# The rails join TopMetal1 through via stacks, and a stack cannot pass a Metal5 strap. A strap laid over a rail
+# leaves that rail with no via along its whole length, which the grid builder reports as a channel it cannot
+# repair (PDN-0179). The Metal5 straps therefore lie midway between two rails, half a row off the pitch.
 define_pdn_grid -name core -pins $strap_vertical_layer -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_horizontal_layer -width $strap_horizontal_width \
+    -pitch $strap_horizontal_pitch -offset [expr {$strap_horizontal_pitch / 2 + $row_height / 2}] -extend_to_boundary
 add_pdn_stripe -grid core -layer $strap_vertical_layer -width $strap_vertical_width \
     -pitch $strap_vertical_pitch -offset [expr {$strap_vertical_pitch / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $strap_vertical_layer]
+add_pdn_connect -grid core -layers [list $strap_horizontal_layer $strap_vertical_layer]
 
 # SRAMs: their supply pins run upright on Metal4, so Metal5 straps cross them and join the TopMetal1 straps.
 # Without a halo round the macro grids the rails beside the macros are left unjoined (channel repair fails).

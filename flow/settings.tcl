@@ -45,6 +45,8 @@ set signal_layer_top Metal5
 # Power grid
 set rail_width 0.44
 set strap_horizontal_layer Metal5
+set strap_horizontal_width 2.2
+set strap_horizontal_pitch 75.6
 set strap_vertical_layer TopMetal1
 set strap_vertical_width 2.2
 set strap_vertical_pitch 75.6
