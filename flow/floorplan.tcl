@@ -185,10 +185,10 @@ set ring_height [um [[[lindex $ring_insts 0] getMaster] getHeight]]
 set grid_width [um [[[lindex $grid_insts 0] getMaster] getWidth]]
 set grid_height [um [[[lindex $grid_insts 0] getMaster] getHeight]]
 
-# North arm: three ring macros against the notch's west edge, from the top: R0 and MX facing one channel, then an
-# R0 whose pins face the inner corner.
+# North arm: three ring macros beside the notch's west edge, a corridor apart, from the top: R0 and MX facing one
+# channel, then an R0 whose pins face the inner corner.
 lassign [lrange $ring_insts 0 2] north_top north_middle north_bottom
-set north_x [expr {$inner_x - $ring_width}]
+set north_x [expr {$inner_x - $ring_width - $north_corridor}]
 set top_y [expr {$height - $margin_y - $ring_height}]
 set pair_channel [channel_of $north_top $north_middle]
 set middle_y [expr {$top_y - $pair_channel - $ring_height}]

@@ -14,6 +14,9 @@ set core_margin 10.0
 # The polygon outline is kept as an option: the abstract written from it blocks the whole notch.
 set outline box
 set ring_corner_gap 150.0
+# Room between the north arm and the notch for the read data of the two upper ring macros, whose channel has no
+# other way out to the east
+set north_corridor 40.0
 set macro_gap 20.0
 set channel_min 40.0
 set channel_track_use 0.7
