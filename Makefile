@@ -28,6 +28,10 @@ export MACRO_LEFS := $(foreach m,$(MACROS),$(SRAM)/lef/$(m).lef)
 export SLOW_CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export SLOW_MACRO_LIBS := $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib)
 export SLOW_LIBS := $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
+export FAST_CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export FAST_MACRO_LIBS := $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_fast_1p32V_m55C.lib)
+export FAST_LIBS := $(FAST_CELL_LIB) $(FAST_MACRO_LIBS)
+export TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(MACROS),$(SRAM)/lib/$(m)_typ_1p20V_25C.lib)
 export RC_SCRIPT := $(PLATFORM)/setRC.tcl
 export SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -37,6 +41,7 @@ export DESIGN_TOP := $(DESIGN)
 export RTL_FILES := $(call design_field,["files"])
 export RTL_INCLUDES := $(call design_field,.get("inc") or [])
 export FUNC_SDC
+export SHIFT_SDC
 export SYNTH_SDC := $(FUNC_SDC)
 export SYNTH_THREADS
 export FLOW_DIR := flow
@@ -56,7 +61,8 @@ define stamp
 endef
 
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow eqcheck early floorplan-check \
-        floorplan-check-test picture clean-flow
+        floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
+        routed-picture signoff
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -94,6 +100,60 @@ stitch: $(BUILD)/stitch/stitch.odb
 detail: $(BUILD)/detail/detail.odb
 place: detail
 
+# From the placed design to the routed one. The stages from the clock trees on time both modes at both corners.
+SCENE_INPUTS := $(FAST_LIBS) $(SHIFT_SDC) flow/report.tcl
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+$(eval $(call stage,resets,flow/reset_trees.tcl,$(BUILD)/detail/detail.odb flow/trees.tcl))
+$(eval $(call stage,clocks,flow/clock_tree.tcl,$(BUILD)/resets/resets.odb flow/trees.tcl $(SCENE_INPUTS)))
+$(eval $(call stage,repair,flow/repair.tcl,$(BUILD)/clocks/clocks.odb flow/trees.tcl $(SCENE_INPUTS)))
+$(eval $(call stage,groute,flow/global_route.tcl,$(BUILD)/repair/repair.odb $(SCENE_INPUTS)))
+$(eval $(call stage,route,flow/detail_route.tcl,$(BUILD)/groute/groute.odb $(SCENE_INPUTS)))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/route/route.odb $(SCENE_INPUTS) $(RCX_RULES)))
+$(eval $(call stage,fill,flow/fill.tcl,$(BUILD)/eco/eco.odb))
+
+# Final database, netlist, DEF, SPEF and SDC of each mode
+FINAL_SOURCE := $(BUILD)/fill/fill.odb
+FINAL_INPUTS := $(FINAL_SOURCE) flow/final.tcl flow/trees.tcl $(SCENE_INPUTS) $(FLOW_SCRIPTS) $(KIT_FILES) $(RCX_RULES)
+$(BUILD)/final/inputs.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS),$(PNR_TOOL) $(FUNC_SDC))
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
+	$(call pnr_run,flow/final.tcl,$(BUILD)/final,stage,FINAL_SOURCE=$(FINAL_SOURCE))
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts, streamed by KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach m,$(MACROS),$(SRAM)/gds/$(m).gds)
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/final.odb flow/stream_gds.py $(CELL_GDS) $(MACRO_GDS)
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(BUILD)/final/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $(BUILD)/final/part.gds \
+	  > $(BUILD)/final/stream.log 2>&1 || { grep -v "^Warning" $(BUILD)/final/stream.log | tail -5; exit 1; }
+	grep "^signal vias" $(BUILD)/final/stream.log
+	mv $(BUILD)/final/part.gds $@
+
+# Hand-off views: Liberty for each corner, each in a session of its own, from an SDC without the driving cells,
+# and the abstract with the notch free
+VIEWS := $(BUILD)/views
+CORNER_LIBS_slow := $(SLOW_LIBS)
+CORNER_LIBS_typ := $(TYP_LIBS)
+CORNER_LIBS_fast := $(FAST_LIBS)
+$(VIEWS)/func_views.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS)
+	sed -e '/set_driving_cell/d' $< > $@
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/final.odb $(VIEWS)/func_views.sdc flow/views.tcl
+	$(call pnr_run,flow/views.tcl,$(VIEWS),views_$*,VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_SDC=$(VIEWS)/func_views.sdc)
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+views: $(foreach c,slow typ fast,$(VIEWS)/$(DESIGN)_$(c).lib) $(VIEWS)/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds
+
+resets: $(BUILD)/resets/resets.odb
+clocks: $(BUILD)/clocks/clocks.odb
+repair: $(BUILD)/repair/repair.odb
+groute: $(BUILD)/groute/groute.odb
+route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
+fill: $(BUILD)/fill/fill.odb
+final: $(BUILD)/final/final.odb
+gds: $(BUILD)/final/$(DESIGN).gds
+
 # CI: through global placement and the scan stitch. Illegal macros stop the floorplan and unconnected supplies the
 # grid; here the run fails on a constraint that matches nothing, in either mode, and on an endpoint that no mode
 # constrains (scan paths are false in func and timed in shift).
@@ -129,9 +189,21 @@ doc/placed.png: $(BUILD)/detail/detail.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/detail/placed.def PICTURE_PNG=$(BUILD)/detail/placed.png $(call gui_run,flow/picture.tcl,$(BUILD)/detail/picture.log)
 	convert $(BUILD)/detail/placed.png -colors 16 -strip $@
 
+routed-picture: doc/routed.png
+doc/routed.png: $(BUILD)/final/final.odb flow/routed_picture.tcl
+	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_PNG=$(BUILD)/final/routed.png \
+	  $(call gui_run,flow/routed_picture.tcl,$(BUILD)/final/picture.log)
+	convert $(BUILD)/final/routed.png -colors 32 -strip $@
+
+# Sign-off: every result rebuilt to GDS, then the whole run
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+signoff: views
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
-	  $(BUILD)/stitch $(BUILD)/detail $(BUILD)/eqcheck
+	  $(BUILD)/stitch $(BUILD)/detail $(BUILD)/eqcheck $(BUILD)/resets $(BUILD)/clocks $(BUILD)/repair $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/fill \
+	  $(BUILD)/final $(VIEWS)
 
 # Verification
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

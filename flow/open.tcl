@@ -25,6 +25,35 @@ proc save_stage {name} {
     write_db $::env(STAGE_DIR)/$name.odb
 }
 
+# Both modes at the slow and the fast corner, for the stages from the clock trees on
+set scenes {func_slow func_fast shift_slow shift_fast}
+proc open_scenes {database} {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] { read_liberty $lib }
+    read_db $database
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    define_scene func_slow -mode func -liberty $::env(SLOW_LIBS)
+    define_scene func_fast -mode func -liberty $::env(FAST_LIBS)
+    define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+    source $::env(RC_SCRIPT)
+}
+
+proc propagate_clocks {} {
+    foreach scene {func_slow shift_slow} {
+        set_scene $scene
+        set_propagated_clock [all_clocks]
+    }
+    set_scene func_slow
+}
+
+# The port budgets follow the trees' mean arrival, so the constraints are read again once the wires are known.
+proc reread_constraints {} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    propagate_clocks
+}
+
 # Tool-specific additions at named points of a stage
 proc run_hooks {point} {
     if {![info exists ::env(HOOK_DIR)]} return

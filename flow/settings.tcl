@@ -44,6 +44,7 @@ set south_pins {clk_core rst_core_n clk_ncr rst_ncr_n h* clk_scan test_mode scan
 # Routing
 set signal_layer_bottom Metal1
 set signal_layer_top Metal5
+set clock_layer_bottom Metal2
 
 # Power grid
 set rail_width 0.44
@@ -72,3 +73,44 @@ set tie_low sg13g2_tielo/L_LO
 set tie_high sg13g2_tiehi/L_HI
 set place_density 0.62
 set setup_margin 0.0
+
+# Repair on the clock trees
+set port_buffer sg13g2_buf_4
+# Hold into IHP's SRAMs needed a margin of 0.1 ns.
+set hold_margin 0.1
+
+# Clock trees
+set clock_mux_cell sg13g2_mux2_*
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_clock clk_scan
+set clock_fanout 8
+# Leaf groups wider than this, in um across plus up, gave slow clock edges where registers are sparse.
+set clock_leaf_span 80
+set clock_gate_levels 3
+set clock_leaf_buffer sg13g2_buf_8
+set clock_tree_buffer sg13g2_buf_16
+set clock_port_buffer sg13g2_buf_16
+set clock_pad_buffer sg13g2_buf_4
+set clock_pad_delay 0.15
+set clock_balance_rounds 10
+
+# Reset trees
+set reset_fanout 8
+set reset_leaf_buffer sg13g2_buf_4
+set reset_tree_buffer sg13g2_buf_8
+set reset_inverter sg13g2_inv_4
+
+# Global routing
+# Capacity kept back on each layer, as a share of its tracks. The lower layers keep more for pin access. The
+# corridor between the north arm and the notch carries about 200 nets north and south, so the upright layers keep
+# little back.
+set layer_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Routed ECO
+# Extracted wires moved hold by up to 0.13 ns against the global routes' estimate.
+set eco_hold_margin 0.05
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

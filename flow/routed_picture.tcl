@@ -1,0 +1,20 @@
+# Picture of the routed layout
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Regions" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+# Without an area the offscreen window has no size yet, and the image stays empty.
+set die [[ord::get_db_block] getDieArea]
+set scale [expr {1.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value * $scale} }]
+save_image -area $area -width 900 $::env(PICTURE_PNG)
