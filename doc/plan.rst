@@ -216,13 +216,16 @@ waits for samples that are not yet in the ring. Bursts are processed one at a ti
 
 With the decoder always ready, the count is exact. The search takes
 ``2 x Q x 512 + 92`` cycles (the 92 load the chip lines, fill the pipeline and
-drain the last pass), the peak picker 529, and tracking ``K + 2 x K / 32 + 4``
+drain the last pass), the peak picker 529, and tracking ``K + 2 x K / 32 + 12``
 for ``K = 512 + 128 x nsym`` steps, because each loop update holds the reads
-for two cycles. So at C = 8 a full burst (``nsym`` = 28) counts
-16,476 + 529 + 4,356 = 21,361 cycles, against the 24,064 cycles of a
-4,096-sample slot at 20 Msps, and a burst that is not detected counts 17,005.
-Cycles in which the decoder holds ``dec_ready`` low and stalls tracking do
-count.
+for two cycles. So at C = 8 a burst of two payload symbols counts
+16,476 + 529 + 828 = 17,833 cycles, a full burst (``nsym`` = 28) 21,369, and a
+burst that is not detected 17,005, against the 24,064 cycles of a
+4,096-sample slot at 20 Msps. Cycles in which the decoder holds ``dec_ready``
+low and stalls tracking do count. A cycle in which tracking waits for a sample
+is left out even when a loop update holds it too, so a full burst in
+consecutive slots, whose tracking catches up with the writer near its end,
+counts a few cycles less (21,361 in the workload run).
 
 Units
 -----
