@@ -5,3 +5,8 @@ synthesis_c8,3005bf2,synthesis,-0.81,,,,,1796074,41208
 placement_c8,5161ea8,detailed placement,1.013,0.000,-0.250,,,1965896,46698
 placement_c8_unit_areas,bfd14f9,detailed placement,1.015,0.000,-0.293,,,1984129,48217
 mutants_first,7f545e8,RTL (coverage and mutants),,,,,,,
+grid_metal5,f1db497,detailed placement,1.015,0.000,-0.293,,,1984105,
+clock_trees_tool,657f89b,clock trees (tool's builder),0.110,,-0.350,,,,
+first_route,657f89b,global route,,,,10585,,,
+route_ties_corridor,d63b88d,global route,2.780,0.000,0.088,30,,,
+layout_d63b88d,d63b88d,final (extracted),2.264,0.000,0.073,30,0,2077111,54868
