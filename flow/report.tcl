@@ -13,8 +13,11 @@ proc scene_slack {scene delay {to {}}} {
         incr failing
     }
     if {$worst eq ""} {
-        set path [lindex [find_timing_paths {*}$options] 0]
-        set worst [expr {$path eq "" ? "-" : [list [get_property $path slack]]}]
+        set worst "-"
+        foreach path [find_timing_paths {*}$options -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "-" || $slack < $worst} { set worst $slack }
+        }
     }
     list $worst $total $failing
 }

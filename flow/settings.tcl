@@ -109,7 +109,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 
 # Routed ECO
-# Extracted wires moved hold by up to 0.13 ns against the global routes' estimate.
+# Extraction took up to 0.2 ns of hold from the scan paths against the global routes' estimate.
 set eco_hold_margin 0.05
 
 # Fill
