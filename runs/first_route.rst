@@ -63,13 +63,16 @@ Timing from global route to extraction
 ========================  ===========  ===========  ===========  ===========
 slack (ns)                global route routed       after ECO    final
 ========================  ===========  ===========  ===========  ===========
-setup, func, slow         2.780        3.006        2.264        2.264
-hold, func, fast          0.244        0.246        0.246        0.246
+setup, func, slow         0.822        0.790        0.790        0.790
+hold, func, fast          0.088        0.072        0.073        0.073
 hold, shift, slow         0.192        0.108        0.160        0.160
 hold, shift, fast         0.088        0.025        0.073        0.073
 ========================  ===========  ===========  ===========  ===========
 
-Extraction took up to 0.13 ns of hold from the scan paths in shift, where clk_scan reaches every domain and the
+The setup figure is the read of ring bank 1 into its capture register, whose clock to data out of 6.8 ns binds the
+core clock as the plan expected.
+
+Extraction took 0.06 to 0.2 ns of hold from the scan paths in shift, where clk_scan reaches every domain and the
 chains' flop-to-flop paths are short. In the first full run two endpoints missed by 0.015 and 0.025 ns, so the
 routed ECO stage repairs hold on the extracted wires with a 0.05 ns margin and routes the changed nets again.
 Before that run the scan clock also passed a ``buf_1`` that placement had put on the clk_scan port, since the

@@ -8,5 +8,5 @@ mutants_first,7f545e8,RTL (coverage and mutants),,,,,,,
 grid_metal5,f1db497,detailed placement,1.015,0.000,-0.293,,,1984105,
 clock_trees_tool,657f89b,clock trees (tool's builder),0.110,,-0.350,,,,
 first_route,657f89b,global route,,,,10585,,,
-route_ties_corridor,d63b88d,global route,2.780,0.000,0.088,30,,,
-layout_d63b88d,d63b88d,final (extracted),2.264,0.000,0.073,30,0,2077111,54868
+route_ties_corridor,d63b88d,global route,0.822,0.000,0.088,30,,,
+layout_d63b88d,d63b88d,final (extracted),0.790,0.000,0.073,30,0,2077111,54868
