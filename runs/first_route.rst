@@ -69,7 +69,7 @@ hold, shift, slow         0.192        0.108        0.160        0.160
 hold, shift, fast         0.088        0.025        0.073        0.073
 ========================  ===========  ===========  ===========  ===========
 
-The setup figure is the read of ring bank 1 into its capture register, whose clock to data out of 6.8 ns binds the
+The setup figure is the read of ring bank 3 into its capture registers, whose clock to data out of 6.8 ns binds the
 core clock as the plan expected.
 
 Extraction took 0.06 to 0.2 ns of hold from the scan paths in shift, where clk_scan reaches every domain and the
