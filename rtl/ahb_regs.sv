@@ -221,7 +221,7 @@ module ahb_regs (
       tp_nsym <= '0;
       window_lead <= 16'h0100;
       wake_lead <= 16'h0080;
-      threshold <= 8'h40;
+      threshold <= 8'hA0;
       loop_fields <= 16'h7482;
       for (int c = 0; c < 16; c++) begin
         code_words[c] <= '0;

@@ -347,7 +347,7 @@ module ahb_regs_tb;
     expect_read(TP_TICK, 32'h0, "TP_TICK");
     expect_read(TP_PUSH, 32'h0, "TP_PUSH");
     expect_read(TP_LEADS, 32'h0080_0100, "TP_LEADS");
-    expect_read(DETECT, 32'h40, "DETECT");
+    expect_read(DETECT, 32'hA0, "DETECT");
     expect_read(LOOP, 32'h7482, "LOOP");
     for (int c = 0; c < 16; c++) begin
       expect_read(CODE + 12'(4 * c), 32'h0, "CODE");
