@@ -29,6 +29,20 @@ RECORD_WORDS = 40
 SLOT = 4096
 LEAD_IN = 256
 TAIL = 256
+RING_SAMPLES = 6144
+OVERRUN_LIMIT = RING_SAMPLES - 64
+
+# kt of 3 instead of 4, so that a fractional delay moves adj within a burst of 12 symbols
+MARGINS_LOOP = 0x00007382
+
+# Spare words at the end of each expected record
+LAST_SAMPLE_WORD = RECORD_WORDS - 2
+CYCLES_WORD = RECORD_WORDS - 1
+
+# Fixed parts of the burst cycle count
+SEARCH_OVERHEAD = 92
+PEAK_CYCLES = 529
+TRACK_OVERHEAD = 4
 
 
 SYMBOL_POINTS = [1, 1j, -1, -1j]
@@ -51,11 +65,26 @@ def make_codes():
 
 
 class Burst:
-    def __init__(self, start, code, nsym, absent=False):
+    """A burst of a scene. start is where the plan puts it, and the source aligns to it.
+
+    delay moves the waveform by that many samples (a fraction too) against start. freq and phase,
+    when given, replace the random ones. A decoy is sent but never planned, a weak burst may go
+    either way at detection, and the payload symbols in fade are sent silent.
+    """
+
+    def __init__(self, start, code, nsym, absent=False, decoy=False, weak=False, freq=None, phase=None,
+                 delay=0.0, amplitude=AMPLITUDE, fade=()):
         self.start = start
         self.code = code
         self.nsym = nsym
         self.absent = absent
+        self.decoy = decoy
+        self.weak = weak
+        self.freq_given = freq
+        self.phase_given = phase
+        self.delay = delay
+        self.amplitude = amplitude
+        self.fade = fade
         self.symbols = []
         self.freq = 0.0
         self.phase = 0.0
@@ -65,8 +94,8 @@ class Burst:
         return model.PREAMBLE + model.SYMBOL * self.nsym
 
     @property
-    def flags(self):
-        return 2 if self.absent else 1
+    def clean(self):
+        return not (self.absent or self.weak or self.fade)
 
 
 class Scene:
@@ -97,26 +126,84 @@ def scenes():
     long_burst = Burst(LEAD_IN, int(rng.randint(8)), 28)
     overrun = [long_burst, Burst(LEAD_IN + SLOT, int(rng.randint(8)), 1)]
 
+    # Small margins. The case is played from sample count 0, so a stream index is also a ring
+    # sample address modulo 6,144. Bins 0 and 4 lead their bin group, and the integer parts of
+    # the delays put the peaks of those bursts on different phases of a pass.
+    target_code = int(rng.randint(8))
+    target = Burst(6496, target_code, 12, freq=model.BIN_INC[4], delay=3.4)
+
+    # A strong decoy of the same code, one ring length before the target, which lines up with
+    # phase 10 of the target's window at the usual marker offset of +2. A search that read a
+    # sample before it was written would find the decoy there.
+    decoy_start = target.start + 2 - model.WINDOW_LEAD + 10 - RING_SAMPLES
+    decoy = Burst(decoy_start, target_code, 0, decoy=True, freq=100.0, amplitude=2 * AMPLITUDE)
+
+    # The wrap burst's search window crosses ring sample address 6,143 for every marker offset,
+    # and its preamble lies wholly after the crossing.
+    wrap = Burst(2 * RING_SAMPLES + 22, int(rng.randint(8)), 12, freq=model.BIN_INC[4], delay=4.4)
+    for offset in OFFSETS:
+        window = (wrap.start + offset - model.WINDOW_LEAD) % RING_SAMPLES
+        crosses = window + model.PHASES + model.PASS_LENGTH > RING_SAMPLES
+        if not (crosses and window + model.WINDOW_LEAD >= RING_SAMPLES):
+            raise SystemExit("the wrap burst's window does not cross the end of the ring")
+
+    margins = [
+        decoy,
+        Burst(1200, int(rng.randint(8)), 12, freq=model.BIN_INC[0], delay=2.4),
+        target,
+        wrap,
+        # near the detection threshold, with the peak on an even and an odd phase
+        Burst(15700, int(rng.randint(8)), 2, weak=True, amplitude=2.6),
+        Burst(18700, int(rng.randint(8)), 2, weak=True, amplitude=2.4, delay=1.0),
+        # a deep fade in the payload, in which the carrier loop runs on noise alone
+        Burst(21700, int(rng.randint(8)), 28, fade=range(6, 22), phase=0.75),
+        Burst(25900, int(rng.randint(8)), 12, freq=model.BIN_INC[0], delay=1.4),
+    ]
+
+    # The third overrun burst is held not ready after its header. With eight symbols tracking
+    # has read its last sample when the link fills, so the overrun is measured from that
+    # sample. The odd start puts it on an even sample, where the write count, which moves a
+    # word at a time, meets the limit exactly.
+    held = Burst(12001, int(rng.randint(8)), 8)
+    overrun.append(held)
+
     return [
         Scene("workload", 101, workload, LEAD_IN + 4 * SLOT + TAIL),
         Scene("gaps", 102, gaps, gaps[-1].start + gaps[-1].length + TAIL),
         Scene("codes", 103, codes, codes[-1].start + codes[-1].length + TAIL),
         Scene("mixed", 104, mixed, follower.start + follower.length + TAIL),
-        Scene("overrun", 105, overrun, LEAD_IN + 9216),
+        Scene("overrun", 105, overrun, held.start + held.length + OVERRUN_LIMIT + 2 * TAIL),
+        Scene("margins", 106, margins, 29600, loop=MARGINS_LOOP),
     ]
 
 
-def burst_signal(code, symbols, freq, phase, start):
-    """Complex baseband of one burst before noise and quantization."""
+def burst_signal(code, symbols, freq, phase, start, delay=0.0, amplitude=AMPLITUDE, fade=()):
+    """Complex baseband of one burst before noise and quantization.
+
+    A delay with a fraction interpolates linearly between neighbouring samples, which is what a
+    receive filter does to a chip edge, to first order. The waveform then runs on for the delay.
+    """
     length = model.PREAMBLE + model.SYMBOL * len(symbols)
     k = np.arange(length)
     chips = np.array([model.chip(code, offset) for offset in range(model.SYMBOL)])[k % model.SYMBOL]
     data = np.ones(length, dtype=complex)
     for number, value in enumerate(symbols):
         first = model.PREAMBLE + model.SYMBOL * number
-        data[first:first + model.SYMBOL] = SYMBOL_POINTS[value]
+        data[first:first + model.SYMBOL] = 0 if number in fade else SYMBOL_POINTS[value]
+    values = chips * data
+
+    if delay:
+        k = np.arange(length + int(math.ceil(abs(delay))) + 1)
+        position = k - delay
+        whole = np.floor(position).astype(np.int64)
+        fraction = position - whole
+        padded = np.concatenate([[0], values, [0]])
+        before = padded[np.clip(whole + 1, 0, length + 1)]
+        after = padded[np.clip(whole + 2, 0, length + 1)]
+        values = (1.0 - fraction) * before + fraction * after
+
     carrier = np.exp(1j * (2.0 * math.pi * freq * (start + k) / 65536.0 + phase))
-    return AMPLITUDE * math.sqrt(2.0) * chips * data * carrier
+    return amplitude * math.sqrt(2.0) * values * carrier
 
 
 def quantize(signal):
@@ -134,9 +221,14 @@ def synthesize(scene, codes):
         burst.freq = rng.uniform(model.BIN_INC[0], model.BIN_INC[-1])
         burst.phase = rng.uniform(0.0, 2.0 * math.pi)
         burst.symbols = [int(value) for value in rng.randint(0, 4, size=burst.nsym)]
+        if burst.freq_given is not None:
+            burst.freq = burst.freq_given
+        if burst.phase_given is not None:
+            burst.phase = burst.phase_given
         if not burst.absent:
-            waveform = burst_signal(codes[burst.code], burst.symbols, burst.freq, burst.phase, burst.start)
-            signal[burst.start:burst.start + burst.length] += waveform
+            waveform = burst_signal(codes[burst.code], burst.symbols, burst.freq, burst.phase, burst.start,
+                                    burst.delay, burst.amplitude, burst.fade)
+            signal[burst.start:burst.start + len(waveform)] += waveform
 
     return quantize(signal)
 
@@ -150,19 +242,61 @@ def check(burst, offset, beats):
     detected = bool(beats[0][2] & model.DETECTED)
     if burst.absent:
         return ["absent burst detected"] if detected else []
+    if burst.weak:
+        return []
     if not detected:
         return ["not detected"]
 
     problems = []
     start_offset = signed(beats[4][2] & 0xFF, 8)
-    if start_offset != -offset:
+    if abs(start_offset - (burst.delay - offset)) >= 1:
         problems.append(f"start offset {start_offset}")
     soft = [(signed(data >> 8, 8), signed(data & 0xFF, 8)) for _, _, data in beats[6:]]
     decisions = [model.hard_decision(value) for value in soft]
     errors = sum(1 for sent, got in zip(burst.symbols, decisions) if sent != got)
-    if len(decisions) != burst.nsym or errors:
+    if len(decisions) != burst.nsym or (burst.clean and errors):
         problems.append(f"{errors} symbol errors in {len(decisions)} of {burst.nsym}")
     return problems
+
+
+def fade_ties(stream, marker, burst, config, correlators):
+    """Loop updates in the fade whose prompt sum lies within one of the line |PI| = |PQ|."""
+    result = tracked(stream, marker, burst, config, correlators)
+    ties = 0
+    for update in result["updates"]:
+        symbol = (update["step"] - model.PREAMBLE) // model.SYMBOL
+        prompt_i, prompt_q = update["prompt"]
+        if update["step"] >= model.PREAMBLE and symbol in burst.fade and abs(abs(prompt_i) - abs(prompt_q)) <= 1:
+            ties += 1
+    return ties
+
+
+def burst_cycles(detected, nsym, correlators):
+    """Core cycles of a burst with the decoder always ready, as the plan's Throughput section counts them."""
+    search = 2 * math.ceil(model.PHASES / correlators) * model.PASS_LENGTH + SEARCH_OVERHEAD
+    if not detected:
+        return search + PEAK_CYCLES
+    steps = model.PREAMBLE + model.SYMBOL * nsym
+    return search + PEAK_CYCLES + steps + 2 * steps // model.SEGMENT + TRACK_OVERHEAD
+
+
+def tracked(stream, marker, burst, config, correlators):
+    """The model's tracking result of a detected burst, with its peak phase."""
+    window_start = marker - model.WINDOW_LEAD
+    code_value = config["codes"][burst.code]
+    found = model.pick(model.search_energies(stream, window_start, code_value, correlators), config["threshold"])
+    result = model.track(stream, window_start + found["phase"], code_value, burst.nsym,
+                         found["freq_seed"], found["tau_seed"],
+                         config["kp"], config["kf"], config["kt"], config["shift"])
+    result["phase"] = found["phase"]
+    return result
+
+
+def last_sample(stream, marker, burst, config, correlators):
+    """Sample count of the last step that tracking reads, less the marker."""
+    result = tracked(stream, marker, burst, config, correlators)
+    _, _, adj = result["trace"][-1]
+    return result["phase"] - model.WINDOW_LEAD + burst.length - 1 + adj
 
 
 def hex_lines(values, digits):
@@ -174,22 +308,36 @@ def build(scene, codes, correlators):
     stream = synthesize(scene, codes)
     config = model.make_config(codes, scene.detect, scene.loop)
 
-    for burst in scene.bursts:
+    planned = [burst for burst in scene.bursts if not burst.decoy]
+    for burst in planned:
         last_read = burst.start + max(OFFSETS) - model.WINDOW_LEAD + model.PHASES - 1 + model.PASS_LENGTH - 1
         if burst.start < 128 or max(last_read, burst.start + burst.length + 159) >= scene.length:
             raise SystemExit(f"{scene.name}: stream too short around the burst at {burst.start}")
 
-    plan = [len(scene.bursts)]
+    # Each record holds the beat count, the beats, the last sample that tracking reads (less the
+    # marker) and the burst cycle count.
+    plan = [len(planned)]
     expect = []
     problems = []
-    for number, burst in enumerate(scene.bursts):
-        plan += [burst.start, burst.code, burst.nsym, burst.flags]
+    for number, burst in enumerate(planned):
+        detected_at = {}
         for offset in OFFSETS:
-            beats = model.burst_beats(stream, burst.start + offset, burst.code, burst.nsym, config, correlators)
+            marker = burst.start + offset
+            beats = model.burst_beats(stream, marker, burst.code, burst.nsym, config, correlators)
             for problem in check(burst, offset, beats):
                 problems.append(f"{scene.name} burst {number} d {offset:+d}: {problem}")
+            detected = bool(beats[0][2] & model.DETECTED)
+            detected_at[offset] = detected
             record = [len(beats)] + [model.beat_word(beat) for beat in beats]
-            expect += record + [0] * (RECORD_WORDS - len(record))
+            record += [0] * (RECORD_WORDS - len(record))
+            if detected:
+                record[LAST_SAMPLE_WORD] = last_sample(stream, marker, burst, config, correlators) & 0xFFFF
+            if detected and burst.fade and fade_ties(stream, marker, burst, config, correlators) < 2:
+                problems.append(f"{scene.name} burst {number} d {offset:+d}: fewer than two near ties in the fade")
+            record[CYCLES_WORD] = burst_cycles(detected, burst.nsym, correlators)
+            expect += record
+        flags = int(detected_at[0]) | (2 if burst.absent else 0)
+        plan += [burst.start, burst.code, burst.nsym, flags]
 
     table = []
     for code in codes:
@@ -222,7 +370,8 @@ def main(argv=None):
         files, found = build(scene, codes, correlators)
         outputs.update(files)
         problems += found
-        print(f"{scene.name}: {len(scene.bursts)} bursts, {scene.length} samples, C = {correlators}")
+        planned = sum(1 for burst in scene.bursts if not burst.decoy)
+        print(f"{scene.name}: {planned} bursts, {scene.length} samples, C = {correlators}")
 
     if problems:
         print("\n".join(problems), file=sys.stderr)

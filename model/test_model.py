@@ -273,6 +273,33 @@ def test_header_beats():
     assert len(empty) == 6 and empty[5][1] and empty[0][2] & model.DETECTED
 
 
+# generator
+
+def test_burst_cycles_match_the_plan():
+    assert gen_cases.burst_cycles(True, 28, 8) == 16476 + 529 + 4356 == 21361
+    assert gen_cases.burst_cycles(False, 28, 8) == 17005
+
+
+def test_delayed_burst_signal():
+    symbols = [1, 2]
+    plain = gen_cases.burst_signal(CODE, symbols, 0.0, 0.0, START)
+    moved = gen_cases.burst_signal(CODE, symbols, 0.0, 0.0, START, delay=3.0)
+    assert len(moved) == len(plain) + 4
+    assert np.array_equal(moved[3:3 + len(plain)], plain)
+    assert not moved[:3].any() and not moved[-1]
+
+    half = gen_cases.burst_signal(CODE, symbols, 0.0, 0.0, START, delay=0.5)
+    assert np.allclose(half[1:len(plain)], (plain[:-1] + plain[1:]) / 2)
+
+
+def test_faded_symbols_are_silent():
+    symbols = [0, 1, 2, 3]
+    faded = gen_cases.burst_signal(CODE, symbols, 0.0, 0.0, START, fade=range(1, 3))
+    first = model.PREAMBLE + model.SYMBOL
+    assert not faded[first:first + 2 * model.SYMBOL].any()
+    assert np.abs(faded[first + 2 * model.SYMBOL:]).min() > 0
+
+
 # committed cases
 
 def test_cases_match_generator(tmp_path):
