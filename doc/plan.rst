@@ -219,10 +219,12 @@ With the decoder always ready, the count is exact. The search takes
 drain the last pass), the peak picker 529, and tracking ``K + 2 x K / 32 + 12``
 for ``K = 512 + 128 x nsym`` steps, because each loop update holds the reads
 for two cycles. So at C = 8 a burst of two payload symbols counts
-16,476 + 529 + 828 = 17,833 cycles, a full burst (``nsym`` = 28) 21,369, and a
-burst that is not detected 17,005, against the 24,064 cycles of a
-4,096-sample slot at 20 Msps. Cycles in which the decoder holds ``dec_ready``
-low and stalls tracking do count. A cycle in which tracking waits for a sample
+16,476 + 529 + 828 = 17,833 cycles and a full burst (``nsym`` = 28) 21,369,
+against the 24,064 cycles of a
+4,096-sample slot at 20 Msps. A burst that is not detected stops counting when
+the peak picker decides, three cycles before its end, and counts
+``2 x Q x 512 + 92 + 526`` (17,002 at C = 8). Cycles in which the decoder holds
+``dec_ready`` low and stalls tracking do count. A cycle in which tracking waits for a sample
 is left out even when a loop update holds it too, so a full burst in
 consecutive slots, whose tracking catches up with the writer near its end,
 counts a few cycles less (21,361 in the workload run).

@@ -42,7 +42,13 @@ CYCLES_WORD = RECORD_WORDS - 1
 # Fixed parts of the burst cycle count
 SEARCH_OVERHEAD = 92
 PEAK_CYCLES = 529
-TRACK_OVERHEAD = 4
+UNDETECTED_PEAK_CYCLES = 526
+TRACK_OVERHEAD = 12
+
+# Tracking of a burst longer than this may catch up with the writer, and a cycle in which it waits
+# for a sample is not counted even when a loop update holds it too, so its count can fall short by up
+# to two cycles a segment.
+EXACT_STEPS = 3072
 
 
 SYMBOL_POINTS = [1, 1j, -1, -1j]
@@ -275,9 +281,17 @@ def burst_cycles(detected, nsym, correlators):
     """Core cycles of a burst with the decoder always ready, as the plan's Throughput section counts them."""
     search = 2 * math.ceil(model.PHASES / correlators) * model.PASS_LENGTH + SEARCH_OVERHEAD
     if not detected:
-        return search + PEAK_CYCLES
+        return search + UNDETECTED_PEAK_CYCLES
     steps = model.PREAMBLE + model.SYMBOL * nsym
     return search + PEAK_CYCLES + steps + 2 * steps // model.SEGMENT + TRACK_OVERHEAD
+
+
+def cycles_shortfall(detected, nsym):
+    """How far below burst_cycles a burst's count may lie, because tracking waited for samples."""
+    steps = model.PREAMBLE + model.SYMBOL * nsym
+    if not detected or steps <= EXACT_STEPS:
+        return 0
+    return 2 * steps // model.SEGMENT
 
 
 def tracked(stream, marker, burst, config, correlators):
@@ -334,7 +348,8 @@ def build(scene, codes, correlators):
                 record[LAST_SAMPLE_WORD] = last_sample(stream, marker, burst, config, correlators) & 0xFFFF
             if detected and burst.fade and fade_ties(stream, marker, burst, config, correlators) < 2:
                 problems.append(f"{scene.name} burst {number} d {offset:+d}: fewer than two near ties in the fade")
-            record[CYCLES_WORD] = burst_cycles(detected, burst.nsym, correlators)
+            # bits 16:0 the count, bits 31:17 how far below it the burst may count
+            record[CYCLES_WORD] = burst_cycles(detected, burst.nsym, correlators) | cycles_shortfall(detected, burst.nsym) << 17
             expect += record
         flags = int(detected_at[0]) | (2 if burst.absent else 0)
         plan += [burst.start, burst.code, burst.nsym, flags]

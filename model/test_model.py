@@ -276,8 +276,11 @@ def test_header_beats():
 # generator
 
 def test_burst_cycles_match_the_plan():
-    assert gen_cases.burst_cycles(True, 28, 8) == 16476 + 529 + 4356 == 21361
-    assert gen_cases.burst_cycles(False, 28, 8) == 17005
+    assert gen_cases.burst_cycles(True, 28, 8) == 16476 + 529 + 4364 == 21369
+    assert gen_cases.burst_cycles(True, 2, 8) == 16476 + 529 + 828 == 17833
+    assert gen_cases.burst_cycles(False, 28, 8) == 17002
+    assert gen_cases.cycles_shortfall(True, 2) == 0
+    assert gen_cases.cycles_shortfall(True, 28) == 256
 
 
 def test_delayed_burst_signal():
