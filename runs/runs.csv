@@ -10,3 +10,5 @@ clock_trees_tool,657f89b,clock trees (tool's builder),0.110,,-0.350,,,,
 first_route,657f89b,global route,,,,10585,,,
 route_ties_corridor,d63b88d,global route,0.822,0.000,0.088,30,,,
 layout_d63b88d,d63b88d,final (extracted),0.790,0.000,0.073,30,0,2077111,54868
+signoff_run1,657f89b,sign-off (layout before d63b88d),0.667,0.000,0.051,,0,,
+signoff_run2,d63b88d,sign-off,0.791,0.000,0.058,30,0,2077111,54868
