@@ -106,14 +106,15 @@ export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_p
 $(eval $(call stage,resets,flow/reset_trees.tcl,$(BUILD)/detail/detail.odb flow/trees.tcl))
 $(eval $(call stage,clocks,flow/clock_tree.tcl,$(BUILD)/resets/resets.odb flow/trees.tcl $(SCENE_INPUTS)))
 $(eval $(call stage,repair,flow/repair.tcl,$(BUILD)/clocks/clocks.odb flow/trees.tcl $(SCENE_INPUTS)))
-$(eval $(call stage,groute,flow/global_route.tcl,$(BUILD)/repair/repair.odb $(SCENE_INPUTS)))
+$(eval $(call stage,groute,flow/global_route.tcl,$(BUILD)/repair/repair.odb flow/trees.tcl $(SCENE_INPUTS)))
 $(eval $(call stage,route,flow/detail_route.tcl,$(BUILD)/groute/groute.odb $(SCENE_INPUTS)))
-$(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/route/route.odb $(SCENE_INPUTS) $(RCX_RULES)))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/route/route.odb flow/scale_spef.py $(SCENE_INPUTS) $(RCX_RULES)))
 $(eval $(call stage,fill,flow/fill.tcl,$(BUILD)/eco/eco.odb))
 
 # Final database, netlist, DEF, SPEF and SDC of each mode
 FINAL_SOURCE := $(BUILD)/fill/fill.odb
-FINAL_INPUTS := $(FINAL_SOURCE) flow/final.tcl flow/trees.tcl $(SCENE_INPUTS) $(FLOW_SCRIPTS) $(KIT_FILES) $(RCX_RULES)
+FINAL_INPUTS := $(FINAL_SOURCE) flow/final.tcl flow/trees.tcl flow/scale_spef.py $(SCENE_INPUTS) $(FLOW_SCRIPTS) $(KIT_FILES) \
+  $(RCX_RULES)
 $(BUILD)/final/inputs.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(PNR_TOOL) $(FUNC_SDC))
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
@@ -130,8 +131,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/final.odb flow/stream_gds.py $(CELL
 	grep "^signal vias" $(BUILD)/final/stream.log
 	mv $(BUILD)/final/part.gds $@
 
-# Hand-off views: Liberty for each corner, each in a session of its own, from an SDC without the driving cells,
-# and the abstract with the notch free
+# Hand-off views: Liberty for each corner, each in a session of its own, from an SDC without the driving cells
+# and on the corner's SPEF from the final stage, and the abstract with the notch free
 VIEWS := $(BUILD)/views
 CORNER_LIBS_slow := $(SLOW_LIBS)
 CORNER_LIBS_typ := $(TYP_LIBS)
@@ -140,7 +141,8 @@ $(VIEWS)/func_views.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEWS)
 	sed -e '/set_driving_cell/d' $< > $@
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/final.odb $(VIEWS)/func_views.sdc flow/views.tcl
-	$(call pnr_run,flow/views.tcl,$(VIEWS),views_$*,VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS_$*)" VIEW_SDC=$(VIEWS)/func_views.sdc)
+	$(call pnr_run,flow/views.tcl,$(VIEWS),views_$*,VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS_$*)" \
+	  VIEW_SDC=$(VIEWS)/func_views.sdc VIEW_SPEF=$(BUILD)/final/$(DESIGN)_$*.spef)
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 views: $(foreach c,slow typ fast,$(VIEWS)/$(DESIGN)_$(c).lib) $(VIEWS)/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds
 

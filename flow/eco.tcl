@@ -11,15 +11,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
 propagate_clocks
+limit_sram_inputs
 run_hooks eco
 
-proc extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(STAGE_DIR)/eco.spef
-    read_spef $::env(STAGE_DIR)/eco.spef
-    reread_constraints
-}
-extract
+extract_corners $::env(STAGE_DIR)
 report_timing_summary $reports
 file rename -force $reports/timing.rpt $reports/timing_routed.rpt
 
@@ -31,6 +26,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# Hold buffers in front of the SRAMs drive the whole wire to the pin, so their edges are checked once more.
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -39,7 +37,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $signal_
 check_antennas -report_file $reports/antennas.rpt
 check_placement -verbose
 
-extract
+extract_corners $::env(STAGE_DIR)
 report_timing_summary $reports
 
 save_stage eco

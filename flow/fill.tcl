@@ -15,3 +15,4 @@ global_connect
 
 save_stage fill
 write_def $::env(STAGE_DIR)/fill.def
+write_verilog -remove_cells $fill_cells $::env(STAGE_DIR)/$design.v

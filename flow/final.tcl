@@ -25,11 +25,7 @@ write_def $final/$design.def
 write_verilog -remove_cells $fill_cells $final/$design.v
 
 # Parasitics
-# The kit has one set of extraction rules, so every corner reads the same SPEF.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/$design.spef
-read_spef $final/$design.spef
-reread_constraints
+extract_corners $final
 
 report_timing_summary $reports
 report_clock_trees $reports/clock_trees.rpt

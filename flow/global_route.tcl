@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/trees.tcl
 source $::env(FLOW_DIR)/report.tcl
 set reports $::env(REPORT_DIR)
 
@@ -10,6 +11,8 @@ open_scenes $::env(STAGE_DIR)/../repair/repair.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 propagate_clocks
+limit_sram_inputs
+set block [ord::get_db_block]
 run_hooks global_route
 
 # Capacity by layer
@@ -23,6 +26,27 @@ estimate_parasitics -global_routing
 reread_constraints
 report_timing_summary $reports
 file rename -force $reports/timing.rpt $reports/timing_routed.rpt
+
+# Clock trees on the global routes
+# Placement estimates left clk_core's dump registers 0.3 to 0.4 ns early of the rest once routed, so each domain is
+# padded again on its global routes, and the pads routed in, before any repair.
+set tree_cells {}
+foreach round {1 2} {
+    global_route -start_incremental
+    foreach port $scan_domains {
+        set mux [root_mux $port]
+        set times [arrivals [sinks_under [$mux findITerm A0]] $port func_slow]
+        pad_net [[output_of $mux] getNet] $times [tcl::mathfunc::max {*}[dict values $times]] ${port}_route_pad
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+if {[llength $tree_cells]} {
+    set_dont_touch $tree_cells
+    set_dont_touch [lmap name $tree_cells { [[output_of [$block findInst $name]] getNet] getName }]
+}
+report_clock_trees $reports/clock_trees.rpt
 
 # Repair on the global routes
 global_route -start_incremental

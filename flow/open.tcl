@@ -39,12 +39,36 @@ proc open_scenes {database} {
     source $::env(RC_SCRIPT)
 }
 
+# A tighter edge at the SRAMs' inputs than their own limit, in both modes
+proc limit_sram_inputs {} {
+    set pins [get_pins -of_objects [get_cells -filter "is_macro"] -filter "direction == input"]
+    foreach scene {func_slow shift_slow} {
+        set_scene $scene
+        set_max_transition $::sram_input_slew $pins
+    }
+    set_scene func_slow
+}
+
 proc propagate_clocks {} {
     foreach scene {func_slow shift_slow} {
         set_scene $scene
         set_propagated_clock [all_clocks]
     }
     set_scene func_slow
+}
+
+# Extraction with the kit's rules, a SPEF for each corner, and each scene timed on its corner's
+proc extract_corners {folder} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $folder/$::design.spef
+    foreach {corner scale} $::rc_scales {
+        exec python3 $::env(FLOW_DIR)/scale_spef.py --spef $folder/$::design.spef --scale $scale \
+            --out $folder/${::design}_$corner.spef
+    }
+    foreach scene $::scenes {
+        read_spef -corner $scene $folder/${::design}_[lindex [split $scene _] end].spef
+    }
+    reread_constraints
 }
 
 # The port budgets follow the trees' mean arrival, so the constraints are read again once the wires are known.

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 propagate_clocks
 estimate_parasitics -placement
 reread_constraints
+limit_sram_inputs
 run_hooks repair
 
 # Live SRAM inputs: every signal input of a macro whose net no tie cell drives
@@ -89,6 +90,7 @@ sram_hold_report $reports/sram_hold_before.rpt
 # directly. Every signal port without a buffer gets one at its pin.
 set core [$block getCoreArea]
 set port_master [[ord::get_db] findMaster $port_buffer]
+set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -117,7 +119,10 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}] \
         [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
     $buffer setPlacementStatus PLACED
+    lappend port_buffers $name
 }
+# Later repair would take out a buffer that gains no time.
+if {[llength $port_buffers]} { set_dont_touch $port_buffers }
 
 # Tie cells of macro inputs
 # Synthesis ties some 1,700 unused SRAM inputs, one tie cell each. The bands of rows in front of the macros take

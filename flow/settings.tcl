@@ -76,6 +76,9 @@ set setup_margin 0.0
 
 # Repair on the clock trees
 set port_buffer sg13g2_buf_4
+# The SRAMs' inputs allow edges of 0.595 ns at the slow corner, and sign-off reads that corner's wires 12% heavier
+# than the flow's estimates. A margin on every net instead strung dozens of buffers along the long reset nets.
+set sram_input_slew 0.45
 # Hold into IHP's SRAMs needed a margin of 0.1 ns.
 set hold_margin 0.1
 
@@ -107,6 +110,10 @@ set reset_inverter sg13g2_inv_4
 set layer_adjustments {Metal1 0.4 Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
+
+# Extraction
+# The kit's rules are nominal. Each corner's SPEF scales their capacitance as sign-off reads it.
+set rc_scales {slow 1.12 typ 1.0 fast 0.88}
 
 # Routed ECO
 # Extraction took up to 0.2 ns of hold from the scan paths against the global routes' estimate.

@@ -89,7 +89,8 @@ proc build_tree {source pins prefix fanout leaf_master tree_master {joins {}} {l
     list $x $y $level $cells $nets
 }
 
-# Buffers in series in front of a pin, at its place
+# Buffers in series in front of a pin, at its place. A cell or net that dont_touch holds is let go while it is
+# rewired.
 set chain_count 0
 proc insert_chain {iterm count master prefix} {
     set block [ord::get_db_block]
@@ -100,10 +101,13 @@ proc insert_chain {iterm count master prefix} {
         set name "${prefix}_[incr ::chain_count]"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         set net [odb::dbNet_create $block "${name}_out"]
+        set held [list [$iterm getInst] [[$iterm getInst] isDoNotTouch] $source [$source isDoNotTouch]]
+        foreach {object touch} $held { $object setDoNotTouch 0 }
         $iterm disconnect
         $iterm connect $net
         [$buffer findITerm X] connect $net
         [$buffer findITerm A] connect $source
+        foreach {object touch} $held { $object setDoNotTouch $touch }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set iterm [$buffer findITerm A]

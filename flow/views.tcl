@@ -11,7 +11,7 @@ read_db $::env(STAGE_DIR)/../final/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_DIR)/../final/$design.spef
+read_spef $::env(VIEW_SPEF)
 run_hooks views
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
