@@ -592,3 +592,11 @@ configuration write     38    register word index[5:0] (byte address bits 7:2), 
 core status             97    cycles[16:0], closures[15:0], overruns[15:0], lost[15:0], detected[15:0], headers[15:0]
 network time            32    time[31:0]
 ======================  ====  =========================================================================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit c3a0509 on, after the first whole sign-off runs
+on the routed design. From then on an RTL change needs a reason from a report,
+a review or a failing test, named in its commit message. The testbench covers
+more than 90% of the RTL's lines and branches, and CI holds it to that.
