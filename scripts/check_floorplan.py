@@ -39,6 +39,7 @@ def read_lef(paths):
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "CLASS" and pin is None:
                 macro["class"] = words[1]
+                macro["spacer"] = "SPACER" in words
             elif words[0] == "PIN":
                 pin = words[1]
                 macro["pins"][pin] = "INPUT"
@@ -176,6 +177,9 @@ def check(args):
             problems.append("%s: master %s not in the LEF" % (name, component["master"]))
             continue
         area = master["size"][0] * master["size"][1]
+        # fill cells take up what the logic leaves, so they count as free space
+        if master.get("spacer"):
+            continue
         if master["class"] == "BLOCK":
             macro_area += area
         else:

@@ -83,12 +83,21 @@ def judge(args, corner, data):
 
         # Release is timed from the domain's own synchronizers. Paths from other clocks or from the raw reset ports
         # end at the synchronizers' own clears, which the release does not pass through.
+        # Each synchronizer drives a reset tree of its own: the domain's reset and each crossing half release
+        # apart by design, so the spread is taken within each tree and the worst tree is judged.
         released = [item for item in resets.get(clock, []) if item[3] == clock and math.isfinite(item[1])]
         if released:
-            last = max(released, key=lambda item: item[1])
-            first = min(released, key=lambda item: item[1])
-            spread = last[1] - first[1]
-            sources = len({item[2] for item in released})
+            trees = {}
+            for item in released:
+                trees.setdefault(item[2], []).append(item)
+            spread = -1.0
+            for tree in trees.values():
+                tree_last = max(tree, key=lambda item: item[1])
+                tree_first = min(tree, key=lambda item: item[1])
+                if tree_last[1] - tree_first[1] > spread:
+                    spread = tree_last[1] - tree_first[1]
+                    first, last = tree_first, tree_last
+            sources = len(trees)
         else:
             last = first = None
             spread = float("nan")
