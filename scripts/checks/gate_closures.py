@@ -38,7 +38,9 @@ def main():
     bursts = sum(1 for line in lines if BURST.search(line))
     not_closed = [NOT_CLOSED.search(line).group(1) for line in lines if NOT_CLOSED.search(line)]
     failures = [line for line in lines if line.startswith("BENCH FAIL")]
-    passed = bool(lines) and lines[-1].strip() == "BENCH PASS"
+    # Verilator closes a run with its own report lines, each starting with "- "
+    verdict = [line for line in lines if not line.startswith("- ")]
+    passed = bool(verdict) and verdict[-1].strip() == "BENCH PASS"
 
     # Per-gap counter readings, where the bench prints them
     closures = []
