@@ -3,7 +3,7 @@ Clock trees
 
 The clock stage builds one tree below each domain's root mux and pads the scan clock's branch to each mux. This
 record covers the tries that led there, from the reset-tree database of the first layout (commit 657f89b and
-earlier), and the trees of the layout at commit d63b88d. Arrivals are late arrivals of the rising edge at every
+earlier), and the trees of the layout at commit 061d6ee. Arrivals are late arrivals of the rising edge at every
 register and SRAM clock pin, 5% derate included; skew is the last less the first.
 
 The tree builder of the layout tool
@@ -46,31 +46,39 @@ round's latest sink, the rounds converge in four to seven. A leaf group spans at
 because wider leaves where registers are sparse (the start queue) gave edges of 0.20 ns at the typical corner, where
 sign-off allows 0.15.
 
+Balancing again on the global routes
+------------------------------------
+
+On the layout of commit d63b88d the routed clk_core came out with 0.48 ns of skew, against 0.30 ns on placement
+estimates. A one-bit change of the RTL (a reset value in ``ahb_regs``) moved the placement, and the same flow then
+gave 0.68 ns: the 288 dump registers of one search bin, behind their compact tree, came 0.4 ns early of the rest
+once routed. The estimates from placement do not see that the long upper levels of the main tree route slower than
+they expect. The global route stage now pads each domain once more, in two rounds, on the global routes'
+parasitics, and routes the pads in before any repair. A try that padded on the extracted wires in the routed ECO
+instead brought the skew to 0.52 ns but the last register to 3.14 ns, and left antenna faults after the incremental
+route, so it was taken out.
+
 Figures
 -------
 
-From the final stage of the layout at commit d63b88d, on extracted parasitics:
+From the final stage of the layout at commit 061d6ee, on extracted parasitics with each corner's capacitance
+scaling:
 
 =========  ===========  =========  =========  =========  ========
 clock      corner       sinks      first ns   last ns    skew ns
 =========  ===========  =========  =========  =========  ========
-clk_core   slow         5,964      2.463      2.945      0.482
-clk_core   fast         5,964      1.104      1.266      0.163
-clk_fe     slow         556        1.172      1.318      0.146
-hclk       slow         1,785      1.455      1.652      0.197
-clk_ncr    slow         421        1.221      1.376      0.155
-clk_scan   slow, shift  8,726      2.548      3.060      0.512
-clk_scan   fast, shift  8,726      1.147      1.439      0.292
+clk_core   slow         5,964      2.834      3.200      0.366
+clk_core   fast         5,964      1.163      1.299      0.135
+clk_fe     slow         556        1.259      1.454      0.195
+hclk       slow         1,785      1.585      1.816      0.231
+clk_ncr    slow         421        1.241      1.471      0.230
+clk_scan   slow, shift  8,726      2.928      3.294      0.366
+clk_scan   fast, shift  8,726      1.202      1.390      0.188
 =========  ===========  =========  =========  =========  ========
 
-Every domain meets the 0.6 ns skew target. clk_core's insertion of 2.945 ns at the slow corner misses the 2.7 ns
-target. Its latest registers sit behind two clock gates in series (the root gate and a dump gate) and seven buffer
-levels, and padding brings the rest up to them. At the fast corner every domain is under 1.3 ns.
+Every domain meets the 0.6 ns skew target with room. clk_core's insertion of 3.20 ns at the slow corner misses the
+2.7 ns target. Its latest registers sit behind two clock gates in series (the root gate and a dump gate) and seven
+buffer levels, and padding brings the rest up to them. At the fast corner every domain is under 1.3 ns.
 
-Routing moves the trees apart: before routing the estimate gave clk_core 0.30 ns of skew, after it 0.48 to 0.58 ns,
-with the compact dump trees coming early. One try padded the trees again on the extracted wires in the routed
-ECO. It brought the skew to 0.52 ns but the last register to 3.14 ns, and left 801 antenna faults after the
-incremental route, so it was taken out.
-
-Not done: a tree on inverters, a second clock gate for the dump branches, and balancing on global routes instead of
-placement, any of which might bring clk_core under 2.7 ns.
+Not done: a tree on inverters, a second clock gate for the dump branches, or sizing the dump gates' subtrees for
+delay instead of padding the rest, any of which might bring clk_core under 2.7 ns.
