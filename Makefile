@@ -200,7 +200,9 @@ doc/routed.png: $(BUILD)/final/final.odb flow/routed_picture.tcl
 # Sign-off: every result rebuilt to GDS, then the whole run
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 signoff: views
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory checks CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
+	    || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
