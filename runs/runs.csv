@@ -12,3 +12,7 @@ route_ties_corridor,d63b88d,global route,0.822,0.000,0.088,30,,,
 layout_d63b88d,d63b88d,final (extracted),0.790,0.000,0.073,30,0,2077111,54868
 signoff_run1,657f89b,sign-off (layout before d63b88d),0.667,0.000,0.051,,0,,
 signoff_run2,d63b88d,sign-off,0.791,0.000,0.058,30,0,2077111,54868
+signoff_e42e5a1,e42e5a1,sign-off (new RTL; stopped after the IR check),,,-0.028,,,,
+eco_slew_margin,e42e5a1,routed ECO (20% slew margin on every net; not kept),-4.952,-10.498,0.071,,,,
+layout_061d6ee,061d6ee,final (extracted by corner),0.215,0.000,0.056,5,0,2086591,55537
+signoff_061d6ee,061d6ee,sign-off (SIGNOFF PASS),0.244,0.000,0.061,5,0,2086591,55537
