@@ -38,9 +38,8 @@ def main():
     bursts = sum(1 for line in lines if BURST.search(line))
     not_closed = [NOT_CLOSED.search(line).group(1) for line in lines if NOT_CLOSED.search(line)]
     failures = [line for line in lines if line.startswith("BENCH FAIL")]
-    # Verilator closes a run with its own report lines, each starting with "- "
-    verdict = [line for line in lines if not line.startswith("- ")]
-    passed = bool(verdict) and verdict[-1].strip() == "BENCH PASS"
+    # The simulator and sign-off add their own lines after the bench's verdict
+    passed = any(line.strip() == "BENCH PASS" for line in lines)
 
     # Per-gap counter readings, where the bench prints them
     closures = []
