@@ -13,8 +13,8 @@ CHECK_DB ?= $(firstword $(wildcard $(foreach stage,final route clocks,$(CHECK_FL
               $(CHECK_FLOW)/route/route.odb)
 CHECK_DEF ?= $(firstword $(wildcard $(CHECK_FLOW)/final/$(CHECK_DESIGN).def $(CHECK_FLOW)/route/route.def) \
                $(CHECK_FLOW)/final/$(CHECK_DESIGN).def)
-CHECK_SPEF_SLOW ?=
-CHECK_SPEF_FAST ?=
+CHECK_SPEF_SLOW ?= $(wildcard $(CHECK_FLOW)/final/$(CHECK_DESIGN)_slow.spef)
+CHECK_SPEF_FAST ?= $(wildcard $(CHECK_FLOW)/final/$(CHECK_DESIGN)_fast.spef)
 spef_options = $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST))
 
 CHECKS := check-scan check-four-state check-clock-tree check-sram-hold check-gate-closures check-floorplan-final
