@@ -16,3 +16,4 @@ signoff_e42e5a1,e42e5a1,sign-off (new RTL; stopped after the IR check),,,-0.028,
 eco_slew_margin,e42e5a1,routed ECO (20% slew margin on every net; not kept),-4.952,-10.498,0.071,,,,
 layout_061d6ee,061d6ee,final (extracted by corner),0.215,0.000,0.056,5,0,2086591,55537
 signoff_061d6ee,061d6ee,sign-off (SIGNOFF PASS),0.244,0.000,0.061,5,0,2086591,55537
+own_checks_final,061d6ee,own checks on the final layout,,,,,,,
