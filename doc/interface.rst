@@ -10,18 +10,18 @@ Ports
 ==================  =====  =========  ================================================================
 port                dir    clock      function
 ==================  =====  =========  ================================================================
-clk_core            in               core clock, 117.5 MHz
+clk_core            in     \-         core clock, 117.5 MHz
 rst_core_n          in     async      core reset, active low
-clk_ncr             in               network clock reference, 27 MHz
+clk_ncr             in     \-         network clock reference, 27 MHz
 rst_ncr_n           in     async      network-clock reset, active low
-clk_fe              in               front-end clock, 80 MHz
+clk_fe              in     \-         front-end clock, 80 MHz
 rst_fe_n            in     async      front-end reset, active low
 fe_i[7:0]           in     clk_fe     sample I, signed
 fe_q[7:0]           in     clk_fe     sample Q, signed
 fe_valid            in     clk_fe     sample valid
 fe_stop_req         in     clk_fe     channelizer asks to stop clk_fe
 fe_stop_ack         out    clk_fe     stop granted
-hclk                in               AHB clock, 50 MHz
+hclk                in     \-         AHB clock, 50 MHz
 hresetn             in     async      AHB reset, active low
 hsel                in     hclk       slave select
 haddr[11:0]         in     hclk       byte address
@@ -38,7 +38,7 @@ dec_header          out    clk_core   beat is a header or status beat
 dec_last            out    clk_core   last beat of a burst
 dec_valid           out    clk_core   beat valid
 dec_ready           in     clk_core   decoder ready
-clk_scan            in               scan clock, 25 MHz
+clk_scan            in     \-         scan clock, 25 MHz
 test_mode           in     static     selects clk_scan and bypasses reset synchronizers
 scan_en             in     clk_scan   scan shift enable
 scan_in[7:0]        in     clk_scan   scan chain inputs

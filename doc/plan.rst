@@ -292,12 +292,12 @@ described above and count in the overrun counter.
 Memories
 --------
 
-=============================  ================================  =============================================
-instances                      macro                             use
-=============================  ================================  =============================================
-``u_sample_ring.u_bank[0..5]`` RM_IHPSG13_2P_512x32_c2_bm_bist   ring; port A writes on clk_fe, port B reads on clk_core
-``u_search_grid.u_bank[0..1]`` RM_IHPSG13_1P_512x32_c2_bm_bist   search grid, one bank per burst in turn
-=============================  ================================  =============================================
+================================  ================================  =======================================================
+instances                         macro                             use
+================================  ================================  =======================================================
+``u_sample_ring.u_bank[0..5]``    RM_IHPSG13_2P_512x32_c2_bm_bist   ring; port A writes on clk_fe, port B reads on clk_core
+``u_search_grid.u_bank[0..1]``    RM_IHPSG13_1P_512x32_c2_bm_bist   search grid, one bank per burst in turn
+================================  ================================  =======================================================
 
 Port A of the ring never reads and port B never writes. The ring is written a
 whole word at a time with the bit mask tied high. Every ``*_DLY`` pin is tied to
@@ -311,15 +311,15 @@ uncertainty.
 Clocks and modes
 ----------------
 
-=========  =========  =========  ===================  ===================  =======
-clock      frequency  period ns  setup uncertainty ns  hold uncertainty ns  modes
-=========  =========  =========  ===================  ===================  =======
-clk_core   117.5 MHz  8.510      0.2553               0.050                func
-clk_fe     80 MHz     12.500     0.375                0.050                func
-hclk       50 MHz     20.000     0.600                0.050                func
-clk_ncr    27 MHz     37.037     1.1111               0.050                func
-clk_scan   25 MHz     40.000     1.200                0.050                shift
-=========  =========  =========  ===================  ===================  =======
+========  =========  =========  ====================  ===================  =====
+clock     frequency  period ns  setup uncertainty ns  hold uncertainty ns  modes
+========  =========  =========  ====================  ===================  =====
+clk_core  117.5 MHz  8.510      0.2553                0.050                func
+clk_fe    80 MHz     12.500     0.375                 0.050                func
+hclk      50 MHz     20.000     0.600                 0.050                func
+clk_ncr   27 MHz     37.037     1.1111                0.050                func
+clk_scan  25 MHz     40.000     1.200                 0.050                shift
+========  =========  =========  ====================  ===================  =====
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both
 high). Each domain's root is a ``clock_mux`` that selects ``clk_scan`` in test
@@ -379,14 +379,14 @@ at once, even while the other side's clock is stopped.
 Resets
 ------
 
-=========== ======== ======================================== ================================
-reset       domain   released by                              minimum length
-=========== ======== ======================================== ================================
-rst_core_n  clk_core ``reset_sync`` on the free-running branch two clk_core cycles (17.0 ns)
-rst_fe_n    clk_fe   ``reset_sync`` in clk_fe                 two clk_fe cycles (25.0 ns)
-hresetn     hclk     ``reset_sync`` in hclk                   two hclk cycles (40.0 ns)
-rst_ncr_n   clk_ncr  ``reset_sync`` in clk_ncr                two clk_ncr cycles (74.1 ns)
-=========== ======== ======================================== ================================
+==========  ========  =========================================  =============================
+reset       domain    released by                                minimum length
+==========  ========  =========================================  =============================
+rst_core_n  clk_core  ``reset_sync`` on the free-running branch  two clk_core cycles (17.0 ns)
+rst_fe_n    clk_fe    ``reset_sync`` in clk_fe                   two clk_fe cycles (25.0 ns)
+hresetn     hclk      ``reset_sync`` in hclk                     two hclk cycles (40.0 ns)
+rst_ncr_n   clk_ncr   ``reset_sync`` in clk_ncr                  two clk_ncr cycles (74.1 ns)
+==========  ========  =========================================  =============================
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its domain. Every control register takes its domain's reset

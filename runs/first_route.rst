@@ -61,7 +61,7 @@ Timing from global route to extraction
 --------------------------------------
 
 ========================  ===========  ===========  ===========  ===========
-slack (ns)                global route routed       after ECO    final
+slack (ns)                global rt.   routed       after ECO    final
 ========================  ===========  ===========  ===========  ===========
 setup, func, slow         0.822        0.790        0.790        0.790
 hold, func, fast          0.088        0.072        0.073        0.073

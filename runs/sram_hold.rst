@@ -29,7 +29,7 @@ hold cells on SRAM input paths                            458
 nearer the launching cell than the pin                    400
 within 50 um of their SRAM pin                            34
 nearest to a pin                                          15.6 um
-median distance to the pin                               125 um
+median distance to the pin                                125 um
 any hold cell in a macro's capture band                   10 of 3,882
 ========================================================  ========
 
