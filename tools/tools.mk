@@ -49,7 +49,7 @@ endef
 # $(1) the folder, $(2) the netlist, $(3) the ports taken off both sides, $(4) inputs held at 0
 EQCHECK_WALL_S := 1800
 EQCHECK_CLOCKS := clk_core clk_fe hclk clk_ncr clk_scan
-define eqcheck_run
+define equivalence_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(3),--remove-port $(port)) \
 	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
