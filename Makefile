@@ -60,7 +60,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D)): inputs changed"; fi
 endef
 
-.PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow eqcheck early floorplan-check \
+.PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
         routed-picture signoff
 
@@ -172,8 +172,8 @@ ci-flow: $(foreach m,$(MODES),$(BUILD)/stitch/reports/check_setup_$(m).rpt)
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(BUILD)/stitch/reports/floorplan_check.rpt
 
 # Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en held low
-eqcheck: $(BUILD)/stitch/stitch.odb
-	$(call eqcheck_run,$(BUILD)/eqcheck,$(BUILD)/stitch/$(DESIGN).v,scan_out,scan_en)
+equivalence: $(BUILD)/stitch/stitch.odb
+	$(call equivalence_run,$(BUILD)/equivalence,$(BUILD)/stitch/$(DESIGN).v,scan_out,scan_en)
 
 # Sign-off's early checks on the placed design
 early: $(BUILD)/detail/detail.odb
@@ -206,7 +206,7 @@ signoff: views
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/scan $(BUILD)/global \
-	  $(BUILD)/stitch $(BUILD)/detail $(BUILD)/eqcheck $(BUILD)/resets $(BUILD)/clocks $(BUILD)/repair $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/fill \
+	  $(BUILD)/stitch $(BUILD)/detail $(BUILD)/equivalence $(BUILD)/resets $(BUILD)/clocks $(BUILD)/repair $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/fill \
 	  $(BUILD)/final $(VIEWS)
 
 # Verification
@@ -234,4 +234,4 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # The test command of the README
-ci: tools-check model-test unit-test ci-signoff ci-flow eqcheck early floorplan-check-test
+ci: tools-check model-test unit-test ci-signoff ci-flow equivalence early floorplan-check-test

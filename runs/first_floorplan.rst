@@ -127,7 +127,7 @@ core, eight chains each in one domain (four of 1,489 flops on clk_core, two of 8
     FAIL: chain 0 does not run from scan_in[0] to scan_out[0]
     FAIL: signal layers Metal1 to TopMetal1, not Metal1 to Metal5
 
-eqcheck proved the stitched netlist equal to the RTL, and sign-off's early run passed its constraint checks on the
+The equivalence check proved the stitched netlist equal to the RTL, and sign-off's early run passed its constraint checks on the
 placed DEF.
 
 Not checked yet: global routing and congestion at the channel mouths, the clock tree, and IR drop with Metal5 kept

@@ -34,7 +34,7 @@ merak_demod          7400    139016       1840                     4896    12230
 total               46300    828834       9881                    36958    765851
 ==================  =====  ========  =========  =======================  ========
 
-The flat layout netlist has 46,489 cells and 9,879 registers (830,308 um2 of cells). gatesyn's estimate missed
+The flat layout netlist has 46,489 cells and 9,879 registers (830,308 um2 of cells). The synthesis estimate missed
 clk_core by 0.78 ns on the path from ``u_burst_sequencer.track_kf`` to ``u_tracking.u_carrier_loop.freq``; after
 placement and repair that clock has 1.0 ns to spare, so no RTL change is asked for.
 
