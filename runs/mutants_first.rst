@@ -40,3 +40,24 @@ abort branch) and three in the draw over all modules (a reset synchronizer's
 first stage, a clock mux's test input, one ring bank's write enable held high
 while the address is unchanged) may not be visible at any port in functional
 mode; the follow-up records which of them a test reaches.
+
+After the better tests
+----------------------
+
+The new scenes and checks (the ``margins`` case, STAT_CYCLES against the plan's
+count, the idle flag in STATUS, a held burst that overruns to the sample, a
+full decoder link, a lagging decoder, and a run in test mode on clk_scan) went
+in with commits 4e91f2e, 3d43c46 and d6b4a15. The same command then gave:
+
+==========  ======  ========  ==========  ===========  =========
+draw        caught  survived  equivalent  set aside    bar
+==========  ======  ========  ==========  ===========  =========
+all             27         3           2            2  26 of 30
+control         19         1           1            0  14 of 20
+==========  ======  ========  ==========  ===========  =========
+
+The four that survive (a bit of the search window's count, ring bank 3's write
+enable, a reset synchronizer's first stage, the timing loop's abort branch) are
+explained in the testbench notes: none changes a port in any order of events
+that the specification allows. Coverage rose to 99.3% of lines and 99.1% of
+branches. The row in signoff/pending was taken out.
