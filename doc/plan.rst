@@ -432,8 +432,14 @@ Floorplan
 The outline is an L with a 1.4:1 bounding box and a notch of half the width by
 half the height at the north-east corner, where the channelizer sits. The
 macros cover 1.063 mm2. With the synthesized cell area ``A``, the L's core is
-``(1.063 mm2 + A) / 0.52`` and the bounding box four thirds of that. The sizes
-are derived in the run records of the first floorplan.
+``(1.063 mm2 + A) / 0.52`` and the bounding box four thirds of that. At 8
+correlators synthesis gives 735,082 um2 of cells, so the L's core should be
+3,458,506 um2. With the half width on the site grid and the half height on the
+row grid, the die is 2575.68 by 1844.64 um (4,751,202 um2), the notch 1287.84 by
+922.32 um, and the L's core 3,468,255 um2 inside a margin of 10.08 by 11.34 um.
+Each arm is then 1,288 um wide or 922 um high, enough for three stacked ring
+macros (220 um each) and their shared pin channels. The run records of the
+floorplan give the channel widths.
 
 The ring's six macros stand three in each arm of the L beside the notch, so the
 front-end logic in the inner corner reaches all six within about a
