@@ -31,8 +31,9 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The L's core holds macros and cells at the starting utilization. The bounding box has the notch, a quarter of
-# its area, at the north-east corner, and the core margin runs round the notch as round the die.
+# The bounding box is fixed in the settings, with the notch, a quarter of its area, at the north-east corner; the
+# core margin runs round the notch as round the die. The synthesized cells must fill the L's core to about the
+# starting utilization.
 set lib_site ""
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
@@ -43,15 +44,24 @@ set row_height [um [$lib_site getHeight]]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 
-set l_core_area [expr {($macro_area + $cell_area) / $utilization}]
-set a [expr {0.75 / $aspect_ratio}]
-set b [expr {-($margin_y * 2 + $margin_x * 2 / $aspect_ratio)}]
-set c [expr {4 * $margin_x * $margin_y - $l_core_area}]
-set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set half_width [expr {ceil($width / 2 / $site_width) * $site_width}]
-set half_height [expr {ceil($width / $aspect_ratio / 2 / $row_height) * $row_height}]
-set width [expr {2 * $half_width}]
-set height [expr {2 * $half_height}]
+set width $die_width
+set height $die_height
+set half_width [expr {$width / 2}]
+set half_height [expr {$height / 2}]
+if {abs($half_width / $site_width - round($half_width / $site_width)) > 1e-6 ||
+    abs($half_height / $row_height - round($half_height / $row_height)) > 1e-6} {
+    error "the outline's half width and half height must lie on the site and row grid"
+}
+set l_core_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $half_width * $half_height}]
+set l_utilization [expr {($macro_area + $cell_area) / $l_core_area}]
+set report [open $reports/outline.rpt w]
+puts $report [format "die %.2f x %.2f um, L core %.0f um2, cells %.0f um2, macros %.0f um2, utilization over the L %.3f" \
+                  $width $height $l_core_area $cell_area $macro_area $l_utilization]
+close $report
+lassign $start_utilization low high
+if {$l_utilization < $low || $l_utilization > $high} {
+    error [format "utilization over the L %.3f lies outside %.2f to %.2f: derive the outline again" $l_utilization $low $high]
+}
 
 set notch [list $half_width $half_height $width $height]
 set core_box [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]

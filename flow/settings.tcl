@@ -7,7 +7,14 @@ set grid_macro RM_IHPSG13_1P_512x32_c2_bm_bist
 set site CoreSite
 
 # Floorplan
+# The outline is fixed: the plan's Floorplan section derives it once, from the cell area at RTL freeze at 52% over
+# the L's core, so that a change of a few cells does not move the die. The floorplan reports the utilization that
+# synthesis gives and stops outside the starting bounds; the floorplan check holds the placed design to at most
+# the maximum.
+set die_width 2575.68
+set die_height 1844.64
 set utilization 0.52
+set start_utilization {0.47 0.57}
 set max_utilization 0.70
 set aspect_ratio 1.4
 set core_margin 10.0

@@ -166,6 +166,9 @@ def check(args):
     notch = (width / 2, height / 2, width, height)
     margin = float(settings["core_margin"])
     lines.append("die %.2f x %.2f um, aspect %.3f" % (width, height, width / height))
+    if abs(width - float(settings["die_width"])) > 0.01 or abs(height - float(settings["die_height"])) > 0.01:
+        problems.append("die %.2f x %.2f um, not the outline's %s x %s"
+                        % (width, height, settings["die_width"], settings["die_height"]))
     if abs(width / height - float(settings["aspect_ratio"])) > 0.02:
         problems.append("aspect ratio %.3f, not %s" % (width / height, settings["aspect_ratio"]))
 

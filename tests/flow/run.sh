@@ -46,4 +46,8 @@ expect broken_chain 1 "chain 0 does not run" $work/chain.def flow/settings.tcl
 sed 's/^set signal_layer_top .*/set signal_layer_top TopMetal1/' flow/settings.tcl > $work/settings.tcl
 expect signal_layers 1 "not Metal1 to Metal5" "$placed" $work/settings.tcl
 
+# An outline in the settings that the DEF does not have
+sed 's/^set die_width .*/set die_width 2600.16/' flow/settings.tcl > $work/outline.tcl
+expect outline 1 "not the outline's" "$placed" $work/outline.tcl
+
 [ $failures -eq 0 ] && echo "floorplan check test: PASS" || { echo "floorplan check test: FAIL"; exit 1; }
