@@ -62,7 +62,7 @@ endef
 
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
-        routed-picture signoff
+        routed-picture signoff clock-breakdown
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -145,6 +145,15 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final/final.odb $(VIEWS)/func_views.sdc flow/
 	  VIEW_SDC=$(VIEWS)/func_views.sdc VIEW_SPEF=$(BUILD)/final/$(DESIGN)_$*.spef)
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
 views: $(foreach c,slow typ fast,$(VIEWS)/$(DESIGN)_$(c).lib) $(VIEWS)/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds
+
+# Insertion delay of a clock, stage by stage, on the final stage's extracted wires
+BREAKDOWN_CLOCK ?= clk_core
+BREAKDOWN_SCENE ?= func_slow
+BREAKDOWN_REPORT := $(BUILD)/final/reports/clock_breakdown_$(BREAKDOWN_CLOCK)_$(BREAKDOWN_SCENE).rpt
+$(BREAKDOWN_REPORT): $(BUILD)/final/final.odb flow/clock_breakdown.tcl flow/trees.tcl
+	$(call pnr_run,flow/clock_breakdown.tcl,$(BUILD)/final,breakdown,FINAL_DIR=$(BUILD)/final \
+	  BREAKDOWN_CLOCK=$(BREAKDOWN_CLOCK) BREAKDOWN_SCENE=$(BREAKDOWN_SCENE) BREAKDOWN_REPORT=$@)
+clock-breakdown: $(BREAKDOWN_REPORT)
 
 resets: $(BUILD)/resets/resets.odb
 clocks: $(BUILD)/clocks/clocks.odb
