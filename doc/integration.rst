@@ -1,59 +1,303 @@
 Merak-Demod integration notes
 =============================
 
-The hub chip carries four ``merak_demod`` blocks, one per return-carrier
-group. Each block is hardened on its own and placed beside its channelizer,
-which fills the notch at the block's north-east corner.
+The hub chip carries four ``merak_demod`` blocks side by side, one per
+return-carrier group. Each is the same hard block, and each has its channelizer
+in the notch at its north-east corner. The chip takes from ``make views`` the
+GDS, the routed netlist, the SDC of each mode (``func`` and ``shift``) as the
+timer applied it, a SPEF and a Liberty view for each corner, and a LEF abstract.
+
+The figures here are from the final layout of commit 061d6ee. Each table names
+the run that made it: the sign-off run recorded in "Sign-off of the final
+layout", or the project's own checks recorded in "Own checks on the final
+layout" and "Clock trees" (all three in the run records). clk_core's insertion
+delay misses its target on that layout (see Clocks), so the clock and pin
+figures will change with the layout that closes it.
+
+Outline and notch
+-----------------
+
+The die is the bounding box of the L, and its north-east quarter is the notch.
+Nothing of the block enters the notch on any layer. Rows and cells stop at the
+cell keep-out, routing obstructions cover the notch during the flow, and the LEF
+abstract has no obstruction there. The block's pins and wires run up to the
+notch's edges, so the channelizer keeps the usual spacing from those edges.
+
+=====================  ===================  =================
+region                 x (um)               y (um)
+=====================  ===================  =================
+die                    0 to 2575.68         0 to 1844.64
+notch                  1287.84 to 2575.68   922.32 to 1844.64
+cell keep-out          1277.76 to 2575.68   910.98 to 1844.64
+core margin            10.08                11.34
+=====================  ===================  =================
+
+The outline is fixed in the flow's settings, so these figures do not move with
+a new layout. The core margin runs round the notch as round the die, which
+gives the keep-out.
+
+Pins
+----
+
+Every signal pin is a 0.2 by 0.72 um shape on Metal2 (on a horizontal edge) or
+Metal3 (on a vertical edge). The front-end pins stand about 4 um apart, out
+from the notch's inner corner. The pin placer spreads the others at least two
+tracks apart within their edge's span. Figures are from the DEF of the sign-off run
+of commit 061d6ee.
+
+=================  =========  ======================================================  ======================
+edge               layer      ports                                                   span (um)
+=================  =========  ======================================================  ======================
+notch, south edge  Metal2     clk_fe, fe_i[7:0], fe_q[1:0]                            x 1291.68 to 1332.00
+notch, west edge   Metal3     fe_q[7:2], fe_valid, fe_stop_req, fe_stop_ack,          y 926.52 to 962.22
+                              rst_fe_n
+west               Metal3     dec_data[15:0], dec_header, dec_last, dec_valid,        y 1038.24 to 1180.20
+                              dec_ready
+south              Metal2     AHB-Lite data and control but htrans[0]                 x 708.48 to 1312.32
+south              Metal2     clk_core, rst_core_n, clk_ncr, rst_ncr_n, hclk,         x 1392.96 to 1407.36
+                              hresetn, clk_scan, test_mode, scan_out[7:0]
+south              Metal2     scan_in[7:0], htrans[0]                                 x 10.56 to 18.24
+south              Metal2     scan_en                                                 x 1048.32
+top face           TopMetal1  VDD and VSS straps                                      see Supplies
+=================  =========  ======================================================  ======================
+
+Note that the placer put htrans[0] at the south-west corner with the scan
+inputs, 700 um from the rest of the bus.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the
+slow corner and 1.32 V at the fast one). The SRAMs' array and periphery
+supplies join VDD inside the block. The block's supply pins are its TopMetal1
+straps.
+
+===========  ==========  ==========  ==========================================  ================================
+layer        direction   width (um)  pitch                                       use
+===========  ==========  ==========  ==========================================  ================================
+Metal1       horizontal  0.44        every row                                   cell rails
+Metal5       horizontal  2.2         75.6 um per net, VDD and VSS 37.8 um apart  core straps, midway between rails
+Metal5       horizontal  2.0         30 um per net                               across the SRAMs' Metal4 pins
+TopMetal1    vertical    2.2         75.6 um per net, VDD and VSS 37.8 um apart  straps and supply pins
+TopMetal2    \-          \-          \-                                          the chip's
+===========  ==========  ==========  ==========================================  ================================
+
+The TopMetal1 straps are centred at x = 47.88 + 75.6 k um (VDD) and
+x = 85.68 + 75.6 k um (VSS). West of the notch they run the full height of the
+die. Under the notch they run from the south edge to y = 920.68 um, just short
+of the notch. The chip's TopMetal2 grid runs across the block and joins each
+TopMetal1 strap through TopVia2 wherever the two cross. TopMetal2 over the notch
+belongs to the chip and the channelizer.
+
+The static drop is shared between the levels, because they add. Of the 3% per
+rail (36 mV at 1.2 V) we budget 1% for the block, from its TopMetal1 pins to
+the cells, and leave 2% to the chip's TopMetal2 grid, bumps and package. The
+block's figure takes every TopMetal1 strap as an ideal supply along its length,
+so the drop along a strap between two TopMetal2 crossings counts in the chip's
+share. The four blocks in a row add their currents in the chip's grid, and the
+chip's analysis must carry all four (about 55 mA each, below) together with the
+channelizers.
+
+=====  =================  ===========  =====================================
+rail   drop               block share  run
+=====  =================  ===========  =====================================
+VDD    5.19 mV (0.43%)    1% (12 mV)   sign-off of commit 061d6ee, static
+VSS    3.84 mV (0.32%)    1% (12 mV)   sign-off of commit 061d6ee, static
+=====  =================  ===========  =====================================
+
+The drop comes from the power of the testbench's workload run, 65.7 mW at the
+typical corner (about 55 mA from 1.2 V).
 
 Clocks
 ------
 
-The block takes four functional clocks, all asynchronous to each other, and
-the scan clock. It gates clk_core at its own root, so the chip should deliver
-clk_core free running. The block's clock trees are built to 0.6 ns of skew and
-at most 2.7 ns of insertion delay per domain; the chip's budgets at the block
-pins should allow for that insertion.
+The block takes four functional clocks, asynchronous to each other, and the
+scan clock. Each enters a ``clock_mux`` that selects clk_scan in test mode, and
+then its tree in the block. The block gates clk_core at its root, so the chip
+delivers clk_core free running. hclk may stop whenever the fabric sleeps with
+no transfer open, and clk_fe stops only through the handshake below.
 
-Power-up and resets
--------------------
+The port budgets count from the mean clock arrival at the block's port
+registers, so the chip balances its registers on each interface to that mean.
+Insertion is the latest arrival at a register or SRAM clock pin after the
+clock port, with the 5% late derate.
 
-Each reset may be asserted and released on its own, in any order, with or
-without its clock running. A reset must stay low for at least two cycles of
-its own domain's clock (rst_core_n 17.0 ns, rst_fe_n 25.0 ns, hresetn 40.0 ns,
-rst_ncr_n 74.1 ns). After hresetn the configuration returns to its reset
-values, so software loads the codes, DETECT and LOOP before it writes the time
-plan. A front-end reset in the middle of a burst ends that burst with the
-overrun report.
+==========  ======  ======  ========  =========  =====  ===============  =========
+clock       corner  sinks   earliest  insertion  skew   mean at port     port skew
+                            (ns)      (ns)       (ns)   registers (ns)   (ns)
+==========  ======  ======  ========  =========  =====  ===============  =========
+clk_core    slow    5,964   2.834     3.200      0.366  2.913            0.036
+clk_core    typ     5,964   \-        \-         \-     1.842            0.031
+clk_core    fast    5,964   1.164     1.299      0.135  1.237            0.024
+clk_fe      slow    556     1.259     1.454      0.195  1.314            0.079
+clk_fe      typ     556     \-        \-         \-     0.836            0.060
+clk_fe      fast    556     0.519     0.604      0.085  0.566            0.045
+hclk        slow    1,785   1.585     1.816      0.231  1.660            0.136
+hclk        typ     1,785   \-        \-         \-     1.078            0.099
+hclk        fast    1,785   0.664     0.771      0.108  0.743            0.103
+clk_ncr     slow    421     1.241     1.471      0.230  \-               \-
+clk_ncr     fast    421     0.503     0.587      0.084  \-               \-
+clk_scan    slow    8,726   2.928     3.294      0.366  3.015            0.152
+clk_scan    typ     8,726   \-        \-         \-     1.916            0.131
+clk_scan    fast    8,726   1.202     1.390      0.188  1.304            0.150
+==========  ======  ======  ========  =========  =====  ===============  =========
 
-Channelizer
+Earliest, insertion and skew come from the project's clock-tree check on the
+final layout of commit 061d6ee (the clk_scan rows from the record "Clock
+trees"),
+and the mean arrival and port skew from the sign-off run of the same layout.
+clk_ncr has no clocked port. The targets are 0.6 ns of skew and at most 2.7 ns
+of insertion per domain. clk_core misses the insertion target at the slow
+corner, because its dump registers sit behind two clock gates in series and the
+tree pads every other branch to match them. That miss is open.
+
+Port timing
 -----------
 
-Samples enter at up to 20 Msps on ``clk_fe``. The channelizer must stop
-``clk_fe`` only between ``fe_stop_ack`` rising and its own ``fe_stop_req``
-falling. The block holds the acknowledge while a burst window is open, so the
-channelizer's retune can wait up to the window's length (a 4,096-sample burst
-plus the window lead, about 215 us).
+The functional SDC gives each interface a budget outside the block. A delay
+counts from the mean clock arrival at the block's port registers (table above),
+so a launching or capturing register on the chip side is taken to be clocked at
+that same instant.
+
+=========  =========  ==================================================  ========  ========  ========
+interface  direction  ports                                               clock     max (ns)  min (ns)
+=========  =========  ==================================================  ========  ========  ========
+front end  in         fe_i, fe_q, fe_valid, fe_stop_req                   clk_fe    4.4       0
+front end  out        fe_stop_ack                                         clk_fe    4.4       0
+decoder    in         dec_ready                                           clk_core  4.3       0
+decoder    out        dec_data, dec_header, dec_last, dec_valid           clk_core  4.3       0
+AHB-Lite   in         hsel, haddr, htrans, hwrite, hsize, hwdata, hready  hclk      9.0       0
+AHB-Lite   out        hrdata, hreadyout, hresp                            hclk      9.0       0
+=========  =========  ==================================================  ========  ========  ========
+
+Outside these budgets the chip must meet the following:
+
+- An input must settle at the pin within the input maximum after the clock
+  edge and must not change before that edge, at every corner. The chip's clock
+  skew to the block's port registers counts in that time.
+- An output path from the pin to the chip's capturing register, with that
+  register's setup time, must take at most the output maximum. Its hold time
+  must be covered by the path itself, because the block promises no hold margin
+  beyond 0 ns at the pin.
+- Every input is timed with a ``sg13g2_buf_4`` driving it and every output with
+  20 fF of load, so the chip drives each input at least that strongly and
+  places a buffer within 20 fF of each output.
+- The reset inputs, test_mode, scan_en and the scan ports have no functional
+  budget. The block bounds its raw resets internally (one core period to every
+  synchronizer), and the scan ports are timed only in shift.
+
+Resets
+------
+
+Each domain has its own reset, active low. It is asserted asynchronously, with
+or without its clock running, and released through a two-flop synchronizer in
+its domain, so the chip need not time the release against any clock. A domain
+whose clock is stopped stays in reset until two edges of that clock have
+passed. The resets may be asserted and released in any order.
+
+==========  ========  ==============  =======================================================
+reset       domain    minimum length  release
+==========  ========  ==============  =======================================================
+rst_core_n  clk_core  17.0 ns         two clk_core edges, synchronizer on the free-running branch
+rst_fe_n    clk_fe    25.0 ns         two clk_fe edges
+hresetn     hclk      40.0 ns         two hclk edges, then hreadyout releases a captured transfer
+rst_ncr_n   clk_ncr   74.1 ns         two clk_ncr edges
+==========  ========  ==============  =======================================================
+
+The minimum is two cycles of the domain's clock. The release reaches the
+registers of each reset tree within 0.537 ns of each other at the slow corner,
+against a target of 1.5 ns (the project's checks on the final layout of commit
+061d6ee). In test mode every
+synchronizer passes its port straight through, so the test controller holds
+all four resets inactive while the chains shift.
+
+After hresetn the configuration returns to its reset values, so software loads
+the codes, DETECT and LOOP before it writes the time plan. A front-end reset in
+the middle of a burst ends that burst with the overrun report.
+
+Channelizer and the clk_fe stop
+-------------------------------
+
+Samples enter at up to 20 Msps on clk_fe. Before a retune the channelizer raises
+``fe_stop_req`` and waits for ``fe_stop_ack``. It may stop clk_fe only while
+``fe_stop_ack`` is high, and must run it again before it lowers
+``fe_stop_req``, because ``fe_stop_ack`` falls on the next clk_fe edge.
+
+The block raises the acknowledge only outside burst windows. A burst's window
+opens the window lead before its start tick and closes once sample
+``marker + length + 79`` has been written. For a full burst at the reset lead
+that is about 218 us (9.5 us of lead, 204.8 us of burst and 4 us after it).
+Windows of bursts in consecutive slots overlap, so a stop is granted only in a
+gap of the time plan longer than the window lead plus 80 samples (about 13.5 us
+at the reset lead). A request waits until such a gap.
 
 The window lead in TP_LEADS must cover 64 samples (87 ticks of the 27 MHz
 network clock), three ticks of synchronizer and the channelizer's longest
-retune. The reset value of 256 ticks (9.5 us) allows a retune of up to 6.1 us.
-For a longer retune, software raises the window lead while the time plan is
-idle.
+retune, counted until ``fe_stop_req`` has fallen. The reset value of 256 ticks
+(9.5 us) allows a retune of up to 6.1 us. For a longer retune, software raises
+the window lead while the time plan is idle. A stop still granted when the next
+start event arrives gives that burst the lost flag and no symbols.
 
 Decoder
 -------
 
-The decoder link is a valid/ready stream on clk_core. The decoder should take
-a beat per cycle on average; it may stall, but a stall longer than the ring's
-slack (about 230 us behind a full burst) overruns the ring and ends that burst
-with a status beat. The decoder must treat a burst that ends with a status
-beat as damaged.
+The decoder link is a valid/ready stream on clk_core, and the decoder may hold
+``dec_ready`` low at any time. A long stall holds tracking, and the ring is
+overrun once the writer is 6,080 samples (304 us at 20 Msps) past the oldest
+sample that the burst still needs. Tracking starts about 160 us after the start
+tick, behind the writer by that much, and then reads faster than the writer.
+From the plan's cycle counts at 8 correlators, the stall that a burst survives
+therefore grows from somewhat under 200 us at its first symbols to about 300 us
+at its end. An overrun ends the burst with a status beat, and the decoder must
+treat such a burst as damaged. A long stall after the last sample has been read
+also gives the overrun report (Merak-Demod interface, section Known weakness).
 
 Software
 --------
 
 Software writes a time-plan entry at least the window lead ahead of its start
-tick; TIME gives the network time. A full time-plan queue answers with ERROR
-at once, and STATUS gives the number of free entries, so software can poll
-without holding the bus. Configuration writes never fail; they may wait a few
-cycles while the configuration queue is full.
+tick, and TIME gives the network time. A full time-plan queue answers with
+ERROR at once, and STATUS gives the number of free entries, so software can
+poll without holding the bus. Configuration writes never fail, but they may
+wait a few cycles while the configuration queue is full.
+
+Test
+----
+
+``test_mode`` is static and low in functional use. With ``test_mode`` high
+every domain runs on clk_scan (25 MHz) and every reset synchronizer passes its
+port through. Shift mode holds ``test_mode`` and ``scan_en`` high, and the eight
+chains shift from ``scan_in[n]`` to ``scan_out[n]``. Each chain lies inside one
+clock domain, so it needs no lockup latch.
+
+=====  ========  =====
+chain  domain    flops
+=====  ========  =====
+0      clk_ncr   421
+1      hclk      893
+2      hclk      892
+3      clk_fe    550
+4      clk_core  1,489
+5      clk_core  1,489
+6      clk_core  1,489
+7      clk_core  1,489
+=====  ========  =====
+
+Chain lengths are from the scan shift check on the final netlist of commit
+061d6ee (8,712 flops in all). A full load takes 1,489 clk_scan cycles, about
+60 us.
+
+The shift SDC clocks clk_scan at 40 ns with 1.2 ns of setup uncertainty. The
+tester gets 20 ns on each side of the pins, from the mean arrival of clk_scan at
+the port registers, for ``scan_in``, ``scan_out`` and the functional ports
+alike. A reset pin must settle within 40 ns in test mode, because it passes
+straight to the registers and through the bus logic to ``hreadyout`` and
+``hresp``. In the functional SDC the scan ports only keep a 20 ns bound, and
+``scan_out`` toggles with the functional registers at the chain ends, so the
+chip leaves them unused outside test.
+
+``scan_en`` drives a tree of 1,248 buffers. Both SDCs hold it constant, so no
+path from it is timed and no run reports the tree's delay. The test controller
+therefore changes it between clk_scan edges and leaves the tree time to settle.
+The requirements name only the functional and shift modes, so no capture mode
+is timed either.
