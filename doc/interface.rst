@@ -1,8 +1,11 @@
 Merak-Demod interface
 =====================
 
-This document gives what is seen at the ports and registers of ``merak_demod``.
-The processing behind them is in the design plan (Merak-Demod design plan).
+``merak_demod`` meets its neighbours on four clock domains: the channelizer's
+samples on clk_fe, the decoder link on clk_core, the AHB-Lite slave on hclk and
+the network clock on clk_ncr, with clk_scan for test. What follows is what can
+be seen at those ports and in the registers. The processing behind them is in
+the Merak-Demod design plan.
 
 Ports
 -----
@@ -89,8 +92,9 @@ status beat follows the last good symbol: ``dec_header`` and ``dec_last`` high,
 data in the H0 layout with the detected and overrun flags set.
 
 If ``dec_ready`` stays low, tracking stops at the full link queue (8 beats) and
-the writer eventually overruns the ring; the burst then ends with the overrun
-report above.
+the writer eventually overruns the ring. The burst then ends with the overrun
+report above, even when tracking has already read every sample (see Known
+weakness).
 
 AHB-Lite slave
 --------------
@@ -115,7 +119,7 @@ address     name          type  fields                                          
                                 reset, 3 time plan idle, 11:8 free time-plan entries
 0x00C       TIME          RO    network time in ticks (a recent snapshot)                       0
 0x010       TP_TICK       RW    start tick of the next time-plan entry                          0
-0x014       TP_PUSH       RW    4:0 nsym (0 to 28), 10:8 code; a write pushes an entry          0
+0x014       TP_PUSH       RW    4:0 nsym (0 to 28), 10:8 code (a write pushes an entry)         0
 0x018       TP_LEADS      RW    15:0 window lead, 31:16 wake lead, in ticks                     0x00800100
 0x020       DETECT        RW    7:0 threshold, in eighths of the mean energy                    0x000000A0
 0x024       LOOP          RW    3:0 kp, 7:4 kf, 11:8 kt, 15:12 shift                            0x00007482
@@ -137,7 +141,7 @@ A write to TP_PUSH pushes ``{TP_TICK, code, nsym}`` into the 8-entry time-plan
 queue. TP_LEADS is read by the network-clock logic directly and may only be
 changed while STATUS shows the time plan idle (queue empty, no entry waiting
 and no window open). The window lead must be at least 87 ticks plus 3 ticks of
-synchronizer plus the channelizer's longest retune; the default of 256 ticks
+synchronizer plus the channelizer's longest retune. The default of 256 ticks
 allows a retune of 6 us.
 
 The status counters (0x080 to 0x08C) count in the core and wrap at 2^16. The
@@ -148,28 +152,28 @@ old.
 Collisions
 ~~~~~~~~~~
 
-=============================================  ======================================================================
+=============================================  =============================================================================
 case                                           outcome
-=============================================  ======================================================================
+=============================================  =============================================================================
 write to DETECT, LOOP or CODE, queue full      ``hreadyout`` low until an entry frees (the core drains one a cycle)
 write to TP_PUSH                               one wait state, then OKAY or the ERROR cases below
-write to TP_PUSH, time-plan queue full         ERROR after the wait state, nothing pushed; STATUS shows the free entries
+write to TP_PUSH, time-plan queue full         ERROR after the wait state and nothing pushed (STATUS shows the free entries)
 write to TP_PUSH with nsym above 28            ERROR, nothing pushed
 write to TP_PUSH, network clock in reset       ERROR, nothing pushed
-time-plan entry whose tick has passed          start event at once with the late flag; header with the lost flag
+time-plan entry whose tick has passed          start event at once with the late flag, then a header with the lost flag
 code or loop write during a burst              the burst keeps the values latched at its search start
 configuration write and burst start together   the order is free: the write applies to the next burst at the latest
 stop request inside a burst window             ``fe_stop_ack`` waits until the window closes
 start event while a stop is granted            header with the lost flag, no symbols
-soft reset or core reset after an accepted     the write still lands in the core copy; queue and copy take
+soft reset or core reset after an accepted     the write still lands in the core copy, because queue and copy take
 configuration write                            only hresetn
 hresetn during a transfer                      the transfer is abandoned, as for the master
-access in the first cycle after hresetn        captured and carried out; ``hreadyout`` stalls its data phase until
-                                               the synchronized reset has released
+access in the first cycle after hresetn        captured and carried out, with ``hreadyout`` stalling its data phase
+                                               until the synchronized reset has released
 access in the first cycle after another reset  carried out normally, or ERROR for TP_PUSH while STATUS still shows
                                                the network clock in reset
-decoder holds ``dec_ready`` low                tracking stalls; on overrun the burst ends with the overrun report
-=============================================  ======================================================================
+decoder holds ``dec_ready`` low                tracking stalls, and on overrun the burst ends with the overrun report
+=============================================  =============================================================================
 
 Test
 ----
@@ -178,3 +182,21 @@ Test
 synchronizer pass its input through. In shift mode (``test_mode`` and
 ``scan_en`` high) the eight chains shift on ``clk_scan`` from ``scan_in[n]`` to
 ``scan_out[n]``. ``test_mode`` is static in functional use and must be low.
+
+Known weakness
+--------------
+
+A decoder that stalls for about 300 us at the very end of a burst gets the
+overrun report although tracking has read every sample of the burst. The
+overrun check compares the write count with tracking's position, and tracking
+keeps reporting the position of its last read until the link has accepted the
+burst's last symbol. With the link full and the last symbol still held in
+tracking, the writer passes the overrun limit 6,080 samples after that last
+read (304 us at 20 Msps). The burst then ends as any overrun does. The symbols
+already in the link are delivered, the symbol held in tracking is dropped, and
+the status beat with the overrun flag follows. The overrun counter counts it.
+
+The design stays as it is. A decoder that stalls this long at the end of a
+burst loses the last symbol of that burst and is told of the loss, and no
+symbol is ever delivered wrong. The testbench's ``overrun`` run holds a burst
+in this state and accepts the report.
