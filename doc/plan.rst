@@ -3,16 +3,16 @@ Merak-Demod design plan
 
 Merak-Demod is the burst demodulator of one return-carrier group of the hub
 receiver. The channelizer writes 8-bit I/Q samples into a ring of six SRAMs.
-For every burst in the time plan, the search engine finds the code phase and
+For each burst in the time plan, the search engine finds the code phase and
 frequency bin of the burst's preamble, the peak picker decides whether a burst
 is there, and the tracking unit locks a carrier loop and a chip-timing loop and
 despreads the payload into soft symbols for the decoder. Software loads codes,
 loop settings and the time plan through an AHB-Lite slave.
 
 The block is one flat level, ``merak_demod``, on IHP SG13G2, with eight SRAM
-macros and about 30,000 placed cells. Ports and registers are specified in the
-interface document (Merak-Demod interface). This document is the
-specification: every number that the reference model, the RTL and the
+macros and about 55,500 placed cells at 8 correlators. Ports and registers are
+specified in the Merak-Demod interface document. This plan is the
+specification, and each number that the reference model, the RTL and the
 testbench share is given here once.
 
 Signal processing
@@ -73,12 +73,12 @@ increment ``inc(b) = 32 x (2b - 7)`` in units of 2^-16 cycles per sample, so
 bins are spaced 64 units (1/1,024 cycle per sample, 19.53 kHz at 20 Msps) and
 span -224 to +224.
 
-``CORRELATORS`` (C) correlators per bin run in parallel. A search is two bin
-groups, bins 0 to 3 and bins 4 to 7, each of ``Q = ceil(128 / C)`` passes. Pass
-``q`` of a group covers the phases ``p0 = q x C`` to ``min(p0 + C, 128) - 1``;
-when C does not divide 128 the last pass covers only the phases left, so a
-search always gives exactly 1,024 energies. A pass reads 512 samples
-``x[W + p0 + n]``, ``n = 0 .. 511``, one per cycle.
+``CORRELATORS`` (C) correlators per bin run in parallel, 8 in this design (see
+Size). A search is two bin groups, bins 0 to 3 and bins 4 to 7, each of
+``Q = ceil(128 / C)`` passes. Pass ``q`` of a group covers the phases ``p0 = q x C``
+to ``min(p0 + C, 128) - 1``. When C does not divide 128 the last pass covers
+only the phases left, so a search always gives exactly 1,024 energies. A pass
+reads 512 samples ``x[W + p0 + n]``, ``n = 0 .. 511``, one per cycle.
 
 Each sample is first rotated into the four bins of the group. With the phase
 ``phi = (n x inc(b)) mod 2^16`` and the sector ``t = phi >> 12`` (0 to 15):
@@ -115,7 +115,7 @@ Detection
 ~~~~~~~~~
 
 The peak picker reads the 512 grid words in address order. The peak is the
-largest energy; on equal energies the first in the order ``e = 128 x b + p``
+largest energy. On equal energies the first in the order ``e = 128 x b + p``
 wins. It also sums all 1,024 energies into ``S`` and forms the mean with
 four fraction bits, ``M = S >> 6``. The burst is detected when
 
@@ -131,9 +131,9 @@ grid (phase below 0 or above 127, bin below 0 or above 7) counts as 0.
 
 The seeds for tracking are:
 
-- start sample ``S0 = W + p*``;
+- start sample ``S0 = W + p*``,
 - frequency ``f0 = inc(b*) + 16`` when ``E(b*+1, p*) > E(b*-1, p*)``,
-  ``inc(b*) - 16`` when ``E(b*-1, p*) > E(b*+1, p*)``, otherwise ``inc(b*)``;
+  ``inc(b*) - 16`` when ``E(b*-1, p*) > E(b*+1, p*)``, otherwise ``inc(b*)``,
 - timing fraction ``tau0 = +2048`` when ``E(b*, p*-1) > E(b*, p*+1)``,
   ``-2048`` when ``E(b*, p*+1) > E(b*, p*-1)``, otherwise 0.
 
@@ -169,16 +169,16 @@ partial sum ``(PI, PQ)``:
   ``e = PQ`` when ``PI >= 0``, ``e = PQ - PI`` when ``PI < 0`` and ``PQ >= 0``,
   ``e = PQ + PI`` when both are negative.
 - In the payload it is decision directed on the four points: when
-  ``|PI| >= |PQ|``, ``e = PQ`` if ``PI >= 0`` and ``-PQ`` otherwise; when
+  ``|PI| >= |PQ|``, ``e = PQ`` if ``PI >= 0`` and ``-PQ`` otherwise. When
   ``|PI| < |PQ|``, ``e = -PI`` if ``PQ >= 0`` and ``PI`` otherwise.
 - The carrier loop filter updates in one cycle with power-of-two gains:
   ``f = sat16(f + ((16 e) >>> kf))`` and ``dtheta = (16 e) >>> kp``.
 - The timing error is ``et = (|EI| + |EQ|) - (|LI| + |LQ|)``. The timing
   fraction becomes ``tau = tau + (et >>> kt)``, held in 18 signed bits with
   saturation. When ``tau >= 4096`` the loop takes ``adj = adj - 1`` and
-  ``tau = tau - 4096``; when ``tau <= -4096`` it takes ``adj = adj + 1`` and
-  ``tau = tau + 4096``. ``adj`` is held between -16 and +15: at a limit the
-  step in ``adj`` is not taken but ``tau`` still moves by 4,096.
+  ``tau = tau - 4096``. When ``tau <= -4096`` it takes ``adj = adj + 1`` and
+  ``tau = tau + 4096``. ``adj`` is held between -16 and +15, and at a limit
+  the step in ``adj`` is not taken but ``tau`` still moves by 4,096.
 - A positive timing error means that the early replica matches better, so the
   burst arrived earlier than assumed and a sample is repeated.
 
@@ -292,17 +292,17 @@ described above and count in the overrun counter.
 Memories
 --------
 
-================================  ================================  =======================================================
+================================  ================================  ==========================================================
 instances                         macro                             use
-================================  ================================  =======================================================
-``u_sample_ring.u_bank[0..5]``    RM_IHPSG13_2P_512x32_c2_bm_bist   ring; port A writes on clk_fe, port B reads on clk_core
+================================  ================================  ==========================================================
+``u_sample_ring.u_bank[0..5]``    RM_IHPSG13_2P_512x32_c2_bm_bist   ring, port A writes on clk_fe and port B reads on clk_core
 ``u_search_grid.u_bank[0..1]``    RM_IHPSG13_1P_512x32_c2_bm_bist   search grid, one bank per burst in turn
-================================  ================================  =======================================================
+================================  ================================  ==========================================================
 
 Port A of the ring never reads and port B never writes. The ring is written a
 whole word at a time with the bit mask tied high. Every ``*_DLY`` pin is tied to
 1 and the BIST inputs are tied off. Each read data pin goes straight to a
-capture register placed at the macro; the read multiplexer follows one cycle
+capture register placed at the macro. The read multiplexer follows one cycle
 later, so a ring or grid read returns its data in a register two cycles after
 the request. The SRAM read sets the core clock: clock to data out is 6.4 to
 6.9 ns at the slow corner against 8.51 ns less 5% derate and 0.2553 ns of
@@ -389,10 +389,10 @@ rst_ncr_n   clk_ncr   ``reset_sync`` in clk_ncr                  two clk_ncr cyc
 ==========  ========  =========================================  =============================
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its domain. Every control register takes its domain's reset
+synchronizer in its domain. Each control register takes its domain's reset
 asynchronously, so assertion needs no clock edge and a reset of the minimum
 length clears all control state even with the domain's clock stopped. The
-release then takes two edges of the domain's own clock. Datapath registers
+release then takes two edges of the domain's clock. Datapath registers
 without a reset are qualified by a reset valid flag.
 
 The soft reset bit (CTRL.SOFT_RESET) resets the core, front-end and
@@ -426,6 +426,75 @@ is in reset gets an ERROR response. In test mode every ``reset_sync`` passes
 its input straight through, so the test controller holds the resets inactive
 during shift.
 
+Size
+----
+
+The planned size is about 55,500 placed cells with ``CORRELATORS`` at 8. The
+requirements estimated about 30,000 placed cells with 16 correlators, and no
+allowed value comes near that.
+
+The estimate left out three costs, as the review found (Merak-Demod design
+review, finding R9). The kit has no adder cell, so the accumulators and loop
+adders are built bit by bit. About 1,760 unused SRAM inputs each need a tie
+cell. The clock trees come on top. The review put 16 correlators at 37,000 to
+43,000 placed cells and expected the first synthesis to settle near 11 or 12.
+
+The first synthesis then showed that even the smallest value is far above the
+estimate (the run record "First synthesis and the choice of CORRELATORS"). The
+search engine costs about 5,200 cells for itself and about 1,200 for each
+correlator. The other units and the top level come to about 26,700 cells, and
+layout adds about 14,000 more for ties, port buffers, repair, the scan enable
+and the clock and reset trees. The rule is to take the allowed value nearest
+the estimate among those at which the pass count ``ceil(128 / C)`` falls (8, 9,
+10, 11, 12, 13, 15, 16, 19 and 22), so that no correlator is only padding. That
+value is 8. A burst then keeps the core busy for at most 21,369 of the 24,064
+cycles in a slot (see Throughput).
+
+Synthesized cells by unit, from ``make cell-count`` on the frozen RTL, with the
+units kept in place:
+
+==================  ======  ========  =========  =====================  ========
+unit                cells   area um2  registers  without buffers, ties  area um2
+==================  ======  ========  =========  =====================  ========
+decoder_link        823     13,650    152        679                    12,600
+fe_ingest           848     16,859    234        608                    15,369
+search_grid         203     5,658     98         146                    5,304
+sample_ring         428     13,305    230        387                    12,893
+search_engine       14,905  272,076   3,176      13,053                 259,246
+tracking            7,120   98,232    781        5,749                  89,002
+peak_picker         1,292   21,135    241        1,032                  19,565
+burst_sequencer     4,116   76,022    973        2,883                  67,701
+ncr_timer           1,086   17,149    186        817                    15,496
+core_clock_control  179     7,038     133        177                    7,025
+ahb_regs            3,180   54,758    668        2,251                  48,538
+top level           7,414   138,900   1,840      4,842                  121,841
+total               41,594  734,781   8,712      32,624                 674,581
+==================  ======  ========  =========  =====================  ========
+
+The top level holds the clock muxes and gate, the reset synchronizers, the
+crossing queues and handshakes, and the core's copy of the configuration. The
+eight SRAMs add 1,063,341 um2.
+
+Placed cells by kind, from the final layout of commit 061d6ee (its sign-off run
+counts 55,529):
+
+=============================================  ======
+kind                                           cells
+=============================================  ======
+logic from synthesis                           37,650
+repair for timing, slew and fanout, and ports  6,848
+hold buffers                                   3,431
+clock trees and their balancing pads           3,340
+tie cells                                      2,552
+scan enable tree                               1,248
+reset trees                                    455
+antenna diodes                                 5
+total                                          55,529
+=============================================  ======
+
+Of synthesis's 41,594 cells, 37,650 keep their names in the layout. The rest
+were taken out or replaced by placement and repair.
+
 Floorplan
 ---------
 
@@ -433,13 +502,13 @@ The outline is an L with a 1.4:1 bounding box and a notch of half the width by
 half the height at the north-east corner, where the channelizer sits. The
 macros cover 1.063 mm2. With the synthesized cell area ``A``, the L's core is
 ``(1.063 mm2 + A) / 0.52`` and the bounding box four thirds of that. At 8
-correlators synthesis gives 735,082 um2 of cells, so the L's core should be
-3,458,506 um2. With the half width on the site grid and the half height on the
-row grid, the die is 2575.68 by 1844.64 um (4,751,202 um2), the notch 1287.84 by
-922.32 um, and the L's core 3,468,255 um2 inside a margin of 10.08 by 11.34 um.
-Each arm is then 1,288 um wide or 922 um high, enough for three stacked ring
-macros (220 um each) and their shared pin channels. The run records of the
-floorplan give the channel widths.
+correlators the layout netlist holds 735,082 um2 of cells, so the L's core
+should be 3,458,506 um2. With the half width on the site grid and the half
+height on the row grid, the die is 2575.68 by 1844.64 um (4,751,202 um2), the
+notch 1287.84 by 922.32 um, and the L's core 3,468,255 um2 inside a margin of
+10.08 by 11.34 um. Each arm is then 1,288 um wide or 922 um high, enough for
+three stacked ring macros (220 um each) and their shared pin channels. The run
+records of the floorplan give the channel widths.
 
 The ring's six macros stand three in each arm of the L beside the notch, so the
 front-end logic in the inner corner reaches all six within about a
@@ -461,7 +530,7 @@ Test
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, each inside
 one clock domain, so no lockup latches are needed. Flops are swapped to scan
 flops after the floorplan and stitched by location after the first global
-placement. ``scan_en`` gets its own buffer tree. No chain ends on a
+placement. ``scan_en`` gets a buffer tree. No chain ends on a
 synchronizer's first stage. In the RTL the scan outputs are tied low.
 
 Verification
@@ -477,12 +546,12 @@ names.
 
 The top-level testbench runs in the simulator and in Verilator, in at most
 twelve runs under 40 s together. Its runs and what they check are listed in the
-testbench's own description.
+testbench's description.
 
 Unit interfaces
 ---------------
 
-The units meet at the signals below. Widths are in bits; every signal is
+The units meet at the signals below. Widths are in bits. Every signal is
 active high and registered at its source unless noted. Ring and grid reads
 return their data in a register two cycles after the request (``rd_en`` at
 edge ``t``, data valid after edge ``t + 2``), whoever asks.
@@ -571,7 +640,7 @@ is held. The queue's reset clears ``dec_valid``.
 ``search_grid``: ``sel`` (bank for this burst, from the sequencer), the search
 engine's write port and the peak picker's read port. Both go to bank ``sel``.
 
-``sample_ring``: on clk_fe ``wr_en``, ``wr_addr[11:0]``, ``wr_data[31:0]``; on
+``sample_ring``: on clk_fe ``wr_en``, ``wr_addr[11:0]``, ``wr_data[31:0]``, and on
 clk_core ``rd_en``, ``rd_addr[11:0]``, ``rd_data[31:0]``.
 
 ``burst_sequencer`` pops descriptors, holds the core copy of the configuration
