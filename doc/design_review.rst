@@ -168,3 +168,62 @@ Second review
      - Each crossing that two resets clear takes both raw resets on both
        halves, and each half releases through a synchronizer on its own clock.
      - bench run ``sleep_reset``
+
+Clock insertion review
+----------------------
+
+Commit 53085ea destroys the unit areas and the SRAM capture bands at the start
+of detailed placement, so that repair buffers and the reset and clock trees are
+legalized where they are built. We worked it through against the requirements,
+the plan and R8 above, on the final stage of the layout built from that commit,
+compared with the final reports of the layout of commit 061d6ee.
+
+Most of it holds. Every capture register stays in its band (none more than
+1 um past an edge), and the ring read into them is now the worst clk_core setup
+path at +0.88 ns. No clock or reset target got worse. clk_core's insertion fell
+from 3.200 to 2.490 ns and its skew from 0.366 to 0.194 ns, the other domains
+and every reset tree's release spread improved or stayed level, and removal
+slack moved by less than 0.01 ns. Skew is judged on late arrivals only, but even
+against the earliest sink's early arrival (2.08 ns with the 0.95 and 1.05
+derates) clk_core spans 0.41 ns. Reset release taken over a whole domain, as the
+requirements word it, spans 1.34 ns in clk_core and 1.43 ns in hclk at the slow
+corner. After detailed placement no cell of a unit moved more than 4 um out of
+its area, although five inverters of ``u_ahb_regs`` stand up to 985 um outside
+it from that stage on.
+
+The tree of clk_core follows the plan's clocking section. A ``buf_16`` at the
+port feeds the scan mux, which ``test_mode`` selects, and one buffer after the
+mux drives both the root gate (enable from ``core_clock_control``, test enable
+``scan_en``) and the free-running branch. That branch carries the gate's
+control, the status source and the core-side reset and request synchronizers
+(241 sinks). All four dump gates take ``scan_en`` as test enable, and every
+branch lands between 2.296 and 2.490 ns. Every clk_core sink passes at least one
+of the 409 pad buffers, so the padding target rather than the tree now sets the
+insertion. That costs margin but misses no target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - medium
+     - The bands were what kept hold cells out of the channels beside the
+       macros, as R8 and the requirements' known risks ask. Without them, 542
+       of the layout's 2,770 hold buffers stand inside capture bands, all on
+       paths into SRAM inputs (176 in front of ring bank 2, 128 in front of
+       bank 3, 112 in front of grid bank 1). Of the 630 hold cells on SRAM
+       input paths, 505 lie within 50 um of their pin and only 99 nearer the
+       launching register. The run record Hold into the SRAMs chose repair at
+       the launching side when 34 of 458 such cells lay within 50 um of their
+       pin, 400 nearer the register, and 10 hold cells stood in any band.
+     - Destroy only the four unit areas at detailed placement and keep the
+       eight capture groups, so that the bands again admit only capture
+       registers and ties. The repair stage's tie placement looks the bands
+       up by name too, and at present finds none.
+     - next layout run, with hold cells inside the capture bands counted on
+       its final DEF and hold at every SRAM pin at both corners
