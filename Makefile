@@ -62,7 +62,7 @@ endef
 
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
-        routed-picture signoff clock-breakdown
+        routed-picture signoff clock-breakdown floorplan-picture
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -205,6 +205,13 @@ doc/routed.png: $(BUILD)/final/final.odb flow/routed_picture.tcl
 	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE_PNG=$(BUILD)/final/routed.png \
 	  $(call gui_run,flow/routed_picture.tcl,$(BUILD)/final/picture.log)
 	convert $(BUILD)/final/routed.png -colors 32 -strip $@
+
+# The README's floorplan picture: outline, notch, macros, cell density by unit area and pins by edge
+floorplan-picture: doc/floorplan.png
+doc/floorplan.png: $(BUILD)/final/final.odb flow/floorplan_picture.py flow/settings.tcl
+	python3 flow/floorplan_picture.py --def $(BUILD)/final/$(DESIGN).def --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --mvg $(BUILD)/final/floorplan.mvg
+	convert mvg:$(BUILD)/final/floorplan.mvg -depth 8 -colors 128 -strip $@
 
 # Sign-off: every result rebuilt to GDS, then the whole run
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
