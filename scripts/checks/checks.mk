@@ -17,12 +17,18 @@ CHECK_SPEF_SLOW ?= $(wildcard $(CHECK_FLOW)/final/$(CHECK_DESIGN)_slow.spef)
 CHECK_SPEF_FAST ?= $(wildcard $(CHECK_FLOW)/final/$(CHECK_DESIGN)_fast.spef)
 spef_options = $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW)) $(if $(CHECK_SPEF_FAST),--spef-fast $(CHECK_SPEF_FAST))
 
-CHECKS := check-scan check-four-state check-clock-tree check-sram-hold check-gate-closures check-floorplan-final
+CHECKS := check-scan check-four-state check-four-state-netlist check-clock-tree check-sram-hold check-gate-closures \
+  check-floorplan-final
 
 check-scan_command = python3 scripts/checks/scan_shift.py --stitched $(CHECK_STITCHED) --netlist $(CHECK_NETLIST) \
   --chains-report $(dir $(CHECK_STITCHED))reports/chains.rpt --out $(CHECK_OUT)/scan_shift
 
 check-four-state_command = python3 scripts/checks/four_state.py --out $(CHECK_OUT)/four_state
+
+# The netlist runs with hready from the block itself and from the fabric, which holds it high outside the block's
+# own data phases.
+check-four-state-netlist_command = python3 scripts/checks/four_state.py --netlist $(CHECK_NETLIST) --hready own fabric \
+  --out $(CHECK_OUT)/four_state_netlist
 
 check-clock-tree_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
   --out $(CHECK_OUT)/clock_tree

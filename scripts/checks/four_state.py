@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state runs of the RTL from X: no control output unknown once its domain's reset has acted."""
+"""Four-state runs of the RTL or a netlist from X: no control output unknown once its domain's reset has acted."""
 
 import argparse
 import json
@@ -9,38 +9,357 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit  # noqa: E402
+from scan_chains import Netlist  # noqa: E402
 
-NAME = "four-state"
 VERDICT = re.compile(r"^FOUR STATE (PASS|FAIL)(.*)$", re.M)
 MISS = re.compile(r"^FOUR STATE MISS (.*)$", re.M)
+UNKNOWN = re.compile(r"^FOUR STATE UNKNOWN (\S+): (.*)$", re.M)
 START = re.compile(r"^unknown before any reset:(.*)$", re.M)
+SCAN_OUT = re.compile(r"^scan_out bits unknown with scan_en low: ([01]{8})$", re.M)
+SNAPSHOT = re.compile(r"^FOUR STATE SNAPSHOT (\S+) at ([\d.]+) us in (.*)$", re.M)
+UNKNOWN_ELEMENT = re.compile(r"^X (\d+) ([01]+)$")
 
 # Resets all at once, then one at a time with the bus reset last and first, so that each domain also comes out of
 # reset while the others still hold unknown state.
 ORDERS = ["together", "core,fe,ncr,bus", "bus,ncr,fe,core"]
+
+# hready follows the block's own hreadyout, always or, with the fabric's ready, in the block's own data phases.
+LOOPBACK = {"hready": "hreadyout"}
+
+# Inputs of each kind of state element that the probe tests, and the cell pins that drive a net
+FLOP_INPUTS = ["D", "SCD", "SCE", "CLK", "RESET_B"]
+GATE_INPUTS = ["GATE", "SCE", "CLK"]
+MACRO_INPUTS = ["CLK", "MEN", "WEN", "REN", "ADDR", "DIN", "BM"]
+OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
+FLOP = re.compile(r"sg13g2_sdf\w+")
+GATE = re.compile(r"sg13g2_slgcp_\d+")
+MACRO = re.compile(r"RM_IHPSG13_\w+")
+MACRO_INSTANCE = re.compile(r"^\s*(RM_IHPSG13_\w+)\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
+MACRO_PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
+
+
+class Cone:
+    """State elements of the netlist and the combinational cells between them, for tracing unknown values."""
+
+    def __init__(self, path):
+        netlist = Netlist(path)
+        self.cells = netlist.cells
+        self.pins = netlist.pins
+        self.assigns = netlist.assigns
+        self.driver = {}
+        for name, pins in self.pins.items():
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = name
+        self.elements = [name for name, cell in self.cells.items() if FLOP.fullmatch(cell) or GATE.fullmatch(cell)]
+
+        # Macro buses, which the chain tracer leaves out
+        self.macro_inputs = {}
+        for match in MACRO_INSTANCE.finditer(open(path).read()):
+            name = match.group(2)
+            self.elements.append(name)
+            inputs = {}
+            for pin, value in MACRO_PIN.findall(match.group(3)):
+                nets = [net.strip().lstrip("\\") for net in value.strip("{}").split(",") if net.strip()]
+                if pin.endswith("_DOUT"):
+                    for net in nets:
+                        self.driver[net] = name
+                elif pin.split("_", 1)[1] in MACRO_INPUTS:
+                    inputs[pin] = nets
+            self.macro_inputs[name] = inputs
+        self.index = {name: number for number, name in enumerate(self.elements)}
+        self.gates = [name for name, pins in self.pins.items() if name not in self.index and ({"X", "Y"} & set(pins))]
+
+    def port_nets(self, port):
+        names = [port] + [f"{port}[{bit}]" for bit in range(64)]
+        return [self.assigns.get(name, name) for name in names if name in self.assigns or name in self.driver]
+
+    def inputs(self, name):
+        """The tested inputs of a state element and their nets, in the probe's order."""
+        cell = self.cells[name]
+        if MACRO.fullmatch(cell):
+            return sorted(self.macro_inputs[name].items())
+        names = FLOP_INPUTS if FLOP.fullmatch(cell) else GATE_INPUTS
+        return [(pin, [self.pins[name].get(pin)]) for pin in names]
+
+    def kind(self, name):
+        cell = self.cells[name]
+        if MACRO.fullmatch(cell):
+            return "SRAM"
+        if GATE.fullmatch(cell):
+            return "clock gate"
+        reset = self.pins[name].get("RESET_B")
+        source = self.driver.get(reset)
+        if reset == "1'b1" or (source and self.cells[source].startswith("sg13g2_tiehi")):
+            return "no reset"
+        return "reset"
+
+    def sources(self, net, snapshot):
+        """Unknown state elements and looped ports that an unknown net comes from, through unknown cell outputs only."""
+        if net in snapshot.memo:
+            return snapshot.memo[net]
+        found = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in snapshot.memo:
+                found |= snapshot.memo[current]
+                continue
+            name = self.driver.get(current)
+            if name is None:
+                if current in snapshot.ports:
+                    found.add(("port", current))
+            elif name in self.index:
+                if name in snapshot.unknown:
+                    found.add(("element", name))
+            elif name in snapshot.gates:
+                stack += [value for pin, value in self.pins[name].items() if pin not in OUTPUT_PINS]
+        snapshot.memo[net] = frozenset(found)
+        return snapshot.memo[net]
+
+    def probe(self, path):
+        """A top that runs the bench and, on each snapshot, prints every unknown state element with its unknown inputs,
+        every unknown cell output and the looped ports that are unknown."""
+        lines = ["module four_state_probe;", "", "  four_state_tb bench ();", "",
+                 "  always @(bench.snapshot) begin",
+                 "    $display(\"FOUR STATE SNAPSHOT %s at %0.3f us in %s\", bench.snapshot_names, $realtime / 1000.0, "
+                 "bench.step);"]
+        for number, name in enumerate(self.elements):
+            scope = f"bench.dut.\\{name} "
+            cell = self.cells[name]
+            if MACRO.fullmatch(cell):
+                outputs = ["A_DOUT", "B_DOUT"] if "2P" in cell else ["A_DOUT"]
+                state = " | ".join(f"$isunknown({scope}.{pin})" for pin in outputs)
+            elif GATE.fullmatch(cell):
+                state = f"$isunknown({scope}.int_fwire_int_GATE)"
+            else:
+                state = f"$isunknown({scope}.Q)"
+            tests = ", ".join(f"$isunknown({scope}.{pin})" for pin, _ in self.inputs(name))
+            lines.append(f"    if ({state}) $display(\"X {number} %b\", {{{tests}}});")
+        for number, name in enumerate(self.gates):
+            pin = "X" if "X" in self.pins[name] else "Y"
+            lines.append(f"    if ($isunknown(bench.dut.\\{name} .{pin})) $display(\"N {number}\");")
+        for port in LOOPBACK:
+            lines.append(f"    if ($isunknown(bench.dut.{port})) $display(\"P {port}\");")
+        lines += ["    $display(\"FOUR STATE SNAPSHOT END\");", "  end", "", "endmodule", ""]
+        with open(path, "w") as output:
+            output.write("\n".join(lines))
+
+
+class Snapshot:
+    """Unknown state elements, cell outputs and looped ports at one moment of a run."""
+
+    def __init__(self):
+        self.unknown = {}
+        self.gates = set()
+        self.ports = set()
+        self.memo = {}
+
+
+def short(name):
+    return re.sub(r"\$_\w+$", "", name)
+
+
+def group(names):
+    """Bus bits under one name, as in u_unit.count[0:15] (16)."""
+    buses = {}
+    for name in names:
+        match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        buses.setdefault(base, []).append(bit)
+    words = []
+    for base, bits in sorted(buses.items()):
+        numbered = sorted(bit for bit in bits if bit is not None)
+        if not numbered:
+            words.append(base)
+        elif len(numbered) == 1:
+            words.append(f"{base}[{numbered[0]}]")
+        else:
+            words.append(f"{base}[{numbered[0]}:{numbered[-1]}] ({len(numbered)})")
+    return words
+
+
+def unknown_inputs(cone, unknown, name):
+    """The unknown inputs of a state element that explain it. The scan input counts only while the scan enable is
+    unknown, and an unknown clock or reset hides whatever the data is."""
+    pins = {pin: nets for (pin, nets), flag in zip(cone.inputs(name), unknown[name]) if flag == "1"}
+    if "SCE" not in pins:
+        pins.pop("SCD", None)
+    dominant = {pin: nets for pin, nets in pins.items() if pin in ("CLK", "RESET_B") or pin.endswith("_CLK")}
+    return dominant or pins
+
+
+def roots(cone, snapshot, output):
+    """Strongly connected groups of unknown state elements that feed an unknown output and are fed by no other."""
+    def feeders(node):
+        if node[0] == "port":
+            looped = LOOPBACK[node[1]]
+            return set().union(*[cone.sources(net, snapshot) for net in cone.port_nets(looped)])
+        found = set()
+        for nets in unknown_inputs(cone, snapshot.unknown, node[1]).values():
+            for net in nets:
+                found |= cone.sources(net, snapshot)
+        return found
+
+    start = [node for net in cone.port_nets(output) for node in cone.sources(net, snapshot)]
+    edges = {}
+    stack = list(start)
+    while stack:
+        node = stack.pop()
+        if node in edges:
+            continue
+        edges[node] = list(feeders(node))
+        stack += edges[node]
+
+    # Tarjan's components, iteratively
+    order = {}
+    low = {}
+    component = {}
+    on_stack = []
+    counter = 0
+    for root in edges:
+        if root in order:
+            continue
+        work = [(root, iter(edges[root]))]
+        order[root] = low[root] = counter
+        counter += 1
+        on_stack.append(root)
+        while work:
+            node, successors = work[-1]
+            advanced = False
+            for successor in successors:
+                if successor not in order:
+                    order[successor] = low[successor] = counter
+                    counter += 1
+                    on_stack.append(successor)
+                    work.append((successor, iter(edges[successor])))
+                    advanced = True
+                    break
+                if successor not in component:
+                    low[node] = min(low[node], order[successor])
+            if advanced:
+                continue
+            work.pop()
+            if work:
+                low[work[-1][0]] = min(low[work[-1][0]], low[node])
+            if low[node] == order[node]:
+                members = []
+                while True:
+                    member = on_stack.pop()
+                    component[member] = node
+                    members.append(member)
+                    if member == node:
+                        break
+    fed = {component[node] for node in edges for source in edges[node] if component[source] != component[node]}
+    groups = {}
+    for node in edges:
+        if component[node] not in fed:
+            groups.setdefault(component[node], []).append(node)
+    return list(groups.values())
+
+
+def describe(cone, unknown, members):
+    """One line for a group of unknown elements: names by kind, and which of their inputs are unknown."""
+    by_kind = {}
+    for node in members:
+        if node[0] == "port":
+            by_kind.setdefault("the bench's loop", []).append(f"{node[1]} from {LOOPBACK[node[1]]}")
+            continue
+        name = node[1]
+        pins = sorted(unknown_inputs(cone, unknown, name))
+        kind = cone.kind(name) + (f", unknown {' '.join(pins)}" if pins else ", inputs known")
+        by_kind.setdefault(kind, []).append(short(name))
+    parts = []
+    for kind, names in sorted(by_kind.items()):
+        words = group(names)
+        shown = ", ".join(words[:6]) + (f" and {len(words) - 6} more" if len(words) > 6 else "")
+        parts.append(f"{kind}: {shown}")
+    return "; ".join(parts)
+
+
+def trace(cone, text):
+    """Sources of the outputs found unknown at the first snapshot of a run, as report lines. Later unknowns can follow
+    from the first and are not traced."""
+    match = SNAPSHOT.search(text)
+    if not match:
+        if UNKNOWN.search(text):
+            raise kit.CannotRun("an output was unknown but the probe printed no snapshot")
+        return []
+    outputs, time, step = match.groups()
+    snapshot = Snapshot()
+    for line in text[match.end():].splitlines()[1:]:
+        if line.startswith("FOUR STATE SNAPSHOT END"):
+            break
+        words = line.split()
+        if UNKNOWN_ELEMENT.match(line):
+            snapshot.unknown[cone.elements[int(words[1])]] = words[2]
+        elif len(words) == 2 and words[0] == "N" and words[1].isdigit():
+            snapshot.gates.add(cone.gates[int(words[1])])
+        elif len(words) == 2 and words[0] == "P" and words[1] in LOOPBACK:
+            snapshot.ports.add(words[1])
+        else:
+            raise kit.CannotRun(f"unparsed snapshot line '{line}'")
+    else:
+        raise kit.CannotRun(f"snapshot of {outputs} at {time} us has no end")
+    sources = {}
+    for output in outputs.split(","):
+        for members in sorted(roots(cone, snapshot, output), key=len):
+            source = f"{len(members)} elements, {describe(cone, snapshot.unknown, members)}"
+            sources.setdefault(source, []).append(output)
+    lines = [f"first unknown at {time} us in {step}, {len(snapshot.unknown)} state elements unknown"]
+    lines += [f"  source of {', '.join(names)}: {source}" for source, names in sources.items()]
+    if not sources:
+        lines.append(f"  no unknown state element feeds {outputs}")
+    return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl", nargs="+", help="RTL files in place of the design's own")
+    parser.add_argument("--netlist", help="gate-level netlist to run in place of the RTL")
     parser.add_argument("--orders", nargs="+", default=ORDERS)
+    parser.add_argument("--hready", nargs="+", choices=["own", "fabric"], default=["own"],
+                        help="hready from the block's own hreadyout, or high outside the block's data phases")
     parser.add_argument("--simulator", default="tools/simulate.sh")
     parser.add_argument("--out", default="build/checks/four_state")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
-    bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "four_state_tb.sv")
+    folder = os.path.dirname(os.path.abspath(__file__))
+    bench = os.path.join(folder, "four_state_tb.sv")
+    name = "four-state netlist" if args.netlist else "four-state"
 
     results = []
     try:
-        kit.require(args.design, args.simulator)
-        rtl = args.rtl or json.load(open(args.design))["files"]
-        kit.require(*rtl, *kit.simulation_models())
-        for order in args.orders:
-            name = order.replace(",", "_")
-            log = os.path.join(os.path.abspath(args.out), f"{name}.log")
-            command = [args.simulator, log, "four_state_tb"] + kit.simulation_models() + rtl + [bench, f"+order={order}"]
-            status = kit.run(command, os.path.join(args.out, f"{name}.out"), args.timeout)
+        kit.require(args.simulator, *kit.simulation_models())
+        top = "four_state_tb"
+        plusargs = []
+        if args.netlist:
+            kit.require(args.netlist)
+            cone = Cone(args.netlist)
+            os.makedirs(args.out, exist_ok=True)
+            probe = os.path.join(os.path.abspath(args.out), "four_state_probe.sv")
+            cone.probe(probe)
+            design = [args.netlist, bench, probe]
+            top = "four_state_probe"
+            plusargs = ["+netlist"]
+        else:
+            kit.require(args.design)
+            rtl = args.rtl or json.load(open(args.design))["files"]
+            kit.require(*rtl)
+            design = rtl + [bench]
+        runs = [(order, ready) for ready in args.hready for order in args.orders]
+        for order, ready in runs:
+            label = order.replace(",", "_") + ("_fabric" if ready == "fabric" else "")
+            log = os.path.join(os.path.abspath(args.out), f"{label}.log")
+            command = [args.simulator, log, top] + kit.simulation_models() + design + [f"+order={order}"] + plusargs
+            if ready == "fabric":
+                command.append("+fabric_ready")
+            status = kit.run(command, os.path.join(args.out, f"{label}.out"), args.timeout)
             kit.require(log)
             text = open(log).read()
             verdicts = VERDICT.findall(text)
@@ -49,22 +368,34 @@ def main():
                 raise kit.CannotRun(f"order {order}: exit {status} with {len(verdicts)} verdicts: {tail}")
             start = START.search(text)
             detail = verdicts[0][1].strip(": ") + f"; unknown before reset:{start.group(1) if start else ' not printed'}"
-            results.append((order, verdicts[0][0] == "PASS", detail, MISS.findall(text)))
+            lines = [f"{signal} unknown: {summary}" for signal, summary in UNKNOWN.findall(text)]
+            lines += [miss for miss in MISS.findall(text) if not re.match(r"\S+ unknown \(", miss)]
+            if args.netlist:
+                lines += trace(cone, text)
+                scan_out = SCAN_OUT.search(text)
+                if not scan_out:
+                    raise kit.CannotRun(f"order {order}: no scan_out line")
+                lines.append(f"scan_out bits unknown with scan_en low (not checked): {scan_out.group(1)}")
+            results.append((f"{order}, hready {ready}", verdicts[0][0] == "PASS", detail, lines))
     except kit.CannotRun as reason:
-        kit.cannot_run(NAME, reason)
+        kit.cannot_run(name, reason)
 
     report = os.path.join(args.out, "four_state.rpt")
     with open(report, "w") as output:
-        for order, passed, detail, misses in results:
+        if args.netlist:
+            output.write(f"netlist {args.netlist}\n")
+        for order, passed, detail, lines in results:
             output.write(f"reset order {order}: {'pass' if passed else 'FAIL'}, {detail}\n")
-            for miss in misses:
-                output.write(f"  {miss}\n")
+            for line in lines:
+                output.write(f"  {line}\n")
     failed = [order for order, passed, _, _ in results if not passed]
-    text = f"{len(results)} runs of the RTL from X, reset orders {'; '.join(args.orders)} ({report})"
+    text = (f"{len(results)} runs of the {'netlist ' + args.netlist if args.netlist else 'RTL'} from X, reset orders "
+            f"{'; '.join(args.orders)}, hready {' and '.join(args.hready)} ({report})")
     if failed:
-        first = [misses[0] for _, passed, _, misses in results if not passed and misses] or ["no detail"]
-        text += f"; misses in {', '.join(failed)}, first: {first[0]}"
-    kit.finish(NAME, not failed, text)
+        first = [line for _, passed, _, lines in results if not passed for line in lines if "source of" in line]
+        first += [lines[0] for _, passed, _, lines in results if not passed and lines] + ["no detail"]
+        text += f"; misses in {'; '.join(failed)}, first: {first[0].strip()}"
+    kit.finish(name, not failed, text)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-// Four-state run of the RTL from X: control outputs stay known once their domain's reset has acted
+// Four-state run from X: control outputs stay known once their domain's reset has acted
 `timescale 1ns / 1ps
 
 module four_state_tb;
@@ -55,6 +55,14 @@ module four_state_tb;
   logic        dec_ready = 1'b1;
   logic [7:0]  scan_out;
 
+  // By default hready is the block's own hreadyout, as with a single slave. With +fabric_ready the fabric's default
+  // slave owns every data phase but this block's own, so hready is high there, during resets included.
+  bit fabric_ready = $test$plusargs("fabric_ready");
+  bit data_phase = 1'b0;
+  logic hready;
+
+  assign hready = (fabric_ready && !data_phase) ? 1'b1 : hreadyout;
+
   merak_demod dut (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
@@ -75,7 +83,7 @@ module four_state_tb;
     .hwrite      (hwrite),
     .hsize       (hsize),
     .hwdata      (hwdata),
-    .hready      (hreadyout),
+    .hready      (hready),
     .hrdata      (hrdata),
     .hreadyout   (hreadyout),
     .hresp       (hresp),
@@ -91,13 +99,59 @@ module four_state_tb;
     .scan_out    (scan_out)
   );
 
+  // On the netlist (+netlist) scan_out carries the last flop of each chain, which is data while scan_en is low, and
+  // the burst is cut short after its start so that the run stays within a few thousand cycles.
+  localparam int NETLIST_BURST_CYCLES = 4000;
+
+  bit netlist = $test$plusargs("netlist");
+
   // Reporting
   int failures = 0;
   int samples = 0;
+  string step = "start";
 
   function automatic void fail(string reason);
     failures++;
-    if (failures <= 20) $display("FOUR STATE MISS %s (at %0.3f us)", reason, $realtime / 1000.0);
+    $display("FOUR STATE MISS %s (at %0.3f us, %s)", reason, $realtime / 1000.0, step);
+  endfunction
+
+  // Unknown samples by output, with the steps of the run in which they fell. Only the first 20 are printed.
+  int unknown_samples = 0;
+  int unknown_count [string];
+  real unknown_first [string];
+  real unknown_last [string];
+  string unknown_steps [string];
+  bit unknown_in [string];
+
+  // The first unknown sample of the run asks the netlist probe, where there is one, for the unknown state elements
+  // at that moment.
+  event snapshot;
+  real snapshot_time = -1.0;
+  string snapshot_names = "";
+
+  function automatic void sample(string name, logic value);
+    samples++;
+    if (!$isunknown(value)) return;
+    if (!unknown_count.exists(name)) begin
+      unknown_count[name] = 0;
+      unknown_first[name] = $realtime;
+      unknown_steps[name] = step;
+    end else if (!unknown_in.exists({name, "/", step})) begin
+      unknown_steps[name] = {unknown_steps[name], ", ", step};
+    end
+    if (unknown_count[name] == 0 && (snapshot_time < 0.0 || snapshot_time == $realtime)) begin
+      snapshot_names = snapshot_names == "" ? name : {snapshot_names, ",", name};
+      if (snapshot_time < 0.0) begin
+        snapshot_time = $realtime;
+        -> snapshot;
+      end
+    end
+    unknown_in[{name, "/", step}] = 1'b1;
+    unknown_count[name]++;
+    unknown_last[name] = $realtime;
+    failures++;
+    unknown_samples++;
+    if (unknown_samples <= 20) $display("FOUR STATE MISS %s unknown (at %0.3f us, %s)", name, $realtime / 1000.0, step);
   endfunction
 
   // Checks armed once each domain's reset has acted
@@ -109,35 +163,34 @@ module four_state_tb;
   always @(posedge hclk) begin
     #1;
     if (bus_armed) begin
-      samples++;
-      if ($isunknown(hreadyout)) fail("hreadyout unknown");
-      if ($isunknown(hresp)) fail("hresp unknown");
+      sample("hreadyout", hreadyout);
+      sample("hresp", hresp);
     end
   end
 
   always @(posedge clk_core) begin
     #1;
     if (core_armed) begin
-      samples++;
-      if ($isunknown(dec_valid)) fail("dec_valid unknown");
-      if ($isunknown(dec_header)) fail("dec_header unknown");
-      if ($isunknown(dec_last)) fail("dec_last unknown");
+      sample("dec_valid", dec_valid);
+      sample("dec_header", dec_header);
+      sample("dec_last", dec_last);
+      if (dec_valid === 1'b1) sample("dec_data", ^dec_data);
     end
   end
 
   always @(posedge clk_fe) begin
     #1;
-    if (fe_armed) begin
-      samples++;
-      if ($isunknown(fe_stop_ack)) fail("fe_stop_ack unknown");
-    end
+    if (fe_armed) sample("fe_stop_ack", fe_stop_ack);
   end
+
+  // On the netlist scan_out is only recorded.
+  logic [7:0] scan_out_unknown = '0;
 
   always @(posedge clk_scan) begin
     #1;
     if (scan_armed) begin
-      samples++;
-      if ($isunknown(scan_out)) fail("scan_out unknown");
+      if (!netlist) sample("scan_out", ^scan_out);
+      for (int i = 0; i < 8; i++) if ($isunknown(scan_out[i])) scan_out_unknown[i] = 1'b1;
     end
   end
 
@@ -196,7 +249,21 @@ module four_state_tb;
     #(8 * NCR_PERIOD);
   endtask
 
-  // One AHB transfer at a time; hready is this slave's own hreadyout.
+  task automatic finish_run();
+    foreach (unknown_count[name])
+      $display("FOUR STATE UNKNOWN %s: %0d samples from %0.3f to %0.3f us, in %s", name, unknown_count[name],
+               unknown_first[name] / 1000.0, unknown_last[name] / 1000.0, unknown_steps[name]);
+    $display("scan_out bits unknown with scan_en low: %08b", scan_out_unknown);
+    if (failures > 0) begin
+      $display("FOUR STATE FAIL: %0d misses in %0d samples", failures, samples);
+      $error("four-state run failed");
+    end else begin
+      $display("FOUR STATE PASS: %0d samples, no unknown control output", samples);
+    end
+    $finish;
+  endtask
+
+  // One AHB transfer at a time. A transfer that never completes ends the run, since nothing later can pass.
   task automatic ahb(input bit write, input logic [11:0] address, input logic [2:0] size,
                      input logic [31:0] data, output logic [31:0] read_data, output bit error);
     int waits;
@@ -212,8 +279,9 @@ module four_state_tb;
     do begin
       @(posedge hclk);
       waits++;
-    end while (hreadyout !== 1'b1 && waits < 1000);
+    end while (hready !== 1'b1 && waits < 1000);
     #1;
+    data_phase = 1'b1;
     hsel = 1'b0;
     htrans = 2'b00;
     hwdata = data;
@@ -222,9 +290,14 @@ module four_state_tb;
       @(posedge hclk);
       waits++;
     end while (hreadyout !== 1'b1 && waits < 1000);
-    if (waits >= 1000) fail($sformatf("transfer to 0x%03h never completed", address));
+    if (waits >= 1000) begin
+      fail($sformatf("transfer to 0x%03h never completed", address));
+      finish_run();
+    end
+    data_phase = 1'b0;
     read_data = hrdata;
     error = hresp === 1'b1;
+    if (!write && !error) sample("hrdata", ^hrdata);
   endtask
 
   task automatic read_expect(logic [11:0] address, logic [31:0] expected);
@@ -280,6 +353,10 @@ module four_state_tb;
     ahb(1'b0, REG_TIME, 3'd2, '0, now, error);
     write_word(REG_TP_TICK, now + 32'd400);
     write_word(REG_TP_PUSH, 32'h0000_0000);
+    if (netlist) begin
+      repeat (NETLIST_BURST_CYCLES) @(posedge clk_core);
+      return;
+    end
     beats = 0;
     deadline = $realtime + 400000.0;
     while (beats < 6 && $realtime < deadline) begin
@@ -318,7 +395,9 @@ module four_state_tb;
 
     // +order=together (default) asserts every reset at once; otherwise a comma list of core, fe, bus, ncr.
     if (!$value$plusargs("order=%s", order)) order = "together";
-    $display("four-state run, reset order %s", order);
+    $display("four-state run of the %s, reset order %s, hready %s", netlist ? "netlist" : "RTL", order,
+             fabric_ready ? "from the fabric" : "from hreadyout");
+    step = {"reset order ", order};
     if (order == "together") begin
       reset_all();
     end else begin
@@ -338,18 +417,25 @@ module four_state_tb;
     end
     scan_armed = 1'b1;
 
+    step = "traffic after the order";
     traffic();
+    step = "burst after the order";
     burst();
 
     // Each reset alone in mid-run, and the soft reset, with traffic after each
+    step = "fe reset alone";
     pulse_reset("fe");
     traffic();
+    step = "ncr reset alone";
     pulse_reset("ncr");
     traffic();
+    step = "core reset alone";
     pulse_reset("core");
     traffic();
+    step = "bus reset alone";
     pulse_reset("bus");
     traffic();
+    step = "soft reset";
     write_word(REG_CTRL, 32'h1);
     #(8 * NCR_PERIOD);
     write_word(REG_CTRL, 32'h0);
@@ -357,13 +443,7 @@ module four_state_tb;
     traffic();
 
     if (!bus_armed || !core_armed || !fe_armed) fail("a domain was never reset");
-    if (failures > 0) begin
-      $display("FOUR STATE FAIL: %0d misses in %0d samples", failures, samples);
-      $error("four-state run failed");
-    end else begin
-      $display("FOUR STATE PASS: %0d samples, no unknown control output", samples);
-    end
-    $finish;
+    finish_run();
   end
 
   initial begin
