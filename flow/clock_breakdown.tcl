@@ -37,7 +37,7 @@ proc place_of {inst} {
 proc branches_below {iterm branch} {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {[is_clock_gate $inst] && $pin eq "CLK"} { set branch [$inst getName] }
+    if {([is_clock_gate $inst] && $pin eq "CLK") || ([is_clock_mux $inst] && $pin ne "S")} { set branch [$inst getName] }
     if {![is_clock_buffer $inst] && !([is_clock_gate $inst] && $pin eq "CLK") && !([is_clock_mux $inst] && $pin ne "S")} {
         return [list [pin_name $iterm] $branch]
     }
@@ -48,9 +48,14 @@ proc branches_below {iterm branch} {
     return $found
 }
 
-set mux [root_mux $clock]
+# The scan clock's root is its port buffer, and its branches run through the domains' muxes.
+if {$clock eq $scan_clock} {
+    set root [$block findInst ${clock}_port_buffer]
+} else {
+    set root [root_mux $clock]
+}
 set sinks [dict create]
-foreach iterm [[[output_of $mux] getNet] getITerms] {
+foreach iterm [[[output_of $root] getNet] getITerms] {
     if {[$iterm isInputSignal]} { set sinks [dict merge $sinks [branches_below $iterm "free"]] }
 }
 
@@ -58,7 +63,7 @@ foreach iterm [[[output_of $mux] getNet] getITerms] {
 proc clock_input {inst} {
     set master [[$inst getMaster] getName]
     if {[is_clock_gate $inst]} { return [$inst findITerm CLK] }
-    if {[is_clock_mux $inst]} { return [$inst findITerm A0] }
+    if {[is_clock_mux $inst]} { return [$inst findITerm [expr {$::clock eq $::scan_clock ? "A1" : "A0"}]] }
     return [$inst findITerm A]
 }
 
@@ -151,5 +156,5 @@ puts $report [format "Centroid of the sinks: %.1f %.1f um" [expr {[tcl::mathop::
 set bterm [$block findBTerm $clock]
 set box [[lindex [$bterm getBPins] 0] getBBox]
 puts $report "Port $clock at [um [$box xMin]] [um [$box yMin]] um"
-puts $report "Root mux [$mux getName] at [place_of $mux] um"
+puts $report "Root [$root getName] at [place_of $root] um"
 close $report

@@ -139,9 +139,12 @@ dict for {port mux} $domain_roots {
 
 # Scan clock
 # In shift every domain runs on clk_scan through its mux. The branch to each mux is padded until the domains' mean
-# arrivals meet that of the latest, since each domain is already balanced within itself.
+# arrivals meet that of the latest, since each domain is already balanced within itself. The target stays that of
+# the first round, and each round pads short of it: rounding up padded the latest domain too and raised clk_scan's
+# insertion by two pads.
 set_scene shift_slow
 set scan_net [[output_of [$block findInst ${scan_clock}_port_buffer]] getNet]
+set target ""
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
@@ -149,10 +152,10 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         set times [dict values [arrivals [sinks_under [$mux findITerm A1]] $scan_clock shift_slow]]
         dict set means $port [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
     set added 0
     dict for {port mux} $domain_roots {
-        set count [expr {round(($target - [dict get $means $port]) / $clock_pad_delay)}]
+        set count [expr {int(($target - [dict get $means $port]) / $clock_pad_delay)}]
         if {$count > 0} {
             lappend tree_cells {*}[insert_chain [$mux findITerm A1] $count $clock_pad_buffer ${scan_clock}_pad]
             incr added $count

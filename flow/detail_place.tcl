@@ -10,12 +10,16 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
 
 # Unit areas
-# The unit areas and capture bands hold their cells during global placement. The legalizer keeps every cell that
-# belongs to no area out of all of them, so the repair buffers and the tree cells built later would stand outside
-# the areas, hundreds of microns from their loads (the clock tree record in runs/). Once the cells are placed the
-# areas have done their work, and they go.
-foreach group [$block getGroups] { odb::dbGroup_destroy $group }
-foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+# The unit areas hold their units during global placement. The legalizer keeps every cell that belongs to no area
+# out of all of them, so the repair buffers and the tree cells built later would stand outside the areas, hundreds
+# of microns from their loads (the clk_core insertion record in runs/). Once the cells are placed the unit areas
+# have done their work, and they go. The capture bands in front of the macros stay: they keep hold buffers out of
+# the pin channels, and the tree cells that stand in a band join it.
+foreach region [$block getRegions] {
+    if {[string match *_capture [$region getName]]} continue
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
 
 # The scan enable keeps the tree that the stitch built.
 set enable_tree [lmap inst [$block getInsts] {

@@ -42,6 +42,22 @@ proc split_loads {loads fanout {span 0}} {
         [split_loads [lrange $sorted $half end] $fanout $span]
 }
 
+# A tree cell that stands in a capture band joins it, since the legalizer keeps cells of no band out of them.
+proc join_band {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [[ord::get_db_block] getRegions] {
+        if {![string match *_capture [$region getName]]} continue
+        foreach band [$region getBoundaries] {
+            if {$x >= [$band xMin] && $x <= [$band xMax] && $y >= [$band yMin] && $y <= [$band yMax]} {
+                [lindex [$region getGroups] 0] addInst $inst
+                return
+            }
+        }
+    }
+}
+
 # Levels of buffers from a source net to its pins, bottom up, each buffer at the middle of the loads it drives,
 # until one buffer drives the rest. Pins listed in joins by level join the loads of that level, beside the inputs
 # of the buffers below it, or those of the top buffer if the tree is not that deep. A leaf span bounds the leaf
@@ -77,6 +93,7 @@ proc build_tree {source pins prefix fanout leaf_master tree_master {joins {}} {l
             }
             $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
             $buffer setPlacementStatus PLACED
+            join_band $buffer
             [$buffer findITerm A] connect $source
             lappend next [load_location [$buffer findITerm A]]
             lappend cells $name
@@ -110,6 +127,7 @@ proc insert_chain {iterm count master prefix} {
         foreach {object touch} $held { $object setDoNotTouch $touch }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        join_band $buffer
         set iterm [$buffer findITerm A]
         lappend made $name
     }

@@ -12,9 +12,9 @@ import kit  # noqa: E402
 NAME = "clock tree"
 
 
-def measure(args, corner):
+def measure(args, corner, sdc, tag):
     folder = args.out
-    table = os.path.join(folder, f"{corner}.tsv")
+    table = os.path.join(folder, f"{corner}{tag}.tsv")
     if os.path.exists(table):
         os.remove(table)
     parasitics = args.parasitics
@@ -26,14 +26,14 @@ def measure(args, corner):
         "CHECK_DB": args.db,
         "CHECK_LIBS": " ".join(kit.libraries(corner)),
         "CHECK_LEFS": " ".join(kit.lefs()),
-        "CHECK_SDC": args.sdc,
+        "CHECK_SDC": sdc,
         "CHECK_RC": os.path.join(kit.platform(), "setRC.tcl"),
         "CHECK_RULES": os.path.join(kit.platform(), "rcx_patterns.rules"),
         "CHECK_PARASITICS": parasitics,
         "CHECK_OUT": table,
     }
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree.tcl")
-    log = os.path.join(folder, f"{corner}.log")
+    log = os.path.join(folder, f"{corner}{tag}.log")
     kit.run_timer(script, log, env)
     kit.require(table)
     used = [line.split(": ", 1)[1].strip() for line in open(log) if line.startswith("parasitics: ")]
@@ -64,7 +64,7 @@ def read_table(path):
     return sinks, resets, reset_pins
 
 
-def judge(args, corner, data):
+def judge(args, corner, data, judge_resets=True):
     sinks, resets, reset_pins = data
     rows = []
     misses = []
@@ -75,7 +75,7 @@ def judge(args, corner, data):
         if not timed:
             misses.append(f"{corner} {clock}: no timed clock pin")
             continue
-        # Skew is taken over the whole domain (latest minus earliest late arrival), which bounds every pair's skew.
+        # Skew is the latest less the earliest late arrival over the whole domain.
         latest = max(timed, key=lambda item: item[2])
         earliest = min(timed, key=lambda item: item[2])
         skew = latest[2] - earliest[2]
@@ -86,7 +86,12 @@ def judge(args, corner, data):
         # Each synchronizer drives a reset tree of its own: the domain's reset and each crossing half release
         # apart by design, so the spread is taken within each tree and the worst tree is judged.
         released = [item for item in resets.get(clock, []) if item[3] == clock and math.isfinite(item[1])]
-        if released:
+        if not judge_resets:
+            released = []
+            last = first = None
+            spread = float("nan")
+            sources = 0
+        elif released:
             trees = {}
             for item in released:
                 trees.setdefault(item[2], []).append(item)
@@ -109,7 +114,7 @@ def judge(args, corner, data):
             "insertion": latest[2], "earliest": earliest[2], "skew": skew,
             "latest_pin": latest[0], "earliest_pin": earliest[0],
             "reset_pins": len(released), "reset_sources": sources,
-            "tied": reset_pins.get(clock, 0) - len(resets.get(clock, [])),
+            "tied": reset_pins.get(clock, 0) - len(resets.get(clock, [])) if judge_resets else 0,
             "spread": spread, "first": first, "last": last,
         })
         if latest[2] > args.insertion:
@@ -123,7 +128,7 @@ def judge(args, corner, data):
 
 def write_report(path, args, results, misses):
     with open(path, "w") as report:
-        report.write(f"database {args.db}\nconstraints {args.sdc}\n")
+        report.write(f"database {args.db}\nconstraints {args.sdc}, and {args.shift_sdc} for {args.shift_clock}\n")
         report.write(f"targets: skew {args.skew} ns, insertion {args.insertion} ns, reset spread {args.reset_spread} ns\n")
         for corner, (parasitics, rows) in results.items():
             report.write(f"\n{corner} corner, parasitics {parasitics}, late arrivals with the constraints' derates\n")
@@ -149,6 +154,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", required=True, help="database (.odb) or DEF of a stage with a clock tree")
     parser.add_argument("--sdc", default="constraints/func.sdc")
+    # The scan clock is judged in shift, without reset release, since test mode passes the resets straight through.
+    parser.add_argument("--shift-sdc", default="constraints/shift.sdc")
+    parser.add_argument("--shift-clock", default="clk_scan")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(kit.CORNERS))
     parser.add_argument("--parasitics", default="auto", choices=["auto", "placement", "extract"])
     parser.add_argument("--spef-slow")
@@ -160,15 +168,20 @@ def main():
     args = parser.parse_args()
 
     try:
-        kit.require(args.db, args.sdc)
+        kit.require(args.db, args.sdc, args.shift_sdc)
         os.makedirs(args.out, exist_ok=True)
         results = {}
         misses = []
         for corner in args.corners:
-            data, parasitics = measure(args, corner)
+            data, parasitics = measure(args, corner, args.sdc, "")
             rows, corner_misses = judge(args, corner, data)
-            results[corner] = (parasitics, rows)
-            misses += corner_misses
+            sinks, resets, reset_pins = measure(args, corner, args.shift_sdc, "_shift")[0]
+            if args.shift_clock not in sinks:
+                raise kit.CannotRun(f"{args.shift_sdc}: no sinks of {args.shift_clock}")
+            shift_data = ({args.shift_clock: sinks[args.shift_clock]}, {}, {})
+            shift_rows, shift_misses = judge(args, corner, shift_data, judge_resets=False)
+            results[corner] = (parasitics, rows + shift_rows)
+            misses += corner_misses + shift_misses
     except kit.CannotRun as reason:
         kit.cannot_run(NAME, reason)
 

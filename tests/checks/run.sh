@@ -50,7 +50,8 @@ expect count_unreset 1 "source of dec_valid: .*no reset, unknown D: u_decoder_li
 
 # Clock tree: a far flop behind two delay cells, its reset behind four more
 expect clock_skew 1 "skew 1\.[0-9]* ns > 0.6" \
-    python3 scripts/checks/clock_tree.py --db tests/cases/checks/skewed.def --sdc tests/cases/checks/skewed.sdc --out $work/clock_skew
+    python3 scripts/checks/clock_tree.py --db tests/cases/checks/skewed.def --sdc tests/cases/checks/skewed.sdc \
+    --shift-sdc tests/cases/checks/skewed.sdc --shift-clock clk_core --out $work/clock_skew
 found reset_spread "reset spread 2\.[0-9]* ns > 1.5" $work/clock_skew/clock_tree.rpt
 
 # SRAM hold: an address launched on the early clock into a macro on the late one
