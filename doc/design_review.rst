@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from the plan alone. Each finding
 below was worked through as a concrete case, fixed in the plan, and is covered
 by the testbench run or flow run named in its last column. The testbench runs
-are described in the testbench's own notes (tb/README.rst).
+are described in the testbench notes.
 
 First review
 ------------
@@ -221,9 +221,10 @@ insertion. That costs margin but misses no target.
        launching register. The run record Hold into the SRAMs chose repair at
        the launching side when 34 of 458 such cells lay within 50 um of their
        pin, 400 nearer the register, and 10 hold cells stood in any band.
-     - Destroy only the four unit areas at detailed placement and keep the
-       eight capture groups, so that the bands again admit only capture
-       registers and ties. The repair stage's tie placement looks the bands
-       up by name too, and at present finds none.
-     - next layout run, with hold cells inside the capture bands counted on
-       its final DEF and hold at every SRAM pin at both corners
+     - Fixed in commit 0ba5368. Only the four unit areas are destroyed at
+       detailed placement. The eight capture groups stay, so the bands again
+       admit only capture registers, ties and the tree cells built in them,
+       which join the band.
+     - Layout of commit 0ba5368: 6 of 1,641 hold buffers stand in a band, and
+       the SRAM hold check passes on all 476 pins (+0.374 ns slow, +0.104 ns
+       fast); the clk_core insertion record in runs/
