@@ -26,9 +26,10 @@ check-scan_command = python3 scripts/checks/scan_shift.py --stitched $(CHECK_STI
 check-four-state_command = python3 scripts/checks/four_state.py --out $(CHECK_OUT)/four_state
 
 # The netlist runs with hready from the block itself and from the fabric, which holds it high outside the block's
-# own data phases.
+# own data phases. Only the runs that meet the integration rules R-a and R-b decide; the others are listed.
+four_state_netlist_orders = together core,fe,ncr,bus bus,ncr,fe,core together,core,fe,ncr,bus
 check-four-state-netlist_command = python3 scripts/checks/four_state.py --netlist $(CHECK_NETLIST) --hready own fabric \
-  --out $(CHECK_OUT)/four_state_netlist
+  --orders $(four_state_netlist_orders) --integration-rules --out $(CHECK_OUT)/four_state_netlist
 
 check-clock-tree_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
   --out $(CHECK_OUT)/clock_tree

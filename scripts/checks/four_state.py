@@ -26,6 +26,27 @@ ORDERS = ["together", "core,fe,ncr,bus", "bus,ncr,fe,core"]
 # hready follows the block's own hreadyout, always or, with the fabric's ready, in the block's own data phases.
 LOOPBACK = {"hready": "hreadyout"}
 
+# Integration rules of the chip. The address phase of the bus has no reset, so its registers clear only at an hclk
+# edge with hready high, and the soft reset bit holds unknown until hresetn first acts.
+RULES = {
+    "R-a": "hready high while hresetn is asserted",
+    "R-b": "hresetn asserted at power-up with or before the other resets, and released no later",
+}
+
+
+def outside_rules(order, ready):
+    """The rules that a run falls outside, each with the reason."""
+    reasons = {}
+    if ready == "own":
+        reasons["R-a"] = ("hready follows the block's own hreadyout, which is unknown until an hclk edge with hready "
+                          "high")
+    first = order.split(",")[0]
+    if first not in ("together", "bus"):
+        reasons["R-b"] = (f"the {first} reset is released before hresetn is first asserted, while the soft reset bit "
+                          "is still unknown")
+    return reasons
+
+
 # Inputs of each kind of state element that the probe tests, and the cell pins that drive a net
 FLOP_INPUTS = ["D", "SCD", "SCE", "CLK", "RESET_B"]
 GATE_INPUTS = ["GATE", "SCE", "CLK"]
@@ -325,6 +346,8 @@ def main():
     parser.add_argument("--orders", nargs="+", default=ORDERS)
     parser.add_argument("--hready", nargs="+", choices=["own", "fabric"], default=["own"],
                         help="hready from the block's own hreadyout, or high outside the block's data phases")
+    parser.add_argument("--integration-rules", action="store_true",
+                        help="judge only the runs that meet the rules R-a and R-b, and list the others unjudged")
     parser.add_argument("--simulator", default="tools/simulate.sh")
     parser.add_argument("--out", default="build/checks/four_state")
     parser.add_argument("--timeout", type=int, default=600)
@@ -376,25 +399,54 @@ def main():
                 if not scan_out:
                     raise kit.CannotRun(f"order {order}: no scan_out line")
                 lines.append(f"scan_out bits unknown with scan_en low (not checked): {scan_out.group(1)}")
-            results.append((f"{order}, hready {ready}", verdicts[0][0] == "PASS", detail, lines))
+            outside = outside_rules(order, ready) if args.integration_rules else {}
+            results.append((f"{order}, hready {ready}", verdicts[0][0] == "PASS", detail, lines, outside))
+        if not [run for run in results if not run[4]]:
+            raise kit.CannotRun("no run meets the integration rules R-a and R-b, so none is judged")
     except kit.CannotRun as reason:
         kit.cannot_run(name, reason)
 
+    # Runs outside the rules are reported like the others but do not count towards the verdict.
     report = os.path.join(args.out, "four_state.rpt")
     with open(report, "w") as output:
         if args.netlist:
             output.write(f"netlist {args.netlist}\n")
-        for order, passed, detail, lines in results:
-            output.write(f"reset order {order}: {'pass' if passed else 'FAIL'}, {detail}\n")
+        if args.integration_rules:
+            rules = "; ".join(f"{rule}, {text}" for rule, text in RULES.items())
+            output.write(f"judged: the runs that meet the integration rules ({rules}); LISTED: the others\n")
+        for run, passed, detail, lines, outside in results:
+            outcome = "pass" if passed else "FAIL"
+            if not args.integration_rules:
+                output.write(f"reset order {run}: {outcome}, {detail}\n")
+            elif outside:
+                reasons = "; ".join(f"outside {rule}: {reason}" for rule, reason in outside.items())
+                output.write(f"LISTED reset order {run}: {outcome}, {reasons}\n  {detail}\n")
+                print(f"LISTED reset order {run}: {outcome}, {reasons}")
+            else:
+                output.write(f"judged reset order {run}: {outcome}, {detail}\n")
+                print(f"judged reset order {run}: {outcome}")
             for line in lines:
                 output.write(f"  {line}\n")
-    failed = [order for order, passed, _, _ in results if not passed]
-    text = (f"{len(results)} runs of the {'netlist ' + args.netlist if args.netlist else 'RTL'} from X, reset orders "
-            f"{'; '.join(args.orders)}, hready {' and '.join(args.hready)} ({report})")
+    judged = [run for run in results if not run[4]]
+    listed = [run for run in results if run[4]]
+    failed = [run for run, passed, _, _, _ in judged if not passed]
+    subject = f"{'netlist ' + args.netlist if args.netlist else 'RTL'} from X"
+    if args.integration_rules:
+        text = (f"{len(judged)} runs of the {subject} judged, as they meet R-a ({RULES['R-a']}) and R-b "
+                f"({RULES['R-b']}): {'; '.join(run for run, *_ in judged)}. {len(listed)} runs listed and not judged, "
+                "as they fall outside a rule: ")
+        text += "; ".join(f"{run} (outside {' and '.join(outside)}, "
+                          f"{'pass' if passed else 'FAIL'})" for run, passed, _, _, outside in listed) or "none"
+        passing = [run for run, passed, *_ in listed if passed]
+        text += f". Listed runs that pass: {'; '.join(passing) or 'none'} ({report})"
+    else:
+        text = (f"{len(results)} runs of the {subject}, reset orders {'; '.join(args.orders)}, hready "
+                f"{' and '.join(args.hready)} ({report})")
     if failed:
-        first = [line for _, passed, _, lines in results if not passed for line in lines if "source of" in line]
-        first += [lines[0] for _, passed, _, lines in results if not passed and lines] + ["no detail"]
-        text += f"; misses in {'; '.join(failed)}, first: {first[0].strip()}"
+        first = [line for _, passed, _, lines, _ in judged if not passed for line in lines if "source of" in line]
+        first += [lines[0] for _, passed, _, lines, _ in judged if not passed and lines] + ["no detail"]
+        scope = "judged runs " if args.integration_rules else ""
+        text += f"; misses in {scope}{'; '.join(failed)}, first: {first[0].strip()}"
     kit.finish(name, not failed, text)
 
 

@@ -377,8 +377,10 @@ module four_state_tb;
 
   initial begin
     string order;
-    string names [4];
+    string names [8];
     string unknown_at_start;
+    int count;
+    int start;
 
     // Let every register sit unknown for a while, with the clocks running. Some output must show it, or the
     // simulator did not start from X and the run proves nothing.
@@ -393,27 +395,27 @@ module four_state_tb;
     $display("unknown before any reset:%s", unknown_at_start);
     if (unknown_at_start == "") fail("no output unknown before the first reset");
 
-    // +order=together (default) asserts every reset at once; otherwise a comma list of core, fe, bus, ncr.
+    // +order is a comma list of core, fe, bus, ncr and together, which asserts every reset at once (the default).
     if (!$value$plusargs("order=%s", order)) order = "together";
     $display("four-state run of the %s, reset order %s, hready %s", netlist ? "netlist" : "RTL", order,
              fabric_ready ? "from the fabric" : "from hreadyout");
     step = {"reset order ", order};
-    if (order == "together") begin
-      reset_all();
-    end else begin
-      int count;
-      int start;
-
-      count = 0;
-      start = 0;
-      for (int i = 0; i <= order.len(); i++) begin
-        if (i == order.len() || order[i] == ",") begin
-          names[count] = order.substr(start, i - 1);
-          count++;
-          start = i + 1;
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= order.len(); i++) begin
+      if (i == order.len() || order[i] == ",") begin
+        if (count == $size(names)) begin
+          fail($sformatf("reset order %s has more than %0d steps", order, $size(names)));
+          finish_run();
         end
+        names[count] = order.substr(start, i - 1);
+        count++;
+        start = i + 1;
       end
-      for (int i = 0; i < count; i++) pulse_reset(names[i]);
+    end
+    for (int i = 0; i < count; i++) begin
+      if (names[i] == "together") reset_all();
+      else pulse_reset(names[i]);
     end
     scan_armed = 1'b1;
 

@@ -39,14 +39,18 @@ expect scan_enable_tied 1 "chain 5 gave" \
 expect unreset_response 1 "hresp unknown" \
     python3 scripts/checks/four_state.py --rtl tests/cases/checks/unreset_response.sv --orders together --out $work/unreset_response
 
-# Four-state on the netlist: a copy of the latest one whose decoder link count has lost its reset
+# Four-state on the netlist: a copy of the latest one whose decoder link count has lost its reset. The judged run
+# must fail on it; the run with hready from hreadyout is outside rule R-a and only listed.
 netlist=${CHECK_NETLIST:-$(ls build/flow/{final,route,stitch}/merak_demod.v 2>/dev/null | head -1)}
 mkdir -p $work/count_unreset
 sed '/\\u_decoder_link\.count\[0\]\$/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' "${netlist:-missing}" \
     > $work/count_unreset/merak_demod.v
-expect count_unreset 1 "source of dec_valid: .*no reset, unknown D: u_decoder_link.count\[0\]" \
-    python3 scripts/checks/four_state.py --netlist $work/count_unreset/merak_demod.v --orders together --hready fabric \
-    --out $work/count_unreset
+judged="misses in judged runs together, hready fabric, first: "
+expect count_unreset 1 "${judged}source of dec_valid: .*no reset, unknown D: u_decoder_link.count\[0\]" \
+    python3 scripts/checks/four_state.py --netlist $work/count_unreset/merak_demod.v --orders together \
+    --hready own fabric --integration-rules --out $work/count_unreset
+found count_unreset_listed "LISTED reset order together, hready own: FAIL, outside R-a" \
+    $work/count_unreset/four_state.rpt
 
 # Clock tree: a far flop behind two delay cells, its reset behind four more
 expect clock_skew 1 "skew 1\.[0-9]* ns > 0.6" \
