@@ -193,7 +193,8 @@ Each domain has its own reset, active low. It is asserted asynchronously, with
 or without its clock running, and released through a two-flop synchronizer in
 its domain, so the chip need not time the release against any clock. A domain
 whose clock is stopped stays in reset until two edges of that clock have
-passed. The resets may be asserted and released in any order.
+passed. Once hresetn has been asserted after power-up, the resets may be
+asserted and released in any order.
 
 ==========  ========  ==============  =======================================================
 reset       domain    minimum length  release
@@ -214,6 +215,33 @@ all four resets inactive while the chains shift.
 After hresetn the configuration returns to its reset values, so software loads
 the codes, DETECT and LOOP before it writes the time plan. A front-end reset in
 the middle of a burst ends that burst with the overrun report.
+
+Power-up
+~~~~~~~~
+
+Two rules hold from power-up, and the chip's fabric and reset controller must
+meet both. The block's start from an unknown state is verified on the netlist
+only under them.
+
+====  ===========================================================  =========================================================
+rule  the chip must                                                because
+====  ===========================================================  =========================================================
+R-a   hold ``hready`` high while hresetn is asserted               the bus's address-phase registers have no reset and are
+                                                                   loaded only at an hclk edge with ``hready`` high
+R-b   assert hresetn at power-up, together with or before the      the soft reset bit (CTRL.SOFT_RESET) is cleared only by
+      other resets, and release no other reset before it           hresetn and feeds the core, front-end and network-clock
+                                                                   resets
+====  ===========================================================  =========================================================
+
+Without R-a the address phase keeps its power-up state through hresetn. A
+slave whose ``hready`` follows its own ``hreadyout`` can then stall with
+``hreadyout`` low and, once the synchronized reset releases, carry out a
+transfer that no master started. Without R-b the soft reset bit still holds its
+power-up value when a domain's own reset is released. That domain then either
+leaves reset at once or stays in soft reset until hresetn clears the bit, so
+its start is not the one that was verified. The four-state check on the routed
+netlist fails in both cases and passes under the rules (the testbench's
+description, section Four-state check).
 
 Channelizer and the clk_fe stop
 -------------------------------
@@ -251,6 +279,20 @@ therefore grows from somewhat under 200 us at its first symbols to about 300 us
 at its end. An overrun ends the burst with a status beat, and the decoder must
 treat such a burst as damaged. A long stall after the last sample has been read
 also gives the overrun report (Merak-Demod interface, section Known weakness).
+
+AHB-Lite
+--------
+
+The slave follows AHB-Lite with one exception at reset. Its address-phase
+registers have no reset, because a transfer captured between the raw and the
+synchronized release of hresetn must survive the release. They are loaded at
+every hclk edge with ``hready`` high, and the slave's ``hreadyout`` is
+unknown until the first such edge with hresetn asserted. The block therefore
+relies on the fabric for the AHB-Lite rule that ``hreadyout`` is high during
+reset, which is rule R-a above. An AHB-Lite interconnect meets it, because it
+selects its default slave while in reset and drives ``hready`` high. A bus with
+this block as its only slave and ``hready`` wired to its ``hreadyout`` does
+not, and needs ``hready`` forced high while hresetn is asserted.
 
 Software
 --------
@@ -292,9 +334,10 @@ tester gets 20 ns on each side of the pins, from the mean arrival of clk_scan at
 the port registers, for ``scan_in``, ``scan_out`` and the functional ports
 alike. A reset pin must settle within 40 ns in test mode, because it passes
 straight to the registers and through the bus logic to ``hreadyout`` and
-``hresp``. In the functional SDC the scan ports only keep a 20 ns bound, and
-``scan_out`` toggles with the functional registers at the chain ends, so the
-chip leaves them unused outside test.
+``hresp``. In functional mode each ``scan_out`` carries the last flop of its
+chain. That flop holds functional data, which is unknown until the flop is
+first loaded. In the functional SDC the scan ports only keep a 20 ns bound, and
+the chip leaves them unused outside test.
 
 ``scan_en`` drives a tree of 1,248 buffers. Both SDCs hold it constant, so no
 path from it is timed and no run reports the tree's delay. The test controller

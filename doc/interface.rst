@@ -107,6 +107,13 @@ state. A write to TP_PUSH takes one wait state, because its response depends
 on the write data (``nsym``) and the data phase leaves no time to decide it in
 the same cycle. The other exceptions are listed under Collisions.
 
+``hreadyout`` is high while no transfer of this slave is in its data phase. The
+address-phase registers behind it have no reset and are loaded only at an hclk
+edge with ``hready`` high, so from power-up until the first such edge with
+hresetn asserted ``hreadyout`` is unknown. The block relies on the fabric to
+hold ``hready`` high while hresetn is asserted, which is rule R-a of the
+Merak-Demod integration notes (section Resets, Power-up).
+
 Registers
 ~~~~~~~~~
 
@@ -174,6 +181,23 @@ access in the first cycle after another reset  carried out normally, or ERROR fo
                                                the network clock in reset
 decoder holds ``dec_ready`` low                tracking stalls, and on overrun the burst ends with the overrun report
 =============================================  =============================================================================
+
+Resets
+------
+
+Each of the four resets (``rst_core_n``, ``rst_fe_n``, ``hresetn`` and
+``rst_ncr_n``) is asserted asynchronously and released through a synchronizer
+in its own domain. STATUS shows which of the core, front-end and network-clock
+domains are still in reset, and the design plan (section Resets) gives what a
+reset of one domain does.
+
+CTRL.SOFT_RESET is cleared only by hresetn. Until hresetn has been asserted
+the bit keeps its power-up value, so the core, front end and network clock may
+be held in soft reset whatever their own resets do. hresetn must therefore be
+asserted at power-up, together with or before the other resets, and no other
+reset may be released before it. This is rule R-b of the integration notes
+(section Resets, Power-up). Once hresetn has been asserted, the resets may come
+in any order.
 
 Test
 ----
