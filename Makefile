@@ -215,8 +215,10 @@ doc/floorplan.png: $(BUILD)/final/final.odb flow/floorplan_picture.py flow/setti
 
 # Sign-off: every result rebuilt to GDS, then the whole run
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# --record renews runs/signoff.csv, and --release applies the release bars.
+SIGNOFF_ARGS ?=
 signoff: views
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
 	    || status=1; exit $$status
 

@@ -17,3 +17,6 @@ eco_slew_margin,e42e5a1,routed ECO (20% slew margin on every net; not kept),-4.9
 layout_061d6ee,061d6ee,final (extracted by corner),0.215,0.000,0.056,5,0,2086591,55537
 signoff_061d6ee,061d6ee,sign-off (SIGNOFF PASS),0.244,0.000,0.061,5,0,2086591,55537
 own_checks_final,061d6ee,own checks on the final layout,,,,,,,
+layout_53085ea,53085ea,final (extracted by corner; unit areas and capture bands dropped),0.875,0.000,0.109,2,0,2059308,53251
+signoff_53085ea,53085ea,sign-off (all but record passed; figures moved),0.853,0.000,0.071,2,0,2059308,53243
+layout_0ba5368,0ba5368,final (extracted by corner; capture bands kept),0.397,0.000,0.104,1,0,2055382,52305
