@@ -1,6 +1,4 @@
-# Insertion delay of one clock, stage by stage: for each branch below a clock gate, its sinks, their spread over
-# the die and their latest arrival, and for the latest sink of each branch the path from the port, cell by cell
-# and wire by wire, on the final stage's extracted wires at one scene.
+# Insertion delay of one clock, stage by stage, on the final extracted wires
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/open.tcl

@@ -24,7 +24,7 @@ proc gated_nets {net} {
     return $nets
 }
 
-# Loads of a clock net, through any buffers that earlier steps left on it; those go.
+# Loads of a clock net behind any buffers that earlier steps left on it, which are removed
 proc clock_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -47,7 +47,7 @@ set tree_nets {}
 
 # Port buffers
 # The clock ports get a strong buffer at their pins, which also gives every switching port its buffer. Placement
-# buffered clk_scan as data, since the functional constraints do not name it; that buffer goes first.
+# buffered clk_scan as data, because the functional constraints do not name it. That buffer is removed first.
 set core [$block getCoreArea]
 foreach port [concat $scan_domains [list $scan_clock]] {
     set bterm [$block findBTerm $port]
@@ -76,10 +76,9 @@ foreach port [concat $scan_domains [list $scan_clock]] {
 
 # Trees
 # Each net below a domain's root gets its own tree over its registers and macros, children first. A clock gate
-# joins its parent's tree where the levels below match its own tree's plus the gate, which takes about as long as
-# three buffers at the slow corner, so that the registers behind it come out about level with the rest. Balancing
-# then delays whatever still comes early. The cell that drives a net (the root mux or a gate) stands beside its
-# top buffer.
+# joins its parent's tree at the depth of its own tree plus three levels, because the gate takes about as long as
+# three buffers at the slow corner. Balancing then delays whatever still comes early. The root mux or gate that
+# drives a net is placed beside its top buffer.
 set domain_roots [dict create]
 set net_levels [dict create]
 foreach port $scan_domains {
@@ -140,7 +139,7 @@ dict for {port mux} $domain_roots {
 # Scan clock
 # In shift every domain runs on clk_scan through its mux. The branch to each mux is padded until the domains' mean
 # arrivals meet that of the latest, since each domain is already balanced within itself. The target stays that of
-# the first round, and each round pads short of it: rounding up padded the latest domain too and raised clk_scan's
+# the first round, and each round pads short of it. Rounding up padded the latest domain too and raised clk_scan's
 # insertion by two pads.
 set_scene shift_slow
 set scan_net [[output_of [$block findInst ${scan_clock}_port_buffer]] getNet]

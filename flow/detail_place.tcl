@@ -10,11 +10,10 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
 
 # Unit areas
-# The unit areas hold their units during global placement. The legalizer keeps every cell that belongs to no area
-# out of all of them, so the repair buffers and the tree cells built later would stand outside the areas, hundreds
-# of microns from their loads (the clk_core insertion record in runs/). Once the cells are placed the unit areas
-# have done their work, and they go. The capture bands in front of the macros stay: they keep hold buffers out of
-# the pin channels, and the tree cells that stand in a band join it.
+# The unit areas are removed once global placement has placed their units. The legalizer keeps every cell of no
+# area out of all of them, so repair buffers and tree cells would otherwise stand hundreds of microns from their
+# loads. The capture bands in front of the macros stay to keep hold buffers out of the pin channels, and tree cells
+# placed in a band join it.
 foreach region [$block getRegions] {
     if {[string match *_capture [$region getName]]} continue
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }

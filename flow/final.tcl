@@ -1,5 +1,4 @@
-# Final database: extracted parasitics, timing of both modes at both corners, the trees as built, and the routed
-# netlist, DEF and SPEF
+# Final database, extraction and reports
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/open.tcl

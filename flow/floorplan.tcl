@@ -31,9 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The bounding box is fixed in the settings, with the notch, a quarter of its area, at the north-east corner; the
-# core margin runs round the notch as round the die. The synthesized cells must fill the L's core to about the
-# starting utilization.
+# The notch takes the north-east quarter of the bounding box, and the core margin runs round it as round the die.
 set lib_site ""
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
@@ -195,8 +193,9 @@ set ring_height [um [[[lindex $ring_insts 0] getMaster] getHeight]]
 set grid_width [um [[[lindex $grid_insts 0] getMaster] getWidth]]
 set grid_height [um [[[lindex $grid_insts 0] getMaster] getHeight]]
 
-# North arm: three ring macros beside the notch's west edge, a corridor apart, from the top: R0 and MX facing one
-# channel, then an R0 whose pins face the inner corner.
+# North arm
+# Three ring macros stand a corridor west of the notch. From the top, an R0 and an MX face one channel, and the
+# last R0 has its pins towards the inner corner.
 lassign [lrange $ring_insts 0 2] north_top north_middle north_bottom
 set north_x [expr {$inner_x - $ring_width - $north_corridor}]
 set top_y [expr {$height - $margin_y - $ring_height}]
@@ -210,8 +209,9 @@ place_at $north_top $north_x $top_y R0
 place_at $north_middle $north_x $middle_y MX
 place_at $north_bottom $north_x $bottom_y R0
 
-# East arm: three ring macros under the notch's south edge, a corner gap east of the inner corner for the front
-# end; from the top an R0 with its own channel, then R0 and MX facing one channel, the last on the core's edge.
+# East arm
+# Three ring macros stand under the notch, a corner gap east of the inner corner to leave room for the front end.
+# From the top, an R0 has its own channel, then an R0 and an MX, the MX on the core's edge, face one channel.
 lassign [lrange $ring_insts 3 5] east_top east_middle east_bottom
 set east_x [expr {$inner_x + $ring_corner_gap}]
 if {$east_x + $ring_width > $width - $margin_x} { error "east arm too narrow for the corner gap" }
@@ -225,7 +225,8 @@ place_at $east_top $east_x $east_top_y R0
 place_at $east_middle $east_x $east_middle_y R0
 place_at $east_bottom $east_x $east_bottom_y MX
 
-# Search grid: a pair on the west edge of the south half, MX under R0, facing one channel.
+# Search grid
+# The pair stands on the west edge of the south half, MX under R0, facing one channel.
 lassign $grid_insts grid_lower grid_upper
 set grid_channel [channel_of $grid_lower $grid_upper]
 set grid_stack [expr {2 * $grid_height + $grid_channel}]
@@ -235,8 +236,8 @@ place_at $grid_upper $margin_x [expr {$grid_lower_y + $grid_height + $grid_chann
 close $channel_report
 
 # Capture registers at the pins
-# The read data leaves the macro late, so each capture register stands in the band of rows in front of its macro's
-# pins: as deep as the macro's own channel, or half a channel that two macros share.
+# The read data leaves the macro late, so each capture register stands in a band of rows in front of its macro's
+# pins. A band is as deep as the macro's own channel, or half of a channel that two macros share.
 proc pins_face_up {inst} { expr {[$inst getOrient] eq "MX"} }
 set all_macros [concat $ring_insts $grid_insts]
 foreach inst $all_macros {
@@ -261,10 +262,10 @@ foreach inst $all_macros {
     foreach register [dict get $capture_registers [$inst getName]] { $group addInst $register }
 }
 
-# Unit areas, following the data: the front end in the inner corner, the search engine in the west column south
-# of the corner beside the grid macros, tracking and the decoder link towards the west edge of the north arm, the
-# bus slave and the network timer along the south edge. Each unit's cells must stay in its area, which other cells
-# may share.
+# Unit areas
+# The areas follow the data. The front end is placed in the inner corner and the search engine beside the grid
+# macros. Tracking and the decoder link go towards the west edge of the north arm, and the bus slave and the
+# network timer along the south edge. Other cells may share an area.
 set grid_right [expr {$margin_x + $grid_width + $macro_gap}]
 set areas [dict create \
     corner [list $inner_x [expr {$inner_y - $corner_depth}] [expr {$east_x - $macro_gap}] $inner_y] \

@@ -16,7 +16,6 @@ set block [ord::get_db_block]
 run_hooks global_route
 
 # Capacity by layer
-# Metal2 carries most pin access and crowds first, so it keeps the largest reserve.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

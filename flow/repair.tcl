@@ -1,4 +1,4 @@
-# Timing repair on the clock trees: setup, then hold with a margin, in both modes at both corners
+# Timing repair on the clock trees, both modes at both corners
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/open.tcl
@@ -125,10 +125,10 @@ foreach bterm [$block getBTerms] {
 if {[llength $port_buffers]} { set_dont_touch $port_buffers }
 
 # Tie cells of macro inputs
-# Synthesis ties some 1,700 unused SRAM inputs, one tie cell each. The bands of rows in front of the macros take
-# only their capture registers, so placement leaves the ties outside, beside the macro stack, and their nets crowd
-# the channel mouths (global routing overflowed there by 10,000 tracks). Each tie joins its macro's band and starts
-# at its pin, and repair leaves it there, since it would otherwise put new ties back beside the stack.
+# Synthesis ties some 1,700 unused SRAM inputs, one tie cell each. Placement leaves the ties beside the macro
+# stack, outside the capture bands, and their nets crowd the channel mouths (global routing overflowed there by
+# 10,000 tracks). Each tie therefore joins its macro's band at its pin and is held there, because repair would
+# otherwise move it back beside the stack.
 set ties {}
 set tie_nets {}
 foreach inst [$block getInsts] {

@@ -50,8 +50,8 @@ proc synchronizer_of {inst depth} {
     return {}
 }
 
-# Loads of a root with the polarity they take from it, through the buffers and inverters that synthesis and
-# repair put on its net; those cells go.
+# Loads of a root with the polarity they take from it, behind the buffers and inverters that synthesis and repair
+# put on its net, which are removed
 proc tree_loads {net inverted} {
     set loads {}
     foreach iterm [$net getITerms] {

@@ -1,4 +1,4 @@
-# Scan flop swap: every flop becomes its scan twin, with the scan enable joined and the scan data left for the stitch
+# Scan flop swap
 
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/open.tcl

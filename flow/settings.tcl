@@ -7,10 +7,8 @@ set grid_macro RM_IHPSG13_1P_512x32_c2_bm_bist
 set site CoreSite
 
 # Floorplan
-# The outline is fixed: the plan's Floorplan section derives it once, from the cell area at RTL freeze at 52% over
-# the L's core, so that a change of a few cells does not move the die. The floorplan reports the utilization that
-# synthesis gives and stops outside the starting bounds; the floorplan check holds the placed design to at most
-# the maximum.
+# The outline was sized once, from the cell area at RTL freeze at 52% over the L's core, so that a change of a few
+# cells does not move the die. The floorplan stops if synthesis gives a utilization outside the starting bounds.
 set die_width 2575.68
 set die_height 1844.64
 set utilization 0.52
@@ -18,7 +16,7 @@ set start_utilization {0.47 0.57}
 set max_utilization 0.70
 set aspect_ratio 1.4
 set core_margin 10.0
-# The polygon outline is kept as an option: the abstract written from it blocks the whole notch.
+# The box outline is used because an abstract written from the polygon outline blocks the whole notch.
 set outline box
 set ring_corner_gap 150.0
 # Room between the north arm and the notch for the read data of the two upper ring macros, whose channel has no
@@ -69,7 +67,7 @@ set scan_domains {clk_core clk_fe hclk clk_ncr}
 set scan_chain_count 8
 set scan_strip 50.0
 set scan_swap {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
-# The synchronizer wrappers name their first stage meta; any register fed from another domain counts too.
+# The synchronizer wrappers name their first stage meta. Any register fed from another domain counts too.
 set sync_first_stage {*.meta*}
 set scan_buffer sg13g2_buf_4
 set scan_fanout 8

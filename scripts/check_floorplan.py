@@ -180,7 +180,7 @@ def check(args):
             problems.append("%s: master %s not in the LEF" % (name, component["master"]))
             continue
         area = master["size"][0] * master["size"][1]
-        # fill cells take up what the logic leaves, so they count as free space
+        # Fill cells count as free space
         if master.get("spacer"):
             continue
         if master["class"] == "BLOCK":
