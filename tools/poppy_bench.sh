@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Run the top-level testbench in Poppy: tools/poppy_bench.sh [RUN ...] (default every run)
-# POPPY_SEED sets --seed (default 1); BENCH_ARGS adds plusargs to every run.
+# Top-level testbench in Poppy: tools/poppy_bench.sh [RUN ...] (default every run)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Four-state simulation for the project's own checks: tools/simulate.sh LOG TOP FILE... [+PLUSARG...]
-# Exit status is the simulator's: 1 on $error or a failed assertion.
 set -euo pipefail
 
 log=$1

@@ -9,7 +9,7 @@ set threads   $::env(SYNTH_THREADS)
 
 set_thread_count $threads
 
-# Slow corner; the first library sets the units, so the SRAM views come last.
+# Slow corner, with the SRAM views last because the first library sets the units
 read_liberty $::env(SLOW_CELL_LIB)
 foreach lib $::env(SLOW_MACRO_LIBS) { read_liberty $lib }
 read_lef -tech $::env(TECH_LEF)

@@ -1,5 +1,4 @@
-# Tool commands for the layout flow. Synthesis runs on gatesyn, layout on laypnr, equivalence on eqcheck; the
-# pictures come from OpenROAD, which reads the DEF that laypnr writes.
+# Tool commands for the layout flow
 
 SYNTH_TOOL   := gatesyn
 PNR_TOOL     := laypnr
@@ -66,7 +65,7 @@ tool-versions:
 	@$(PNR_TOOL) --version
 	@$(EQCHECK_TOOL) --version
 
-# Tools that the machine provides and no registry serves; CI stops at once when one is missing
+# Tools that the machine provides and no registry serves. CI stops at once when one is missing.
 SIM_TOOL := poppy
 REQUIRED_TOOLS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQCHECK_TOOL) $(SIM_TOOL) $(GUI_TOOL) signoff verilator
 tools-check:
