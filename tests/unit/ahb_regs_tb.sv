@@ -163,8 +163,8 @@ module ahb_regs_tb;
   end
 
   // Master
-  // One transfer, or a burst of them, goes through the pipeline; each result holds the response, read data and
-  // the cycles that the data phase took.
+  // One transfer, or a burst of them, goes through the pipeline. Each result holds the response, the read data
+  // and the cycles that the data phase took.
   typedef struct {
     bit          write;
     logic [11:0] address;

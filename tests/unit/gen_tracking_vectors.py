@@ -54,11 +54,11 @@ def cases():
         Case("drift_early", 202, 20, freq=-200.0, freq_seed=-192, tau_seed=-2048, delay=-0.2, drift=-2.5e-3,
              loop=loop_word(kp=2, kf=8, kt=2, shift=7), base_count=(1 << 17) - 1500, base_addr=6144 - 1200),
         Case("preamble_only", 203, 0, freq=60.0, freq_seed=64, tau_seed=0, delay=0.1, drift=0.0),
-        # Fast drift with kt = 0 pins adj at its limit; a strong signal with shift 3 saturates the symbols.
+        # Fast drift with kt = 0 pins adj at its limit, and a strong signal with shift 3 saturates the symbols.
         Case("limits", 204, 28, freq=-90.0, freq_seed=-96, tau_seed=0, delay=0.0, drift=-9.0e-3,
              amplitude=60.0, noise=4.0, loop=loop_word(kp=2, kf=8, kt=0, shift=3)),
-        # The frequency sits at the alias edge, so f runs into +32767; kp = 0 makes
-        # phase steps wider than 16 bits.
+        # The frequency sits at the alias edge, so f runs into +32767. With kp = 0 the
+        # phase steps are wider than 16 bits.
         Case("alias_edge", 205, 12, freq=-32740.0, freq_seed=32720, tau_seed=0, delay=0.0, drift=0.0,
              loop=loop_word(kp=0, kf=2, kt=6, shift=7)),
         # Full-scale noise with every gain at 0 drives every saturation and the largest phase steps.

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Builds the ahb_regs testbench in Verilator and runs it from a zero and from a random start state.
-# Extra arguments go to every run (for example +fault, which hides a full time-plan queue from the slave).
+# ahb_regs unit test in Verilator, from a zero and from a random start state
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -17,6 +16,7 @@ if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --x-initial
   exit 1
 fi
 
+# Extra arguments go to every run (+fault hides a full time-plan queue from the slave).
 for start in 0 2; do
   log="$folder/start$start.log"
   timeout 300 "$folder/ahb_regs_tb" +verilator+rand+reset+"$start" +verilator+seed+7 "$@" > "$log" 2>&1

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Builds the async_fifo testbench in Verilator for three queue shapes and runs each with several seeds.
-# Extra arguments go to every run (for example +fault, which corrupts one written word).
+# async_fifo unit test in Verilator, three queue shapes with several seeds each
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -21,6 +20,7 @@ for shape in "41 2" "38 4" "40 3"; do
     failed=$((failed + 1))
     continue
   fi
+  # Extra arguments go to every run (+fault corrupts one written word).
   for seed in $seeds; do
     log="$folder/seed$seed.log"
     timeout 600 "$folder/async_fifo_tb" +seed="$seed" "$@" > "$log" 2>&1

@@ -35,6 +35,6 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -DFUNCTIONAL --times
 ./obj/Vtop_smoke_tb > run.log 2>&1 || true
 cat run.log
 
-# Pass only on a summary line with no failure; a crash or a time-out leaves none.
+# A crash or a time-out leaves no summary line, so only a summary with no failure passes.
 summary=$(tail -n 5 run.log | grep -E '^[0-9]+ passed, [0-9]+ failed$' | tail -n 1 || true)
 [[ -n $summary && $summary == *" 0 failed" && $summary != "0 passed,"* ]]

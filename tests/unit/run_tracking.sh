@@ -66,8 +66,11 @@ if [[ ! -f ${vectors[0]} ]]; then
   finish
 fi
 
-# free: writer far ahead; stall: slow writer and random sym_ready; tight: the writer
-# only moves while tracking waits; abort: an aborted attempt first
+# Writer modes:
+#   free   writer far ahead
+#   stall  slow writer and random sym_ready
+#   tight  writer moves only while tracking waits
+#   abort  an aborted attempt first
 runs=("free 1" "stall 1" "stall 2" "tight 1" "abort 3")
 for file in "${vectors[@]}"; do
   name=$(basename "$file" .hex)
