@@ -16,9 +16,9 @@ include tools/tools.mk
 include scripts/checks/checks.mk
 
 # Kit
-# The standard cells' technology LEF, cell LEF and Liberty are the IHP platform's copies that sign-off reads:
-# the kit's own technology LEF has via rules (viaTop1Array) that the platform's lacks, so a DEF made with it does
-# not read back there. The SRAM views come from the kit.
+# The technology LEF, cell LEF and cell Liberty are taken from the IHP platform, because sign-off reads those
+# copies. The kit's own technology LEF has via rules (viaTop1Array) that the platform's lacks, so a DEF made with
+# it does not read back there. The SRAM views come from the kit.
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -53,7 +53,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/open.tcl
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS) $(RC_SCRIPT)
 
 # Content stamps
-# A stage is redone when the sum over its inputs changes, whatever their dates: the stamp is rewritten only then.
+# A stamp is rewritten only when the sum over its inputs changes, so a stage is redone on content, not on dates.
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
@@ -165,9 +165,10 @@ fill: $(BUILD)/fill/fill.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
-# CI: through global placement and the scan stitch. Illegal macros stop the floorplan and unconnected supplies the
-# grid; here the run fails on a constraint that matches nothing, in either mode, and on an endpoint that no mode
-# constrains (scan paths are false in func and timed in shift).
+# CI flow through the scan stitch
+# Illegal macros stop the floorplan, and unconnected supplies stop the grid. Here the run also fails on a constraint
+# that matches nothing in either mode, and on an endpoint that no mode constrains (scan paths are false in func and
+# timed in shift).
 MODES := func shift
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 $(BUILD)/stitch/reports/check_setup_%.rpt: $(BUILD)/stitch/stitch.odb flow/check_constraints.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -236,7 +237,7 @@ UNIT_TESTS := $(sort $(wildcard tests/unit/run_*.sh))
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# Each unit test prints its own summary; every one runs, and any failure fails the target.
+# Every unit test runs and prints its own summary, and any failure fails the target.
 unit-test:
 	@mkdir -p build/unit
 	@failed=""; for test in $(UNIT_TESTS); do \
