@@ -1,15 +1,15 @@
 name,figure,value
 merak_demod,bench_burst_cycles,21361
-merak_demod,cell_area_um2,1.02325e+06
+merak_demod,cell_area_um2,992041
 merak_demod,core_area_um2,4.65606e+06
 merak_demod,die_area_um2,4.7512e+06
-merak_demod,excepted_endpoints,10722
+merak_demod,excepted_endpoints,10726
 merak_demod,exceptions,34
-merak_demod,hold_slack_ns,0.060695
+merak_demod,hold_slack_ns,0.088772
 merak_demod,max_delays_ns,81.01
 merak_demod,period_ns,8.51
-merak_demod,power_mw,65.7211
-merak_demod,setup_slack_ns,0.244171
+merak_demod,power_mw,58.6899
+merak_demod,setup_slack_ns,0.385504
 merak_demod,synth_cells,41594
-merak_demod,timed_endpoints,42001
-merak_demod,wire_length_um,4.1783e+06
+merak_demod,timed_endpoints,42003
+merak_demod,wire_length_um,3.69888e+06
