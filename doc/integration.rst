@@ -7,12 +7,10 @@ in the notch at its north-east corner. The chip takes from ``make views`` the
 GDS, the routed netlist, the SDC of each mode (``func`` and ``shift``) as the
 timer applied it, a SPEF and a Liberty view for each corner, and a LEF abstract.
 
-The figures here are from the final layout of commit 061d6ee. Each table names
-the run that made it: the sign-off run recorded in "Sign-off of the final
-layout", or the project's own checks recorded in "Own checks on the final
-layout" and "Clock trees" (all three in the run records). clk_core's insertion
-delay misses its target on that layout (see Clocks), so the clock and pin
-figures will change with the layout that closes it.
+The figures here are from the final layout of release 1.0, built from commit
+0ba5368. Each table names the run that made it: the whole sign-off run with
+``--record`` ("Release 1.0" in the run records), or the project's own checks
+on the same layout, which ``make signoff`` runs after it.
 
 Outline and notch
 -----------------
@@ -42,8 +40,8 @@ Pins
 Every signal pin is a 0.2 by 0.72 um shape on Metal2 (on a horizontal edge) or
 Metal3 (on a vertical edge). The front-end pins stand about 4 um apart, out
 from the notch's inner corner. The pin placer spreads the others at least two
-tracks apart within their edge's span. Figures are from the DEF of the sign-off run
-of commit 061d6ee.
+tracks apart within their edge's span. Figures are from the DEF of the release
+1.0 layout.
 
 =================  =========  ======================================================  ======================
 edge               layer      ports                                                   span (um)
@@ -95,18 +93,18 @@ the cells, and leave 2% to the chip's TopMetal2 grid, bumps and package. The
 block's figure takes every TopMetal1 strap as an ideal supply along its length,
 so the drop along a strap between two TopMetal2 crossings counts in the chip's
 share. The four blocks in a row add their currents in the chip's grid, and the
-chip's analysis must carry all four (about 55 mA each, below) together with the
+chip's analysis must carry all four (about 49 mA each, below) together with the
 channelizers.
 
 =====  =================  ===========  =====================================
 rail   drop               block share  run
 =====  =================  ===========  =====================================
-VDD    5.19 mV (0.43%)    1% (12 mV)   sign-off of commit 061d6ee, static
-VSS    3.84 mV (0.32%)    1% (12 mV)   sign-off of commit 061d6ee, static
+VDD    1.09 mV (0.091%)   1% (12 mV)   sign-off of release 1.0, static     
+VSS    0.96 mV (0.080%)   1% (12 mV)   sign-off of release 1.0, static     
 =====  =================  ===========  =====================================
 
-The drop comes from the power of the testbench's workload run, 65.7 mW at the
-typical corner (about 55 mA from 1.2 V).
+The drop comes from the power of the testbench's workload run, 58.7 mW at the
+typical corner (about 49 mA from 1.2 V).
 
 Clocks
 ------
@@ -126,30 +124,28 @@ clock port, with the 5% late derate.
 clock       corner  sinks   earliest  insertion  skew   mean at port     port skew
                             (ns)      (ns)       (ns)   registers (ns)   (ns)
 ==========  ======  ======  ========  =========  =====  ===============  =========
-clk_core    slow    5,964   2.834     3.200      0.366  2.913            0.036
-clk_core    typ     5,964   \-        \-         \-     1.842            0.031
-clk_core    fast    5,964   1.164     1.299      0.135  1.237            0.024
-clk_fe      slow    556     1.259     1.454      0.195  1.314            0.079
-clk_fe      typ     556     \-        \-         \-     0.836            0.060
-clk_fe      fast    556     0.519     0.604      0.085  0.566            0.045
-hclk        slow    1,785   1.585     1.816      0.231  1.660            0.136
-hclk        typ     1,785   \-        \-         \-     1.078            0.099
-hclk        fast    1,785   0.664     0.771      0.108  0.743            0.103
-clk_ncr     slow    421     1.241     1.471      0.230  \-               \-
-clk_ncr     fast    421     0.503     0.587      0.084  \-               \-
-clk_scan    slow    8,726   2.928     3.294      0.366  3.015            0.152
-clk_scan    typ     8,726   \-        \-         \-     1.916            0.131
-clk_scan    fast    8,726   1.202     1.390      0.188  1.304            0.150
+clk_core    slow    5,964   2.248     2.422      0.175  2.259            0.052
+clk_core    typ     5,964   \-        \-         \-     1.432            0.038
+clk_core    fast    5,964   0.912     0.993      0.081  0.962            0.029
+clk_fe      slow    556     1.333     1.481      0.148  1.374            0.047
+clk_fe      typ     556     \-        \-         \-     0.877            0.019
+clk_fe      fast    556     0.558     0.617      0.059  0.595            0.010
+hclk        slow    1,785   1.347     1.513      0.166  1.405            0.098
+hclk        typ     1,785   \-        \-         \-     0.939            0.071
+hclk        fast    1,785   0.589     0.692      0.102  0.667            0.064
+clk_ncr     slow    421     1.333     1.493      0.160  \-               \-
+clk_ncr     fast    421     0.573     0.619      0.046  \-               \-
+clk_scan    slow    8,726   2.234     2.524      0.291  2.363            0.141
+clk_scan    typ     8,726   \-        \-         \-     1.520            0.073
+clk_scan    fast    8,726   0.965     1.081      0.116  1.046            0.081
 ==========  ======  ======  ========  =========  =====  ===============  =========
 
 Earliest, insertion and skew come from the project's clock-tree check on the
-final layout of commit 061d6ee (the clk_scan rows from the record "Clock
-trees"),
-and the mean arrival and port skew from the sign-off run of the same layout.
-clk_ncr has no clocked port. The targets are 0.6 ns of skew and at most 2.7 ns
-of insertion per domain. clk_core misses the insertion target at the slow
-corner, because its dump registers sit behind two clock gates in series and the
-tree pads every other branch to match them. That miss is open.
+release 1.0 layout (clk_scan in shift mode), and the mean arrival and port skew
+from the sign-off run of the same layout. The typical corner's earliest and
+latest arrivals were not measured. clk_ncr has no clocked port. The targets are
+0.6 ns of skew and at most 2.7 ns of insertion per clock, and every clock meets
+both at both corners.
 
 Port timing
 -----------
@@ -206,9 +202,8 @@ rst_ncr_n   clk_ncr   74.1 ns         two clk_ncr edges
 ==========  ========  ==============  =======================================================
 
 The minimum is two cycles of the domain's clock. The release reaches the
-registers of each reset tree within 0.537 ns of each other at the slow corner,
-against a target of 1.5 ns (the project's checks on the final layout of commit
-061d6ee). In test mode every
+registers of each reset tree within 0.457 ns of each other at the slow corner,
+against a target of 1.5 ns (the project's checks on the release 1.0 layout). In test mode every
 synchronizer passes its port straight through, so the test controller holds
 all four resets inactive while the chains shift.
 
@@ -325,8 +320,8 @@ chain  domain    flops
 7      clk_core  1,489
 =====  ========  =====
 
-Chain lengths are from the scan shift check on the final netlist of commit
-061d6ee (8,712 flops in all). A full load takes 1,489 clk_scan cycles, about
+Chain lengths are from the scan shift check on the final netlist of release
+1.0 (8,712 flops in all). A full load takes 1,489 clk_scan cycles, about
 60 us.
 
 The shift SDC clocks clk_scan at 40 ns with 1.2 ns of setup uncertainty. The

@@ -10,7 +10,7 @@ despreads the payload into soft symbols for the decoder. Software loads codes,
 loop settings and the time plan through an AHB-Lite slave.
 
 The block is one flat level, ``merak_demod``, on IHP SG13G2, with eight SRAM
-macros and about 55,500 placed cells at 8 correlators. Ports and registers are
+macros and about 52,300 placed cells at 8 correlators. Ports and registers are
 specified in the Merak-Demod interface document. This plan is the
 specification, and each number that the reference model, the RTL and the
 testbench share is given here once.
@@ -429,7 +429,7 @@ during shift.
 Size
 ----
 
-The planned size is about 55,500 placed cells with ``CORRELATORS`` at 8. The
+The planned size is about 52,300 placed cells with ``CORRELATORS`` at 8. The
 requirements estimated about 30,000 placed cells with 16 correlators, and no
 allowed value comes near that.
 
@@ -443,7 +443,7 @@ The first synthesis then showed that even the smallest value is far above the
 estimate (the run record "First synthesis and the choice of CORRELATORS"). The
 search engine costs about 5,200 cells for itself and about 1,200 for each
 correlator. The other units and the top level come to about 26,700 cells, and
-layout adds about 14,000 more for ties, port buffers, repair, the scan enable
+layout adds about 14,600 more for ties, port buffers, repair, the scan enable
 and the clock and reset trees. The rule is to take the allowed value nearest
 the estimate among those at which the pass count ``ceil(128 / C)`` falls (8, 9,
 10, 11, 12, 13, 15, 16, 19 and 22), so that no correlator is only padding. That
@@ -475,24 +475,25 @@ The top level holds the clock muxes and gate, the reset synchronizers, the
 crossing queues and handshakes, and the core's copy of the configuration. The
 eight SRAMs add 1,063,341 um2.
 
-Placed cells by kind, from the final layout of commit 061d6ee (its sign-off run
-counts 55,529):
+Placed cells by kind, from the release 1.0 layout (its sign-off run counts
+52,297; the layout of commit 061d6ee, before the clock trees stood where they
+were built, counted 55,529):
 
 =============================================  ======
 kind                                           cells
 =============================================  ======
-logic from synthesis                           37,650
-repair for timing, slew and fanout, and ports  6,848
-hold buffers                                   3,431
-clock trees and their balancing pads           3,340
-tie cells                                      2,552
+logic from synthesis                           37,666
+repair for timing, slew and fanout, and ports  6,199
+hold buffers                                   1,641
+clock trees and their balancing pads           2,494
+tie cells                                      2,556
 scan enable tree                               1,248
 reset trees                                    455
-antenna diodes                                 5
-total                                          55,529
+antenna diodes                                 38
+total                                          52,297
 =============================================  ======
 
-Of synthesis's 41,594 cells, 37,650 keep their names in the layout. The rest
+Of synthesis's 41,594 cells, 37,666 keep their names in the layout. The rest
 were taken out or replaced by placement and repair.
 
 Floorplan
@@ -509,6 +510,11 @@ notch 1287.84 by 922.32 um, and the L's core 3,468,255 um2 inside a margin of
 10.08 by 11.34 um. Each arm is then 1,288 um wide or 922 um high, enough for
 three stacked ring macros (220 um each) and their shared pin channels. The run
 records of the floorplan give the channel widths.
+
+This outline was derived once, at RTL freeze, and the layout settings fix it,
+so that a few cells more or less after a synthesis change do not move the die.
+The floorplan stage stops when the synthesized cells fill the L's core outside
+47% to 57%, and the outline must then be derived again.
 
 The ring's six macros stand three in each arm of the L beside the notch, so the
 front-end logic in the inner corner reaches all six within about a
