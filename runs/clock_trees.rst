@@ -82,3 +82,6 @@ buffer levels, and padding brings the rest up to them. At the fast corner every 
 
 Not done: a tree on inverters, a second clock gate for the dump branches, or sizing the dump gates' subtrees for
 delay instead of padding the rest, any of which might bring clk_core under 2.7 ns.
+
+The record "clk_core insertion delay" found the real cause later: the legalizer had kept the tree's cells out of
+the unit areas, far from their loads. With that mended, clk_core reaches 2.42 ns without any of these changes.
