@@ -22,3 +22,5 @@ signoff_53085ea,53085ea,sign-off (all but record passed; figures moved),0.853,0.
 layout_0ba5368,0ba5368,final (extracted by corner; capture bands kept),0.397,0.000,0.104,1,0,2055382,52305
 signoff_record_0ba5368,0ba5368,sign-off with --record (SIGNOFF PASS; own checks pass),0.386,0.000,0.089,1,0,2055382,52297
 mutants_139dcdb,139dcdb,RTL (mutants 28 of 30 and 19 of 20 after a stronger test_mode run),,,,,,,
+release_make_signoff_v1.0,2eacbe5,clean checkout: make signoff (SIGNOFF PASS; own checks pass),0.386,0.000,0.089,1,0,2055382,52297
+release_run_v1.0,2eacbe5,clean checkout: signoff run --release (SIGNOFF PASS),0.386,0.000,0.089,1,0,2055382,52297
