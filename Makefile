@@ -62,7 +62,8 @@ endef
 
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
-        routed-picture signoff clock-breakdown floorplan-picture
+        routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
+        eco-views
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -124,12 +125,16 @@ $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(foreach m,$(MACROS),$(SRAM)/gds/$(m).gds)
+# $(1) the final stage's folder
+define stream_gds
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(1)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $(1)/part.gds \
+	  > $(1)/stream.log 2>&1 || { grep -v "^Warning" $(1)/stream.log | tail -5; exit 1; }
+	grep "^signal vias" $(1)/stream.log
+	mv $(1)/part.gds $@
+endef
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/final.odb flow/stream_gds.py $(CELL_GDS) $(MACRO_GDS)
-	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(BUILD)/final/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --out $(BUILD)/final/part.gds \
-	  > $(BUILD)/final/stream.log 2>&1 || { grep -v "^Warning" $(BUILD)/final/stream.log | tail -5; exit 1; }
-	grep "^signal vias" $(BUILD)/final/stream.log
-	mv $(BUILD)/final/part.gds $@
+	$(call stream_gds,$(BUILD)/final)
 
 # Hand-off views: Liberty for each corner, each in a session of its own, from an SDC without the driving cells
 # and on the corner's SPEF from the final stage, and the abstract with the notch free
@@ -214,13 +219,86 @@ doc/floorplan.png: $(BUILD)/final/final.odb flow/floorplan_picture.py flow/setti
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --mvg $(BUILD)/final/floorplan.mvg
 	convert mvg:$(BUILD)/final/floorplan.mvg -depth 8 -colors 128 -strip $@
 
-# Sign-off: every result rebuilt to GDS, then the whole run
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# Release 1.1: the functional ECO on release 1.0's routed database
+# The RTL, model and testbench changes are patches in eco/, applied to a copy. The patched RTL is synthesized with
+# release 1.0's script, given release 1.0's scan flops and chains, and the routed design takes it on.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_DESIGN := $(ECO)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE := design.json $(RTL_FILES) $(sort $(wildcard tb/* model/*.py))
+ECO_START := $(BUILD)/final/final.odb
+eco_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))$(1)))' 2>/dev/null)
+
+$(ECO)/src.sha: $(ECO_PATCHES) $(ECO_BASE) scripts/eco_design.py FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_BASE) scripts/eco_design.py,$(ECO_SRC))
+$(ECO_DESIGN): $(ECO)/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $@
+eco-source: $(ECO_DESIGN)
+
+$(ECO)/synth/inputs.sha: $(ECO_DESIGN) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
+	$(call stamp,$(ECO_DESIGN) $(wildcard $(ECO_SRC)/rtl/*.sv) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SLOW_LIBS),$(SYNTH_TOOL) $(UNITS))
+$(ECO)/synth/$(DESIGN).v: RTL_FILES = $(call eco_field,["files"])
+$(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
+	$(call synth_run,$(ECO)/synth,$(UNITS))
+
+# Scan flops and chains of release 1.0, read from its database and given to the new netlist
+$(ECO)/scan/inputs.sha: $(ECO_START) $(ECO)/synth/$(DESIGN).v flow/eco_scan_record.tcl flow/eco_scan_netlist.tcl FORCE
+	$(call stamp,$(ECO_START) $(ECO)/synth/$(DESIGN).v flow/eco_scan_record.tcl flow/eco_scan_netlist.tcl $(FLOW_SCRIPTS),$(PNR_TOOL))
+$(ECO)/scan/$(DESIGN).v: $(ECO)/scan/inputs.sha
+	$(call pnr_run,flow/eco_scan_record.tcl,$(ECO)/scan,record,ECO_START_DB=$(ECO_START) ECO_SCAN_TSV=$(ECO)/scan/scan.tsv)
+	$(call pnr_run,flow/eco_scan_netlist.tcl,$(ECO)/scan,netlist,ECO_SYNTH_NETLIST=$(ECO)/synth/$(DESIGN).v \
+	  ECO_SCAN_TSV=$(ECO)/scan/scan.tsv ECO_SCAN_NETLIST=$@)
+
+# The routed design takes on the new netlist, then the final stage and GDS as for release 1.0
+ECO_INPUTS := $(ECO_START) $(ECO)/scan/$(DESIGN).v flow/functional_eco.tcl $(HOOK_DIR)/functional_eco.tcl \
+  $(SCENE_INPUTS) $(FLOW_SCRIPTS) $(KIT_FILES)
+$(ECO)/layout/inputs.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR_TOOL) $(FUNC_SDC))
+$(ECO)/layout/eco.odb: $(ECO)/layout/inputs.sha
+	$(call pnr_run,flow/functional_eco.tcl,$(ECO)/layout,stage,ECO_START_DB=$(ECO_START) ECO_NETLIST=$(ECO)/scan/$(DESIGN).v)
+
+ECO_FINAL_INPUTS := $(ECO)/layout/eco.odb flow/final.tcl flow/trees.tcl flow/scale_spef.py $(SCENE_INPUTS) \
+  $(FLOW_SCRIPTS) $(KIT_FILES) $(RCX_RULES)
+$(ECO)/final/inputs.sha: $(ECO_FINAL_INPUTS) FORCE
+	$(call stamp,$(ECO_FINAL_INPUTS),$(PNR_TOOL) $(FUNC_SDC))
+$(ECO)/final/final.odb: $(ECO)/final/inputs.sha
+	$(call pnr_run,flow/final.tcl,$(ECO)/final,stage,FINAL_SOURCE=$(ECO)/layout/eco.odb)
+$(ECO)/final/$(DESIGN).gds: $(ECO)/final/final.odb flow/stream_gds.py $(CELL_GDS) $(MACRO_GDS)
+	$(call stream_gds,$(ECO)/final)
+
+ECO_VIEWS := $(ECO)/views
+$(ECO_VIEWS)/func_views.sdc: $(FUNC_SDC)
+	mkdir -p $(ECO_VIEWS)
+	sed -e '/set_driving_cell/d' $< > $@
+$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO)/final/final.odb $(ECO_VIEWS)/func_views.sdc flow/views.tcl
+	$(call pnr_run,flow/views.tcl,$(ECO_VIEWS),views_$*,VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS_$*)" \
+	  VIEW_SDC=$(ECO_VIEWS)/func_views.sdc VIEW_SPEF=$(ECO)/final/$(DESIGN)_$*.spef)
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/$(DESIGN)_slow.lib
+
+eco-synth: $(ECO)/synth/$(DESIGN).v
+eco-layout: $(ECO)/layout/eco.odb
+eco-final: $(ECO)/final/final.odb
+eco-views: $(foreach c,slow typ fast,$(ECO_VIEWS)/$(DESIGN)_$(c).lib) $(ECO_VIEWS)/$(DESIGN).lef $(ECO)/final/$(DESIGN).gds
+
+# Sign-off: every result rebuilt to GDS, then the whole run with the project's own checks. make signoff judges
+# release 1.1 (the ECO), and make signoff-1.0 release 1.0.
 # --record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
-signoff: views
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
+SIGNOFF_OUT_1_0 ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
+ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
+signoff: eco-views
+	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks $(ECO_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
+	    || status=1; exit $$status
+
+signoff-1.0: views
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT_1_0) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks CHECK_BENCH_LOG=$(SIGNOFF_OUT_1_0)/bench/run.test=stop_restart.log \
 	    || status=1; exit $$status
 
 clean-flow:

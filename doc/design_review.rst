@@ -228,3 +228,170 @@ insertion. That costs margin but misses no target.
      - Layout of commit 0ba5368: 6 of 1,641 hold buffers stand in a band, and
        the SRAM hold check passes on all 476 pins (+0.374 ns slow, +0.104 ns
        fast); the clk_core insertion record in runs/
+
+Overrun check review (release 1.1)
+----------------------------------
+
+Release 1.1 stops the overrun check once ``tracking.reads_done`` is high, so
+that a decoder stall at the end of a burst no longer ends it as overrun. We
+worked the cases below through the patched RTL cycle by cycle, against the
+plan's Core sequencing and Resets sections and the interface document's
+section Decoder stall at the end of a burst. O1 to O5 are faults. O6 to O10
+hold as written. O1 and O5 were fixed before the ECO was run. O2 to O4 are
+limits of long stalls that release 1.0 already had and that need a wider change
+than an ECO, so they are stated in the interface document instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case or case worked
+     - fix or reason for none
+     - covered by
+   * - O1
+     - high
+     - ``rst_fe_n`` is asserted during the end stall and is still asserted
+       (or released less than about four core cycles before) when the decoder
+       takes the held symbol. In the cycle after tracking's ``finish``,
+       ``active`` has fallen, so ``reads_done`` is low, while
+       ``track_finished`` is only set at the next edge. ``sample_check`` is
+       then high for one cycle in TRACK. ``distance_over`` is low, but
+       ``ring_running`` is low, so the overrun fires. The decoder gets every
+       symbol, the last with ``dec_last``, and then a status beat with
+       ``dec_header``, ``dec_last`` and the overrun flag, and the overrun
+       counter steps. This breaks the interface document's ``rst_fe_n`` row
+       and the plan's Core sequencing section. Seen in the ``overrun`` case's
+       held burst with ``rst_fe_n`` held low across the release of
+       ``dec_ready`` (status beat 0xA408 after the last symbol).
+     - Fixed in the ECO patch: ``!track_done`` joins the TRACK term, which
+       closes the one cycle without a new register. (A flag in the sequencer
+       set by ``track_reads_done`` and cleared in WINDOW would also serve.)
+     - ``end_stall_fe_reset``, with ``rst_fe_n`` held until after
+       ``dec_ready`` rises and also released in each of the last eight core
+       cycles before the last symbol is taken
+   * - O2
+     - high
+     - Bursts in consecutive slots (4,096 samples, 204.8 us at 20 Msps) and
+       an end stall that lasts past the sixth following start tick (about
+       1.2 ms). B to E fill the four-entry descriptor queue, F waits in
+       ``fe_ingest``'s descriptor register, and G's start event stays in the
+       start queue, because ``fe_ingest`` takes an event only while no
+       descriptor is pending. When the stall ends, G is taken and stamped with
+       the sample count and ring position of that moment. ``ncr_timer`` issued
+       it on time, so it carries no lost flag, and it is searched in a window
+       that holds none of its samples. It comes out as a header without the
+       detected flag, neither lost nor overrun. The interface row for the next
+       burst covers only a burst whose descriptor is already in the queue.
+     - Not fixed: stated as a limit in the interface document (Decoder stall
+       at the end of a burst). Release 1.0 reaches the same state when a full
+       link holds the sequencer in FINISH during a header. The smallest fix is
+       a lost flag on a start event that waited in the start queue while the
+       descriptor queue was full, in ``fe_ingest`` (clk_fe), which is more
+       than an ECO of the overrun check.
+     - to be written (an end stall across at least six slots with a burst in
+       each)
+   * - O3
+     - high
+     - An end stall that lasts until the next burst's descriptor is popped
+       more than 65,536 samples (3.28 ms at 20 Msps) after its window start.
+       ``write_count - search_win_count`` has bit 16 set, so the sequencer
+       takes it as negative and raises no overrun, and the search engine's lag
+       also looks negative, so the search waits. It waits until the writer is
+       131,072 samples past the window start and then searches samples written
+       6.55 ms after the burst, with no flag. The interface row says that such
+       a burst ends as overrun before its header. Release 1.0 reached the same
+       state when a full link held the sequencer in FINISH, but release 1.1
+       states that a stall of any length is served.
+     - Not fixed: stated as a limit in the interface document. The smallest
+       fix checks every waiting descriptor's age, so that the 17-bit distance
+       never wraps unseen: a stale bit per descriptor-queue entry, set when
+       the write count passes the entry's marker by 6,080 and cleared on pop,
+       and the same check on ``fe_ingest``'s pending descriptor. A stale
+       descriptor then ends as overrun before its header. It adds registers on
+       both sides of a crossing, which is more than an ECO.
+     - to be written (an end stall of more than 3.3 ms with a burst in the
+       next slot)
+   * - O4
+     - medium
+     - The stall of O2, with a stop request from the channelizer in a gap of
+       the time plan. ``fe_ingest`` grants a stop only while no descriptor is
+       pending and its start queue is empty, and ``ncr_timer`` holds its
+       window level high while its entry waits on a full start queue. The
+       stop is therefore not granted until the held burst has ended and the
+       queues have drained, although the interface row says that it is
+       granted when the burst window closes.
+     - Not fixed: the deferral is stated in the interface document with the
+       other queue limits. The fix of O2 would allow the stop to leave held
+       events out of the grant condition.
+     - to be written (a stop requested during a stall that has filled the
+       descriptor queue)
+   * - O5
+     - low
+     - The interface document says that eight beats wait in the link queue
+       and one more symbol in tracking. The link takes a symbol only while
+       fewer than seven beats are queued (the eighth entry takes only header
+       beats), so seven symbols wait in the queue and the eighth in tracking.
+       The ``overrun`` case's held burst of 8 symbols ends its reads with 7
+       beats queued and 1 held. A stall therefore keeps a burst whole only if
+       it begins with at most eight of its symbols not yet taken, fewer while
+       its header beats are still queued. One more symbol leaves the last read
+       outstanding, and the burst ends as overrun as in release 1.0.
+     - Fixed: the interface document gives seven in the queue and one in
+       tracking, and the boundary of eight symbols.
+     - ``end_stall`` and ``overrun`` (stall begun with eight and with nine
+       symbols left)
+   * - O6
+     - none
+     - The last step issues at cycle t, ``ring_rd_en`` is high at t + 1, the
+       macro is read at that edge, the capture and multiplexer registers
+       follow, the data stage takes the word at t + 4, and ``reads_done``
+       rises at t + 5. Until then the check of release 1.0 runs with its
+       64-sample guard. Update steps are step 7 of each 32, and the final step
+       is step 127 of its period, so a step back or ahead never falls on the
+       final step and ``position`` ends at the last sample read. A tracking
+       unit 6,080 samples behind mid-burst still has steps outstanding, so the
+       new term is low and the overrun comes as before.
+     - holds
+     - ``end_stall``, ``overrun``
+   * - O7
+     - none
+     - ``overrun`` is gated by the combinational ``sample_check``, so a
+       ``distance_over`` computed before ``reads_done`` rose cannot fire after
+       it, and ``distance_valid`` starts low in the next burst's first SEARCH
+       cycle. Abort and start in one cycle: tracking takes the abort first,
+       ``reads_done`` needs ``active``, and an overrun in SEED_WRAP never
+       raises ``track_start``. With ``nsym`` = 0 the header has started by the
+       cycle after ``finish``, so its term keeps that cycle quiet.
+       ``burst_cycles`` counts the stall and stops at 131,071 as stated. The
+       next burst after a stall shorter than about 3 ms waits in the queue and
+       ends as overrun before its header once 6,080 samples have passed.
+     - holds
+     - ``end_stall``, ``end_stall_next_burst``
+   * - O8
+     - none
+     - During the stall the sequencer stays busy through TRACK and FINISH,
+       and the link is not empty afterwards, so the gate enable stays high and
+       no closure is counted. A stopped ``clk_fe`` freezes the write count and
+       leaves ``ring_running`` high. A stopped hclk only delays the status
+       snapshot.
+     - holds (the stop grant is subject to O4)
+     - ``end_stall_gate``, ``end_stall_fe_stop``, ``end_stall_hclk_stop``
+   * - O9
+     - none
+     - ``rst_core_n`` alone and the soft reset both assert the core reset
+       synchronizer at once, so their order does not matter. The sequencer,
+       tracking and the link clear, ``dec_valid`` falls at once, the held
+       symbols are lost without ``dec_last``, and the counters clear. The soft
+       reset also clears the front end and the descriptor queue.
+     - holds
+     - ``end_stall_core_reset``, ``end_stall_soft_reset``
+   * - O10
+     - none
+     - ``rst_fe_n`` pulsed during the stall and released well before the
+       decoder resumes: ``ring_running`` returns about four core cycles after
+       the release, the write count restarts from 0, the queues are cleared,
+       and the burst ends normally.
+     - holds (O1 covers a reset still asserted at the end)
+     - ``end_stall_fe_reset``

@@ -91,10 +91,12 @@ before its header. When an overrun ends a burst after its header has left, one
 status beat follows the last good symbol: ``dec_header`` and ``dec_last`` high,
 data in the H0 layout with the detected and overrun flags set.
 
-If ``dec_ready`` stays low, tracking stops at the full link queue (8 beats) and
-the writer eventually overruns the ring. The burst then ends with the overrun
-report above, even when tracking has already read every sample (see Known
-weakness).
+If ``dec_ready`` stays low while tracking still needs samples, tracking stops
+at the full link queue (8 beats) and the writer eventually overruns the ring.
+The burst then ends with the overrun report above. Once tracking has read the
+burst's last sample, the ring is no longer checked for that burst (release
+1.1), and a stall of any length delivers every symbol (see Decoder stall at the
+end of a burst).
 
 AHB-Lite slave
 --------------
@@ -180,6 +182,8 @@ access in the first cycle after hresetn        captured and carried out, with ``
 access in the first cycle after another reset  carried out normally, or ERROR for TP_PUSH while STATUS still shows
                                                the network clock in reset
 decoder holds ``dec_ready`` low                tracking stalls, and on overrun the burst ends with the overrun report
+decoder holds ``dec_ready`` low after the      no overrun, every symbol is delivered once ``dec_ready`` rises (release 1.1)
+burst's last sample is read
 =============================================  =============================================================================
 
 Resets
@@ -207,20 +211,66 @@ synchronizer pass its input through. In shift mode (``test_mode`` and
 ``scan_en`` high) the eight chains shift on ``clk_scan`` from ``scan_in[n]`` to
 ``scan_out[n]``. ``test_mode`` is static in functional use and must be low.
 
-Known weakness
---------------
+Decoder stall at the end of a burst
+-----------------------------------
 
-A decoder that stalls for about 300 us at the very end of a burst gets the
-overrun report although tracking has read every sample of the burst. The
-overrun check compares the write count with tracking's position, and tracking
-keeps reporting the position of its last read until the link has accepted the
-burst's last symbol. With the link full and the last symbol still held in
-tracking, the writer passes the overrun limit 6,080 samples after that last
-read (304 us at 20 Msps). The burst then ends as any overrun does. The symbols
-already in the link are delivered, the symbol held in tracking is dropped, and
-the status beat with the overrun flag follows. The overrun counter counts it.
+Release 1.0 ended a burst as overrun when the decoder held ``dec_ready`` low
+for about 300 us at its very end, although tracking had read every sample,
+and the symbol still held in tracking was lost. Release 1.1 stops the overrun
+check in the cycle in which tracking's last read of the burst has returned
+from the ring. Until then the check is that of release 1.0, so a burst whose
+tracking falls 6,080 samples behind the writer mid-burst still ends as
+overrun. After it, the burst ends only when its last symbol has entered the
+link queue and tracking's pipeline is empty.
 
-The design stays as it is. A decoder that stalls this long at the end of a
-burst loses the last symbol of that burst and is told of the loss, and no
-symbol is ever delivered wrong. The testbench's ``overrun`` run holds a burst
-in this state and accepts the report.
+The link queue takes a symbol only while fewer than seven beats wait in it
+(its eighth entry is kept for header beats), so a stalled burst can hold seven
+symbols in the queue and an eighth in tracking. A stall that begins with at
+most eight of the burst's symbols not yet taken, fewer while its header beats
+are still queued, therefore lets tracking finish its reads, and the burst
+stays whole. With more symbols left, the last read waits for the link, and the
+burst ends as overrun as in release 1.0.
+
+The table gives the outcome when other requests meet the stall. Each row
+assumes that tracking's last read has returned before the request.
+
+=============================================  =============================================================================
+request during the stall                       outcome
+=============================================  =============================================================================
+none, for any length                           every symbol is delivered once ``dec_ready`` rises, the last with ``dec_last``;
+                                               no overrun flag, no status beat, STAT_EVENTS unchanged
+channelizer stops ``clk_fe``                   the stop is granted when the burst window closes, as always (see the queue
+                                               limits below for a long stall); the symbols are delivered whether or not
+                                               ``clk_fe`` has restarted
+``rst_fe_n`` asserted                          the front end restarts; the burst is not ended and its symbols are delivered
+hclk stopped                                   no effect on the link; STAT registers read the core's counts once hclk runs
+core clock gate's idle closure                 the gate stays open, because the sequencer is busy until the burst ends;
+                                               STAT_GATE counts no closure during the stall
+``rst_core_n`` alone, or CTRL.SOFT_RESET       the burst is abandoned as for any core reset: the link queue empties, the held
+                                               symbols are lost without ``dec_last``, and the status counters clear
+start event of the next burst                  its descriptor waits in the descriptor queue, and its search starts after the
+                                               held burst ends; if the writer is 6,080 samples past its window start by then,
+                                               it ends as overrun before its header
+=============================================  =============================================================================
+
+``burst_cycles`` of the held burst includes the stall cycles and saturates at
+131,071.
+
+Later bursts wait while the held burst lasts, so a long stall reaches the
+limits of the queues behind it. These limits are the same as in release 1.0,
+where a full link could already hold the sequencer while it sent a header, and
+the ECO does not change them:
+
+- After about 1.2 ms with a burst in every slot, the descriptor queue (4
+  entries) and ``fe_ingest``'s pending descriptor are full, and the next start
+  event waits in the start queue. When it is taken, its marker is the sample
+  count of that moment, so the burst is searched where none of its samples lie
+  and is reported as not detected, without the lost flag.
+- A burst whose descriptor is popped more than 65,536 samples (3.28 ms) after
+  its window start is not recognised as overrun, because the 17-bit distance
+  wraps, and it is searched in later samples without a flag.
+- While start events wait behind a full descriptor queue, a stop request is
+  granted only once the queues have drained.
+
+A decoder that must never meet these limits keeps its stalls below about
+1 ms.

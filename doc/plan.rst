@@ -289,6 +289,16 @@ search and peak picking, the current tracking position afterwards) reaches
 count. An overrun, and a front-end reset seen by the core, end the burst as
 described above and count in the overrun counter.
 
+From release 1.1 on, the check stops once tracking's last read of the burst
+has returned from the ring (``tracking.reads_done``), because the ring then
+holds nothing that the burst still needs. From that cycle until the burst
+ends, neither the write count nor a front-end reset can end the burst as
+overrun, so a decoder may hold ``dec_ready`` low for any time at the end of a
+burst and still receive every symbol. A burst whose samples are still needed
+is checked as before. The interface document lists the outcome of such a stall
+together with the other requests (section Decoder stall at the end of a
+burst).
+
 Memories
 --------
 
@@ -408,7 +418,9 @@ What a reset of one domain does:
   clear. The code table and loop settings keep their values.
 - ``rst_fe_n`` alone: the sample count restarts at 0, the start and descriptor
   queues are cleared on both sides, and a burst in progress in the core ends as
-  overrun (its samples are gone).
+  overrun (its samples are gone). From release 1.1 on, a burst whose last
+  sample tracking has already read is not ended: its remaining symbols are
+  delivered.
 - ``hresetn`` alone: the shadow registers and the core's copy of the
   configuration return to their reset values together, because the
   configuration queue and the core copy take only this reset. The time-plan
@@ -633,6 +645,7 @@ adj_out            out  5       ``adj`` after that update (H4)
 position           out  17      sample count of the oldest sample still needed
 busy               out  1
 waiting            out  1       stalled because a needed sample is not written yet
+reads_done         out  1       the last step's read has passed the data stage (release 1.1)
 done               out  1       one-cycle pulse after the last symbol is accepted
 =================  ===  ======  =====================================================
 
@@ -654,7 +667,8 @@ clk_core ``rd_en``, ``rd_addr[11:0]``, ``rd_data[31:0]``.
 search start, muxes the ring read port between the search engine and
 tracking, drives ``search_grid.sel``, builds the header beats, checks for
 overrun (``write_count`` against ``win_count`` or ``tracking.position``),
-counts ``burst_cycles`` and the status counters, and reports ``busy``.
+counts ``burst_cycles`` and the status counters, and reports ``busy``. It
+stops the check once ``tracking.reads_done`` is high (release 1.1).
 
 ``core_clock_control`` runs on the free-running branch. It synchronizes the
 wake level, computes the gate enable from the requests and the busy flags,
@@ -679,5 +693,9 @@ RTL freeze
 
 The RTL is frozen from commit c3a0509 on, after the first whole sign-off runs
 on the routed design. From then on an RTL change needs a reason from a report,
-a review or a failing test, named in its commit message. The testbench covers
+a review or a failing test, named in its commit message. Release 1.0's RTL in
+``rtl/`` stays as it is. Release 1.1 changes the overrun check as a
+functional ECO: the RTL, model and testbench changes are patches in ``eco/``,
+applied to a copy, and the layout change is a script on release 1.0's routed
+database. The testbench covers
 more than 90% of the RTL's lines and branches, and CI holds it to that.
