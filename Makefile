@@ -254,7 +254,7 @@ $(ECO)/scan/$(DESIGN).v: $(ECO)/scan/inputs.sha
 	  ECO_SCAN_TSV=$(ECO)/scan/scan.tsv ECO_SCAN_NETLIST=$@)
 
 # The routed design takes on the new netlist, then the final stage and GDS as for release 1.0
-ECO_INPUTS := $(ECO_START) $(ECO)/scan/$(DESIGN).v flow/functional_eco.tcl $(HOOK_DIR)/functional_eco.tcl \
+ECO_INPUTS := $(ECO_START) $(ECO)/scan/$(DESIGN).v flow/functional_eco.tcl $(wildcard $(HOOK_DIR)/functional_eco*.tcl) \
   $(SCENE_INPUTS) $(FLOW_SCRIPTS) $(KIT_FILES)
 $(ECO)/layout/inputs.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),$(PNR_TOOL) $(FUNC_SDC))
@@ -310,7 +310,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 UNIT_TESTS := $(sort $(wildcard tests/unit/run_*.sh))
 
-.PHONY: tools-check model-test unit-test bench ci-signoff ci
+.PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -330,5 +330,9 @@ bench:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# Release 1.1's configuration on the patched copy
+ci-signoff-eco: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+
 # The test command of the README
-ci: tools-check model-test unit-test ci-signoff ci-flow equivalence early floorplan-check-test
+ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-flow equivalence early floorplan-check-test

@@ -23,9 +23,9 @@ foreach {layer adjustment} $layer_adjustments {
 set fill_pattern sg13g2_fill_*
 
 # Cells before the change, to report what the ECO added, removed, resized and moved
-set before [dict create]
+set ::before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 proc connections {block} {
     set pins [dict create]
@@ -50,6 +50,42 @@ set ::eco_route_args [list -bottom_routing_layer $signal_layer_bottom -top_routi
                           -output_drc $reports/route_drc.rpt -verbose 1]
 run_hooks functional_eco
 if {![info exists ::eco_changed_nets]} { error "the functional ECO hook did not run" }
+
+# New gates can load a net past the library's fanout limit of 8. A buffer takes the loads over the limit, the new
+# gates' pins first. The router's general design repair is not used, because on this database it also resizes and
+# buffers nets that the release sign-off had passed.
+set max_fanout 8
+set fanout_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$count <= $max_fanout} continue
+    set new_first [lsort -command {apply {{a b} {
+        expr {[dict exists $::before [[$b getInst] getName]] - [dict exists $::before [[$a getInst] getName]]}
+    }}} $loads]
+    set moved [lrange $new_first 0 [expr {$count - $max_fanout}]]
+    set pins [lmap iterm $moved { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set x 0
+    set y 0
+    foreach iterm $moved {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $moved] / double($dbu)}] [expr {$y / [llength $moved] / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -location $location \
+        -buffer_name eco_fanout -net_name eco_fanout
+    puts "fanout: [$net getName] had $count loads, [llength $moved] moved behind a buffer"
+    incr fanout_buffers
+}
+
+run_hooks functional_eco_route
+if {![info exists ::eco_result]} { error "the functional ECO's routing hook did not run" }
 
 # What changed, cell by cell and net by net
 set changes [open $reports/eco_changes.rpt w]
