@@ -45,7 +45,8 @@ endef
 
 # Equivalence of the CI flow's last netlist with the RTL. eqcheck refuses paths through links and inputs in its
 # working folder, so it runs in the real folder with its inputs one below.
-# $(1) the folder, $(2) the netlist, $(3) the ports taken off both sides, $(4) inputs held at 0
+# $(1) the folder, $(2) the netlist, $(3) the ports taken off both sides, $(4) inputs held at 0, $(5) the synthesis
+# stages that give hints (default the layout netlist's)
 EQCHECK_WALL_S := 1800
 EQCHECK_CLOCKS := clk_core clk_fe hclk clk_ncr clk_scan
 define equivalence_run
@@ -53,7 +54,7 @@ define equivalence_run
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(3),--remove-port $(port)) \
 	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
 	  || { tail -20 $(1)/reference.log; exit 1; }
-	cp -r $(BUILD)/synth/stages $(1)/in/stages
+	cp -r $(or $(5),$(BUILD)/synth/stages) $(1)/in/stages
 	python3 tools/eqcheck_job.py --folder $(1) --top $(DESIGN) --netlist $(2) --remove $(3) --constants $(4) \
 	  --clocks $(EQCHECK_CLOCKS) --libs $(SLOW_LIBS) --hints in/stages --wall $(EQCHECK_WALL_S) --design $(DESIGN_JSON)
 	cd $$(realpath $(1)) && $(EQCHECK_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
