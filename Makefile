@@ -63,7 +63,7 @@ endef
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
         routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
-        eco-views
+        eco-views eco-equivalence
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -241,7 +241,7 @@ eco-source: $(ECO_DESIGN)
 
 $(ECO)/synth/inputs.sha: $(ECO_DESIGN) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
 	$(call stamp,$(ECO_DESIGN) $(wildcard $(ECO_SRC)/rtl/*.sv) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SLOW_LIBS),$(SYNTH_TOOL) $(UNITS))
-$(ECO)/synth/$(DESIGN).v: RTL_FILES = $(call eco_field,["files"])
+$(ECO)/synth/$(DESIGN).v: private RTL_FILES = $(call eco_field,["files"])
 $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
 	$(call synth_run,$(ECO)/synth,$(UNITS))
 
@@ -278,6 +278,11 @@ $(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO)/final/final.odb $(ECO_VIEWS)/func_views.sdc
 	$(call pnr_run,flow/views.tcl,$(ECO_VIEWS),views_$*,VIEW_CORNER=$* VIEW_LIBS="$(CORNER_LIBS_$*)" \
 	  VIEW_SDC=$(ECO_VIEWS)/func_views.sdc VIEW_SPEF=$(ECO)/final/$(DESIGN)_$*.spef)
 $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/$(DESIGN)_slow.lib
+
+# Equivalence of release 1.1's routed netlist with the patched RTL, scan outputs removed and scan_en held low
+eco-equivalence: private RTL_FILES = $(call eco_field,["files"])
+eco-equivalence: $(ECO)/final/final.odb
+	$(call equivalence_run,$(ECO)/equivalence,$(ECO)/final/$(DESIGN).v,scan_out,scan_en,$(ECO)/synth/stages)
 
 eco-synth: $(ECO)/synth/$(DESIGN).v
 eco-layout: $(ECO)/layout/eco.odb
