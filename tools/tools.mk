@@ -6,6 +6,7 @@ EQCHECK_TOOL := eqcheck
 GUI_TOOL     := openroad
 
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_HIER_SCRIPT := tools/synth_hier.tcl
 HOOK_DIR     := tools/hooks
 
 # Synthesis: the script reads its inputs from the environment.
