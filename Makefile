@@ -239,19 +239,38 @@ $(ECO_DESIGN): $(ECO)/src.sha
 	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $@
 eco-source: $(ECO_DESIGN)
 
-$(ECO)/synth/inputs.sha: $(ECO_DESIGN) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
-	$(call stamp,$(ECO_DESIGN) $(wildcard $(ECO_SRC)/rtl/*.sv) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SLOW_LIBS),$(SYNTH_TOOL) $(UNITS))
+# Synthesis builds each unit with the times of the whole design, so the patched RTL's netlist differs from release
+# 1.0's in every unit. Both are synthesized with the units also written as modules, and the ECO's netlist takes
+# release 1.0's modules but for those that the RTL patch changes. Release 1.0's run must repeat exactly.
+ECO_CHANGED := $(filter-out $(DESIGN),$(sort $(basename $(notdir $(shell sed -n 's|^+++ b/||p' eco/rtl.patch)))))
+$(ECO)/base/inputs.sha: $(SYNTH_INPUTS) $(SYNTH_HIER_SCRIPT) FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(SYNTH_HIER_SCRIPT),$(SYNTH_TOOL) $(RTL_FILES) $(UNITS))
+$(ECO)/base/$(DESIGN).v: private SYNTH_SCRIPT = $(SYNTH_HIER_SCRIPT)
+$(ECO)/base/$(DESIGN).v: $(ECO)/base/inputs.sha $(BUILD)/synth/$(DESIGN).v
+	$(call synth_run,$(ECO)/base,$(UNITS))
+	cmp -s $@ $(BUILD)/synth/$(DESIGN).v || { echo "release 1.0's synthesis did not repeat"; exit 1; }
+
+$(ECO)/synth/inputs.sha: $(ECO_DESIGN) $(SYNTH_SCRIPT) $(SYNTH_HIER_SCRIPT) $(FUNC_SDC) FORCE
+	$(call stamp,$(ECO_DESIGN) $(wildcard $(ECO_SRC)/rtl/*.sv) $(SYNTH_SCRIPT) $(SYNTH_HIER_SCRIPT) $(FUNC_SDC) \
+	  $(SLOW_LIBS),$(SYNTH_TOOL) $(UNITS))
 $(ECO)/synth/$(DESIGN).v: private RTL_FILES = $(call eco_field,["files"])
+$(ECO)/synth/$(DESIGN).v: private SYNTH_SCRIPT = $(SYNTH_HIER_SCRIPT)
 $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha
 	$(call synth_run,$(ECO)/synth,$(UNITS))
 
-# Scan flops and chains of release 1.0, read from its database and given to the new netlist
-$(ECO)/scan/inputs.sha: $(ECO_START) $(ECO)/synth/$(DESIGN).v flow/eco_scan_record.tcl flow/eco_scan_netlist.tcl FORCE
-	$(call stamp,$(ECO_START) $(ECO)/synth/$(DESIGN).v flow/eco_scan_record.tcl flow/eco_scan_netlist.tcl $(FLOW_SCRIPTS),$(PNR_TOOL))
+$(ECO)/hybrid/$(DESIGN).v: $(ECO)/base/$(DESIGN).v $(ECO)/synth/$(DESIGN).v scripts/eco_hybrid.py eco/rtl.patch
+	mkdir -p $(dir $@)
+	python3 scripts/eco_hybrid.py --base $(ECO)/base/$(DESIGN)_hier.v --new $(ECO)/synth/$(DESIGN)_hier.v \
+	  --top $(DESIGN) --changed $(ECO_CHANGED) --out $@
+
+# Scan flops and chains of release 1.0, read from its database and given to the ECO's netlist
+ECO_SCAN_INPUTS := $(ECO_START) $(ECO)/hybrid/$(DESIGN).v flow/eco_scan_record.tcl flow/eco_scan_netlist.tcl
+$(ECO)/scan/inputs.sha: $(ECO_SCAN_INPUTS) FORCE
+	$(call stamp,$(ECO_SCAN_INPUTS) $(FLOW_SCRIPTS),$(PNR_TOOL) $(ECO_CHANGED))
 $(ECO)/scan/$(DESIGN).v: $(ECO)/scan/inputs.sha
 	$(call pnr_run,flow/eco_scan_record.tcl,$(ECO)/scan,record,ECO_START_DB=$(ECO_START) ECO_SCAN_TSV=$(ECO)/scan/scan.tsv)
-	$(call pnr_run,flow/eco_scan_netlist.tcl,$(ECO)/scan,netlist,ECO_SYNTH_NETLIST=$(ECO)/synth/$(DESIGN).v \
-	  ECO_SCAN_TSV=$(ECO)/scan/scan.tsv ECO_SCAN_NETLIST=$@)
+	$(call pnr_run,flow/eco_scan_netlist.tcl,$(ECO)/scan,netlist,ECO_SYNTH_NETLIST=$(ECO)/hybrid/$(DESIGN).v \
+	  ECO_SCAN_TSV=$(ECO)/scan/scan.tsv ECO_SCAN_NETLIST=$@ ECO_CHANGED_UNITS="$(addprefix u_,$(ECO_CHANGED))")
 
 # The routed design takes on the new netlist, then the final stage and GDS as for release 1.0
 ECO_INPUTS := $(ECO_START) $(ECO)/scan/$(DESIGN).v flow/functional_eco.tcl $(wildcard $(HOOK_DIR)/functional_eco*.tcl) \

@@ -237,9 +237,10 @@ that a decoder stall at the end of a burst no longer ends it as overrun. We
 worked the cases below through the patched RTL cycle by cycle, against the
 plan's Core sequencing and Resets sections and the interface document's
 section Decoder stall at the end of a burst. O1 to O5 are faults. O6 to O10
-hold as written. O1 and O5 were fixed before the ECO was run. O2 to O4 are
-limits of long stalls that release 1.0 already had and that need a wider change
-than an ECO, so they are stated in the interface document instead.
+hold as written. O1 and O5 were fixed before the ECO was run, and O3 in part.
+O2, O4 and the rest of O3 are limits of long stalls that release 1.0 already
+had and that need a wider change than an ECO, so they are stated in the
+interface document instead.
 
 .. list-table::
    :header-rows: 1
@@ -304,15 +305,19 @@ than an ECO, so they are stated in the interface document instead.
        a burst ends as overrun before its header. Release 1.0 reached the same
        state when a full link held the sequencer in FINISH, but release 1.1
        states that a stall of any length is served.
-     - Not fixed: stated as a limit in the interface document. The smallest
-       fix checks every waiting descriptor's age, so that the 17-bit distance
-       never wraps unseen: a stale bit per descriptor-queue entry, set when
+     - Partly fixed in the ECO patch: the overrun check takes the distance
+       unsigned, since the oldest needed sample is always written, so a
+       window start 65,536 to 131,071 samples behind ends as overrun. A wait
+       of 6.55 ms or more can still wrap the distance unseen, which the
+       interface document states as a limit. The smallest full fix checks
+       every waiting descriptor's age, so that the 17-bit distance never
+       wraps unseen: a stale bit per descriptor-queue entry, set when
        the write count passes the entry's marker by 6,080 and cleared on pop,
        and the same check on ``fe_ingest``'s pending descriptor. A stale
        descriptor then ends as overrun before its header. It adds registers on
        both sides of a crossing, which is more than an ECO.
-     - to be written (an end stall of more than 3.3 ms with a burst in the
-       next slot)
+     - ``overrun`` (writer 70,000 samples past the next window start, so the
+       distance wraps); the 6.55 ms limit has no run
    * - O4
      - medium
      - The stall of O2, with a stop request from the channelizer in a gap of

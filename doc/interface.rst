@@ -257,20 +257,21 @@ start event of the next burst                  its descriptor waits in the descr
 131,071.
 
 Later bursts wait while the held burst lasts, so a long stall reaches the
-limits of the queues behind it. These limits are the same as in release 1.0,
-where a full link could already hold the sequencer while it sent a header, and
-the ECO does not change them:
+limits of the queues behind it. A full link could already hold the sequencer
+this long in release 1.0, while it sent a header:
 
 - After about 1.2 ms with a burst in every slot, the descriptor queue (4
   entries) and ``fe_ingest``'s pending descriptor are full, and the next start
   event waits in the start queue. When it is taken, its marker is the sample
   count of that moment, so the burst is searched where none of its samples lie
   and is reported as not detected, without the lost flag.
-- A burst whose descriptor is popped more than 65,536 samples (3.28 ms) after
-  its window start is not recognised as overrun, because the 17-bit distance
-  wraps, and it is searched in later samples without a flag.
+- A burst whose descriptor is popped 131,072 samples (6.55 ms) or more after
+  its window start can be missed as overrun, because the 17-bit distance wraps,
+  and it is then searched in later samples without a flag. Release 1.0 missed
+  it from 65,536 samples (3.28 ms) on; release 1.1 takes the distance unsigned.
 - While start events wait behind a full descriptor queue, a stop request is
   granted only once the queues have drained.
 
 A decoder that must never meet these limits keeps its stalls below about
-1 ms.
+1 ms. The first two limits are the same as in release 1.0, and the second
+moves from 3.28 to 6.55 ms.

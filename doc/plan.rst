@@ -285,7 +285,10 @@ samples. A position ``q`` is written when ``2 x write_count - q``, taken as a
 17-bit signed difference, is at least 1. The ring is overrun when that
 difference for the oldest sample that the burst still needs (``W`` during the
 search and peak picking, the current tracking position afterwards) reaches
-``6144 - 64``. The 64-sample guard covers the synchronizer delay of the write
+``6144 - 64``. From release 1.1 on the overrun check takes the difference
+unsigned, because the oldest needed sample is always written, so a burst whose
+window start lies 65,536 samples or more behind the writer (a wait of over
+3.28 ms at 20 Msps) also ends as overrun. The 64-sample guard covers the synchronizer delay of the write
 count. An overrun, and a front-end reset seen by the core, end the burst as
 described above and count in the overrun counter.
 

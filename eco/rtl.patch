@@ -18,7 +18,7 @@
    input  logic        track_done,
  
    // header port of the decoder link
-@@ -213,7 +215,8 @@
+@@ -213,13 +215,15 @@
        PEAK,
        SEED_SUM,
        SEED_WRAP: sample_check = 1'b1;
@@ -28,6 +28,24 @@
        default: sample_check = 1'b0;
      endcase
    end
+ 
+-  // The distance is a 17-bit signed value, and only a non-negative one can reach the limit. The
+-  // subtraction and the comparison take a cycle each, which the 64-sample guard easily covers.
++  // The oldest needed sample is always written, so the distance is taken unsigned: one of 65,536
++  // or more comes only from a wait of over 3.28 ms, and it is an overrun too. The subtraction and
++  // the comparison take a cycle each, which the 64-sample guard easily covers.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       write_distance <= '0;
+@@ -228,7 +232,7 @@
+     end else begin
+       write_distance <= write_count - oldest_needed;
+       distance_valid <= sample_check;
+-      distance_over <= distance_valid && sample_check && !write_distance[16] && write_distance >= OVERRUN_LIMIT;
++      distance_over <= distance_valid && sample_check && write_distance >= OVERRUN_LIMIT;
+     end
+   end
+ 
 --- a/rtl/tracking.sv
 +++ b/rtl/tracking.sv
 @@ -38,6 +38,7 @@

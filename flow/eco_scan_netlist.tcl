@@ -13,6 +13,17 @@ link_design $::env(DESIGN_TOP)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The netlist holds the units as modules, and linking joins each unit's names to its instance with a slash.
+# Synthesis joins them with a dot in the flat netlist that the routed design came from.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first / $name] >= 0} { $inst rename [regsub {/} $name .] }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string first / $name] >= 0} { $net rename [regsub {/} $name .] }
+}
+
 set enable_net [[$block findBTerm scan_en] getNet]
 if {$enable_net eq "NULL"} { error "scan_en drives nothing in the synthesized netlist" }
 
@@ -101,17 +112,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Gates and their nets get names of their own. Synthesis names them by number, so a name shared with the routed
-# design says nothing about the function, and the layout must pair them by function alone.
+# The changed units' gates and nets get names of their own. Synthesis numbers them afresh, so a name shared with
+# the routed design says nothing about the function there, and the layout must pair them by function alone.
+proc changed {name} {
+    foreach unit $::env(ECO_CHANGED_UNITS) {
+        if {[string match "$unit.*" $name]} { return 1 }
+    }
+    return 0
+}
 set renamed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} continue
+    if {![changed [$inst getName]]} continue
     $inst rename "eco_[$inst getName]"
     incr renamed
 }
 foreach net [$block getNets] {
-    if {[llength [$net getBTerms]]} continue
+    if {[llength [$net getBTerms]] || ![changed [$net getName]]} continue
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }

@@ -9,28 +9,23 @@ def = "build/eco/final/merak_demod.def"
 gds = "build/eco/final/merak_demod.gds"
 
 
-# Release 1.0's routed design is the start. The ECO adds the gates of the new overrun check, which need no
-# exception since no start cell moves for them. The netlist update also rewired four test-mode reset muxes to the
-# new netlist's form, with the same function, and the buffers that had driven their old pins went dead.
+# Release 1.0's routed design is the start. The ECO only adds cells (the new gates of the overrun check and two
+# fanout buffers), so no start cell moves or goes, and placement needs no exception.
 [frozen]
 start = "build/flow/final/merak_demod.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["rebuffer14886", "load_slew15678", "load_slew18195", "load_slew18196", "load_slew18197",
-          "load_slew18198", "load_slew18199", "load_slew18200", "load_slew18214", "load_slew18267",
-          "load_slew19810", "load_slew20164", "load_slew20165", "load_slew20166", "load_slew20167",
-          "load_slew20168", "load_slew20235", "load_slew20236", "load_slew20280"]
-reason = "rebuffer14886 and the load_slew buffers drove the select and data pins of four test-mode reset muxes; the netlist update rewired those muxes to the new netlist's form of the same function, and the buffers went dead"
+reason = "release 1.1 is a functional ECO on release 1.0's routed database"
 
-# The ECO's own targets, from the patch: one 6-input AND in tracking and one more term in the sequencer's sample
-# check take about six gates; the removals allow for replaced gates and for buffers that go dead where the netlist
-# update rewires a gate to the new netlist's form.
+# The ECO's own targets, from the patch: a 6-input AND in tracking, two more terms in the sequencer's sample check
+# and the unsigned overrun compare take about eight gates with their inverters and tie cells, plus a buffer for
+# each net that they load past the fanout limit. Nothing is resized or moved.
 [[goal]]
 figure = "cells_added"
-max = 10
+max = 14
 
 [[goal]]
 figure = "cells_removed"
-max = 25
+max = 4
 
 [[goal]]
 figure = "cells_resized"
