@@ -269,9 +269,9 @@ interface document instead.
      - Fixed in the ECO patch: ``!track_done`` joins the TRACK term, which
        closes the one cycle without a new register. (A flag in the sequencer
        set by ``track_reads_done`` and cleared in WINDOW would also serve.)
-     - ``end_stall_fe_reset``, with ``rst_fe_n`` held until after
-       ``dec_ready`` rises and also released in each of the last eight core
-       cycles before the last symbol is taken
+     - none: ``overrun`` pulses ``rst_fe_n`` and releases it before the
+       decoder resumes, so the reset held across the release, which showed
+       the fault on the unfixed RTL in the review's own probe, has no run
    * - O2
      - high
      - Bursts in consecutive slots (4,096 samples, 204.8 us at 20 Msps) and
@@ -345,8 +345,8 @@ interface document instead.
        outstanding, and the burst ends as overrun as in release 1.0.
      - Fixed: the interface document gives seven in the queue and one in
        tracking, and the boundary of eight symbols.
-     - ``end_stall`` and ``overrun`` (stall begun with eight and with nine
-       symbols left)
+     - ``overrun`` (stall begun with eight symbols left; a stall begun with
+       nine has no run)
    * - O6
      - none
      - The last step issues at cycle t, ``ring_rd_en`` is high at t + 1, the
@@ -359,7 +359,7 @@ interface document instead.
        unit 6,080 samples behind mid-burst still has steps outstanding, so the
        new term is low and the overrun comes as before.
      - holds
-     - ``end_stall``, ``overrun``
+     - ``overrun``
    * - O7
      - none
      - ``overrun`` is gated by the combinational ``sample_check``, so a
@@ -373,7 +373,7 @@ interface document instead.
        next burst after a stall shorter than about 3 ms waits in the queue and
        ends as overrun before its header once 6,080 samples have passed.
      - holds
-     - ``end_stall``, ``end_stall_next_burst``
+     - ``overrun`` (end stalls with the next start event)
    * - O8
      - none
      - During the stall the sequencer stays busy through TRACK and FINISH,
@@ -382,7 +382,7 @@ interface document instead.
        leaves ``ring_running`` high. A stopped hclk only delays the status
        snapshot.
      - holds (the stop grant is subject to O4)
-     - ``end_stall_gate``, ``end_stall_fe_stop``, ``end_stall_hclk_stop``
+     - ``overrun`` (end stalls with a clk_fe stop, hclk stopped, STAT_GATE)
    * - O9
      - none
      - ``rst_core_n`` alone and the soft reset both assert the core reset
@@ -391,7 +391,7 @@ interface document instead.
        symbols are lost without ``dec_last``, and the counters clear. The soft
        reset also clears the front end and the descriptor queue.
      - holds
-     - ``end_stall_core_reset``, ``end_stall_soft_reset``
+     - ``overrun`` (end stalls with rst_core_n and CTRL.SOFT_RESET)
    * - O10
      - none
      - ``rst_fe_n`` pulsed during the stall and released well before the
@@ -399,4 +399,4 @@ interface document instead.
        the release, the write count restarts from 0, the queues are cleared,
        and the burst ends normally.
      - holds (O1 covers a reset still asserted at the end)
-     - ``end_stall_fe_reset``
+     - ``overrun`` (end stall with rst_fe_n)

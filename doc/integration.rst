@@ -10,7 +10,9 @@ timer applied it, a SPEF and a Liberty view for each corner, and a LEF abstract.
 The figures here are from the final layout of release 1.0, built from commit
 0ba5368. Each table names the run that made it: the whole sign-off run with
 ``--record`` ("Release 1.0" in the run records), or the project's own checks
-on the same layout, which ``make signoff`` runs after it.
+on the same layout, which ``make signoff`` runs after it. Release 1.1 is an ECO
+of that layout that adds 11 cells and moves none, and its own sign-off and
+checks (run record "Release 1.1") gave the same figures in every table below.
 
 Outline and notch
 -----------------
@@ -272,8 +274,11 @@ tick, behind the writer by that much, and then reads faster than the writer.
 From the plan's cycle counts at 8 correlators, the stall that a burst survives
 therefore grows from somewhat under 200 us at its first symbols to about 300 us
 at its end. An overrun ends the burst with a status beat, and the decoder must
-treat such a burst as damaged. A long stall after the last sample has been read
-also gives the overrun report (Merak-Demod interface, section Known weakness).
+treat such a burst as damaged. From release 1.1 on, a stall that begins once
+tracking has read the burst's last sample is served for any length, and every
+symbol is delivered. Later bursts wait meanwhile, and the Merak-Demod interface
+(section Decoder stall at the end of a burst) gives the limits that a stall of
+more than about 1 ms reaches.
 
 AHB-Lite
 --------

@@ -24,3 +24,5 @@ signoff_record_0ba5368,0ba5368,sign-off with --record (SIGNOFF PASS; own checks 
 mutants_139dcdb,139dcdb,RTL (mutants 28 of 30 and 19 of 20 after a stronger test_mode run),,,,,,,
 release_make_signoff_v1.0,2eacbe5,clean checkout: make signoff (SIGNOFF PASS; own checks pass),0.386,0.000,0.089,1,0,2055382,52297
 release_run_v1.0,2eacbe5,clean checkout: signoff run --release (SIGNOFF PASS),0.386,0.000,0.089,1,0,2055382,52297
+signoff_eco_first_d7d5f04,d7d5f04,release 1.1 ECO first whole sign-off (FAIL: release 1.0's overrun run; fanout 10 on state[1]),0.386,0.000,0.089,,0,2055201,52286
+signoff_record_eco_2ef6b9b,2ef6b9b,release 1.1 ECO: make signoff with --record (SIGNOFF PASS; own checks pass; 11 cells added),0.203,0.000,0.089,,0,2055478,52308
