@@ -126,7 +126,26 @@ reset.
 From a clean checkout of v1.1
 -----------------------------
 
-(filled in below once the runs have ended)
+A clone of the project, checked out at the tag ``v1.1`` (commit ee8e781), rebuilt release 1.0's flow, the ECO and
+the views with ``make signoff`` in 32 minutes on this machine and passed, and every own check that followed passed
+with the figures above. Its last lines::
+
+    PASS  frozen       6 of 6 items passed, 206 s
+    PASS  drc          3 of 3 items passed, 1677 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS merak_demod_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``signoff run signoff/merak_demod_eco.toml --release`` then ran on the same build in 12 minutes and passed::
+
+    PASS  drc          3 of 3 items passed, 680 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS merak_demod_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check was not applicable in the clone, which has no locked copy of the limits beside it; in the project it
+passed. The release run left the kit's extra DRC rules out at this size, by its own note, and ``make signoff`` ran
+them on the same layout and passed.
 
 Not run or not checked
 ----------------------

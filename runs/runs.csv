@@ -26,3 +26,5 @@ release_make_signoff_v1.0,2eacbe5,clean checkout: make signoff (SIGNOFF PASS; ow
 release_run_v1.0,2eacbe5,clean checkout: signoff run --release (SIGNOFF PASS),0.386,0.000,0.089,1,0,2055382,52297
 signoff_eco_first_d7d5f04,d7d5f04,release 1.1 ECO first whole sign-off (FAIL: release 1.0's overrun run; fanout 10 on state[1]),0.386,0.000,0.089,,0,2055201,52286
 signoff_record_eco_2ef6b9b,2ef6b9b,release 1.1 ECO: make signoff with --record (SIGNOFF PASS; own checks pass; 11 cells added),0.203,0.000,0.089,,0,2055478,52308
+release_make_signoff_v1.1,ee8e781,clean checkout: make signoff of release 1.1 (SIGNOFF PASS; own checks pass),0.203,0.000,0.089,,0,2055478,52308
+release_run_v1.1,ee8e781,clean checkout: signoff run --release of release 1.1 (SIGNOFF PASS),0.203,0.000,0.089,,0,2055478,52308
