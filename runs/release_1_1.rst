@@ -147,11 +147,19 @@ The lock check was not applicable in the clone, which has no locked copy of the 
 passed. The release run left the kit's extra DRC rules out at this size, by its own note, and ``make signoff`` ran
 them on the same layout and passed.
 
+Release 1.0's configuration
+---------------------------
+
+After the ECO work, ``make signoff-1.0`` in the project rebuilt release 1.0's views and judged its layout with its
+own configuration. It passed with release 1.0's recorded figures, and every own check passed on that layout::
+
+    PASS  drc          3 of 3 items passed, 1636 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS merak_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not run or not checked
 ----------------------
 
-- ``make signoff-1.0`` was not repeated in this session (see below if it was). Release 1.0's database is rebuilt
-  by every ``make signoff`` and its synthesis is checked to repeat byte for byte.
 - The stall limits of review O2 and O4, and O3 beyond 6.55 ms, are stated in the interface document and have no run.
 - Review O1's case, a front-end reset still asserted when the decoder takes the held symbol, has no run: the bench
   releases the reset before the decoder resumes. The review's own probe showed the fault on the RTL before the fix.

@@ -28,3 +28,4 @@ signoff_eco_first_d7d5f04,d7d5f04,release 1.1 ECO first whole sign-off (FAIL: re
 signoff_record_eco_2ef6b9b,2ef6b9b,release 1.1 ECO: make signoff with --record (SIGNOFF PASS; own checks pass; 11 cells added),0.203,0.000,0.089,,0,2055478,52308
 release_make_signoff_v1.1,ee8e781,clean checkout: make signoff of release 1.1 (SIGNOFF PASS; own checks pass),0.203,0.000,0.089,,0,2055478,52308
 release_run_v1.1,ee8e781,clean checkout: signoff run --release of release 1.1 (SIGNOFF PASS),0.203,0.000,0.089,,0,2055478,52308
+signoff_1_0_after_eco,04d454e,make signoff-1.0: release 1.0's configuration after the ECO work (SIGNOFF PASS; own checks pass),0.386,0.000,0.089,1,0,2055382,52297
