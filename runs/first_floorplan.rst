@@ -85,8 +85,8 @@ Pins
 The 21 front-end pins (clk_fe, rst_fe_n, fe_*) sit every 4 um along the notch's two inner edges from the inner
 corner, on Metal2 on its south edge and Metal3 on its west edge. The decoder pins are on the west edge above the
 grid macros, and AHB, clk_core, clk_ncr, their resets and the test ports on the south edge west of the east arm's
-macros. Pins that abut the notch's obstructions draw a warning from ``place_pins`` (PPL-0217); they are placed as
-asked.
+macros. Pins that abut the notch's obstructions draw a warning from ``place_pins`` (quoted on the tools page,
+section "Pins at the notch"); they are placed as asked.
 
 Power grid
 ----------
@@ -94,7 +94,8 @@ Power grid
 Metal1 rails join vertical TopMetal1 straps (2.2 um every 75.6 um, the block's supply pins) directly, and each
 SRAM has its own grid of horizontal Metal5 straps (2.0 um every 30 um) across its Metal4 supply pins, joined to
 TopMetal1, with a 10 um halo. Horizontal Metal5 straps over the standard cells, as the plan has them, made the grid
-builder fail (PDN-0179, unjoined rails beside the macros), so Metal5 is kept to the SRAMs for now. Both supplies
+builder fail (unjoined rails beside the macros; the tools page, section "Metal5 straps over the standard cells"),
+so Metal5 is kept to the SRAMs for now. Both supplies
 pass ``check_power_grid``, and no straps enter the notch.
 
 Result after placement

@@ -164,6 +164,6 @@ Not run or not checked
 - Review O1's case, a front-end reset still asserted when the decoder takes the held symbol, has no run: the bench
   releases the reset before the decoder resumes. The review's own probe showed the fault on the RTL before the fix.
 - Release 1.0's flow never applied the SRAM inputs' tighter edge limit: ``limit_sram_inputs`` finds its pins with a
-  filter that matches nothing in the routed stages (STA-3486), and the timer refuses a transition limit on pins
-  (STA-0100). Sign-off's electrical check passed on the SRAM inputs in both releases. The release 1.0 scripts stay as
-  they are.
+  filter that matches nothing in the routed stages, and the timer refuses a transition limit on pins; the tools page
+  quotes both messages (section "SRAM input edge limit"). Sign-off's electrical check passed on the SRAM inputs in
+  both releases. The release 1.0 scripts stay as they are.
