@@ -63,7 +63,7 @@ endef
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
         routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
-        eco-views eco-equivalence
+        eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -308,16 +308,50 @@ eco-layout: $(ECO)/layout/eco.odb
 eco-final: $(ECO)/final/final.odb
 eco-views: $(foreach c,slow typ fast,$(ECO_VIEWS)/$(DESIGN)_$(c).lib) $(ECO_VIEWS)/$(DESIGN).lef $(ECO)/final/$(DESIGN).gds
 
+# Release 1.2: scan capture timed in its own mode, on release 1.1's routed database, which it leaves as it is.
+# Its testbench patch in eco/release_1_2/ goes on top of release 1.1's patches, in a copy of its own.
+R12 := build/r12
+R12_SRC := $(R12)/src
+R12_DESIGN := $(R12)/design.json
+R12_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
+CAPTURE_SDC ?= constraints/capture.sdc
+$(R12)/src.sha: $(ECO_PATCHES) $(R12_PATCHES) $(ECO_BASE) scripts/eco_design.py FORCE
+	$(call stamp,$(ECO_PATCHES) $(R12_PATCHES) $(ECO_BASE) scripts/eco_design.py,$(R12_SRC))
+$(R12_DESIGN): $(R12)/src.sha
+	rm -rf $(R12_SRC) && mkdir -p $(R12_SRC)
+	cp -r rtl tb model design.json $(R12_SRC)/
+	for patch in $(ECO_PATCHES) $(R12_PATCHES); do patch -s -p1 -d $(R12_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(R12_SRC)/design.json --prefix $(R12_SRC) --out $@
+r12-source: $(R12_DESIGN)
+
+# Capture timing of the final database at each corner, in a session each: worst paths by class, and at the slow
+# corner the capture constraints as the timer applied them (the hand-off SDC of the capture mode)
+CAPTURE := $(R12)/capture
+CAPTURE_INPUTS := $(ECO)/final/final.odb $(CAPTURE_SDC) flow/capture_timing.tcl flow/settings.tcl flow/open.tcl
+$(CAPTURE)/capture_classes_%.rpt: $(CAPTURE_INPUTS)
+	$(call pnr_run,flow/capture_timing.tcl,$(CAPTURE),capture_$*,CAPTURE_CORNER=$* CAPTURE_LIBS="$(CORNER_LIBS_$*)" \
+	  CAPTURE_DB=$(ECO)/final/final.odb CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_SPEF=$(ECO)/final/$(DESIGN)_$*.spef)
+$(CAPTURE)/$(DESIGN)_capture.sdc: $(CAPTURE)/capture_classes_slow.rpt
+capture-timing: $(foreach c,slow fast,$(CAPTURE)/capture_classes_$(c).rpt)
+r12-views: eco-views capture-timing $(CAPTURE)/$(DESIGN)_capture.sdc
+
 # Sign-off: every result rebuilt to GDS, then the whole run with the project's own checks. make signoff judges
-# release 1.1 (the ECO), and make signoff-1.0 release 1.0.
-# --record renews runs/signoff.csv, and --release applies the release bars.
+# release 1.2 (capture timed on release 1.1's layout), make signoff-1.1 release 1.1 (the ECO) and make signoff-1.0
+# release 1.0. --record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT_1_0 ?= build/signoff/$(DESIGN)
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco
+SIGNOFF_OUT_1_1 ?= build/signoff/$(DESIGN)_eco
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_capture
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
-signoff: eco-views
-	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks $(ECO_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
+R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
+signoff: r12-views r12-source
+	signoff run signoff/$(DESIGN)_capture.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks $(R12_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
+	    || status=1; exit $$status
+
+signoff-1.1: eco-views
+	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_OUT_1_1) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks $(ECO_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT_1_1)/bench/run.test=stop_restart.log \
 	    || status=1; exit $$status
 
 signoff-1.0: views
@@ -334,7 +368,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 UNIT_TESTS := $(sort $(wildcard tests/unit/run_*.sh))
 
-.PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci
+.PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci-signoff-r12 ci
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -358,5 +392,9 @@ ci-signoff:
 ci-signoff-eco: eco-source
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 
+# Release 1.2's configuration on its own copy
+ci-signoff-r12: r12-source
+	signoff run signoff/$(DESIGN)_capture.toml --only lock,design,bench --out build/signoff/ci_r12
+
 # The test command of the README
-ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-flow equivalence early floorplan-check-test
+ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-flow equivalence early floorplan-check-test
