@@ -339,8 +339,35 @@ chain. That flop holds functional data, which is unknown until the flop is
 first loaded. In the functional SDC the scan ports only keep a 20 ns bound, and
 the chip leaves them unused outside test.
 
-``scan_en`` drives a tree of 1,248 buffers. Both SDCs hold it constant, so no
-path from it is timed and no run reports the tree's delay. The test controller
-therefore changes it between clk_scan edges and leaves the tree time to settle.
-The requirements name only the functional and shift modes, so no capture mode
-is timed either.
+``scan_en`` drives a tree of 1,248 buffers. Func and shift hold it constant;
+the capture mode, added in release 1.2, times it.
+
+Capture
+~~~~~~~
+
+A pattern loads the chains with ``scan_en`` high, lowers ``scan_en``, gives one
+clk_scan edge (the capture), and raises ``scan_en`` to unload. The capture
+pulse is clk_scan's own, not an at-speed one. The tester must keep to this:
+
+- ``test_mode`` high from before the first load to after the last unload; it
+  never changes within a pattern.
+- ``scan_en`` changes within 20 ns after a clk_scan edge, measured from the
+  mean clock arrival at the port registers, like every test input.
+- ``rst_core_n``, ``rst_fe_n`` and ``rst_ncr_n`` may be asserted or released in
+  a capture cycle, with the same 20 ns. They are high at every shift edge.
+- ``hresetn`` stays high through shift and capture. In test mode it reaches
+  ``hreadyout`` and ``hresp`` without a register, and the budgets leave that
+  path no time within one cycle, so the bus domain's reset is not used in scan
+  test.
+- The functional inputs are forced and the outputs strobed with 20 ns on each
+  side, as in shift.
+
+``constraints/capture.sdc`` times exactly this at 40 ns, with 1.2 ns of setup
+and 50 ps of hold uncertainty and 5% derates. Every crossing of func is an
+ordinary clk_scan path there, setup and hold; the clock gates are timed with
+their functional enables and ``scan_en``. The hand-off SDC of the mode is
+``merak_demod_capture.sdc`` (README, release 1.2 views). On release 1.1's
+layout capture meets every check at the slow, typical and fast corners with no
+change to the layout; the worst hold of the scan-enable tree is 0.439 ns at the
+fast corner and its worst setup 13.38 ns at the slow corner (run record "Scan
+capture timing (release 1.2)").

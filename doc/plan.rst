@@ -324,21 +324,24 @@ uncertainty.
 Clocks and modes
 ----------------
 
-========  =========  =========  ====================  ===================  =====
+========  =========  =========  ====================  ===================  ==============
 clock     frequency  period ns  setup uncertainty ns  hold uncertainty ns  modes
-========  =========  =========  ====================  ===================  =====
+========  =========  =========  ====================  ===================  ==============
 clk_core  117.5 MHz  8.510      0.2553                0.050                func
 clk_fe    80 MHz     12.500     0.375                 0.050                func
 hclk      50 MHz     20.000     0.600                 0.050                func
 clk_ncr   27 MHz     37.037     1.1111                0.050                func
-clk_scan  25 MHz     40.000     1.200                 0.050                shift
-========  =========  =========  ====================  ===================  =====
+clk_scan  25 MHz     40.000     1.200                 0.050                shift, capture
+========  =========  =========  ====================  ===================  ==============
 
-The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``shift`` (both
-high). Each domain's root is a ``clock_mux`` that selects ``clk_scan`` in test
-mode. The four functional clocks are asynchronous to each other, and every
-crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``.
+The modes are ``func`` (``test_mode`` and ``scan_en`` low), ``shift`` (both
+high) and, from release 1.2, ``capture`` (``test_mode`` high, ``scan_en``
+switching). Each domain's root is a ``clock_mux`` that selects ``clk_scan`` in
+test mode. The four functional clocks are asynchronous to each other, and in
+func every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. In shift and capture all four domains run on
+clk_scan, and capture times every such crossing as an ordinary clk_scan path,
+setup and hold, with no exception.
 
 clk_core is gated at its root, after its mux, by a ``clock_gate`` whose test
 enable is ``scan_en``. ``core_clock_control`` runs on the free-running branch
@@ -553,6 +556,16 @@ one clock domain, so no lockup latches are needed. Flops are swapped to scan
 flops after the floorplan and stitched by location after the first global
 placement. ``scan_en`` gets a buffer tree. No chain ends on a
 synchronizer's first stage. In the RTL the scan outputs are tied low.
+
+A scan pattern loads the chains in shift, lowers ``scan_en``, gives one
+clk_scan capture edge and raises ``scan_en`` again to unload. ``test_mode``
+stays high from before the first load to after the last unload. The tester
+changes ``scan_en`` and may assert or release ``rst_core_n``, ``rst_fe_n`` and
+``rst_ncr_n`` within 20 ns of a clk_scan edge, like any other input. It holds
+``hresetn`` high through shift and capture, because in test mode ``hresetn``
+reaches ``hreadyout`` and ``hresp`` without a register. The ``capture`` mode
+times exactly this: ``scan_en`` and the three resets as inputs (setup, hold,
+recovery and removal), ``test_mode`` and ``hresetn`` as constants.
 
 Verification
 ------------
