@@ -240,7 +240,9 @@ section Decoder stall at the end of a burst. O1 to O5 are faults. O6 to O10
 hold as written. O1 and O5 were fixed before the ECO was run, and O3 in part.
 O2, O4 and the rest of O3 are limits of long stalls that release 1.0 already
 had and that need a wider change than an ECO, so they are stated in the
-interface document instead.
+interface document instead. Release 1.2's testbench patch gives O1 to O4 a part
+of the ``overrun`` run each (the testbench notes), and each part showed the
+outcome that the interface document states.
 
 .. list-table::
    :header-rows: 1
@@ -269,9 +271,11 @@ interface document instead.
      - Fixed in the ECO patch: ``!track_done`` joins the TRACK term, which
        closes the one cycle without a new register. (A flag in the sequencer
        set by ``track_reads_done`` and cleared in WINDOW would also serve.)
-     - none: ``overrun`` pulses ``rst_fe_n`` and releases it before the
-       decoder resumes, so the reset held across the release, which showed
-       the fault on the unfixed RTL in the review's own probe, has no run
+     - ``overrun`` from release 1.2's bench: ``rst_fe_n`` held until the
+       burst has ended, released in the cycle ``dec_ready`` rises, and one
+       cycle earlier; each bit exact with no status beat or overrun. With the
+       fix taken out of a scratch copy it fails (status beat after the last
+       symbol)
    * - O2
      - high
      - Bursts in consecutive slots (4,096 samples, 204.8 us at 20 Msps) and
@@ -291,8 +295,9 @@ interface document instead.
        a lost flag on a start event that waited in the start queue while the
        descriptor queue was full, in ``fe_ingest`` (clk_fe), which is more
        than an ECO of the overrun check.
-     - to be written (an end stall across at least six slots with a burst in
-       each)
+     - ``overrun`` from release 1.2's bench: a 1.33 ms stall with six bursts
+       behind it; the sixth comes out as a header with no flag and no
+       symbols, stamped after its own samples
    * - O3
      - high
      - An end stall that lasts until the next burst's descriptor is popped
@@ -317,7 +322,8 @@ interface document instead.
        descriptor then ends as overrun before its header. It adds registers on
        both sides of a crossing, which is more than an ECO.
      - ``overrun`` (writer 70,000 samples past the next window start, so the
-       distance wraps); the 6.55 ms limit has no run
+       distance wraps), and from release 1.2's bench the writer 131,072 +
+       1,500 samples past it: a header with no flag, not detected
    * - O4
      - medium
      - The stall of O2, with a stop request from the channelizer in a gap of
@@ -330,8 +336,9 @@ interface document instead.
      - Not fixed: the deferral is stated in the interface document with the
        other queue limits. The fix of O2 would allow the stop to leave held
        events out of the grant condition.
-     - to be written (a stop requested during a stall that has filled the
-       descriptor queue)
+     - ``overrun`` from release 1.2's bench: a stop requested after the sixth
+       tick of the O2 stall is not granted during the stall, and is granted
+       209 us after the decoder lets go
    * - O5
      - low
      - The interface document says that eight beats wait in the link queue

@@ -270,7 +270,9 @@ this long in release 1.0, while it sent a header:
   and it is then searched in later samples without a flag. Release 1.0 missed
   it from 65,536 samples (3.28 ms) on; release 1.1 takes the distance unsigned.
 - While start events wait behind a full descriptor queue, a stop request is
-  granted only once the queues have drained.
+  granted only once the queues have drained and the window of the last
+  late-stamped burst has closed, as for any stop (section Front end): in the
+  testbench's case about 4,180 samples (209 us) after that burst's stamp.
 
 A decoder that must never meet these limits keeps its stalls below about
 1 ms. The first two limits are the same as in release 1.0, and the second
