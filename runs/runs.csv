@@ -29,3 +29,8 @@ signoff_record_eco_2ef6b9b,2ef6b9b,release 1.1 ECO: make signoff with --record (
 release_make_signoff_v1.1,ee8e781,clean checkout: make signoff of release 1.1 (SIGNOFF PASS; own checks pass),0.203,0.000,0.089,,0,2055478,52308
 release_run_v1.1,ee8e781,clean checkout: signoff run --release of release 1.1 (SIGNOFF PASS),0.203,0.000,0.089,,0,2055478,52308
 signoff_1_0_after_eco,04d454e,make signoff-1.0: release 1.0's configuration after the ECO work (SIGNOFF PASS; own checks pass),0.386,0.000,0.089,1,0,2055382,52297
+capture_first_read_v1.1,b7036a2,release 1.2: capture mode read on release 1.1's layout (timing group; hresetn with a 20 ns budget failed output setup by 9.86 ns),-9.857,,0.089,,,2055478,52308
+capture_timing_classes,b7036a2,release 1.2: make capture-timing by path class on release 1.1's layout (flow SPEF; every class met),10.136,0.000,0.104,,,2055478,52308
+signoff_1_1_after_capture,b7036a2,make signoff-1.1: release 1.1's configuration with release 1.2's Makefile (SIGNOFF PASS; own checks pass),0.203,0.000,0.089,,0,2055478,52308
+signoff_1_0_after_capture,b7036a2,make signoff-1.0: release 1.0's configuration with release 1.2's Makefile (SIGNOFF PASS; own checks pass),0.386,0.000,0.089,,0,2055382,52297
+signoff_record_r12,e4aa844,release 1.2: make signoff with --record (SIGNOFF PASS; func shift capture; own checks pass),0.203,0.000,0.089,,0,2055478,52308

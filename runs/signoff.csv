@@ -13,6 +13,20 @@ merak_demod,setup_slack_ns,0.385504
 merak_demod,synth_cells,41594
 merak_demod,timed_endpoints,42003
 merak_demod,wire_length_um,3.69888e+06
+merak_demod_capture,bench_burst_cycles,21361
+merak_demod_capture,cell_area_um2,992138
+merak_demod_capture,core_area_um2,4.65606e+06
+merak_demod_capture,die_area_um2,4.7512e+06
+merak_demod_capture,excepted_endpoints,10726
+merak_demod_capture,exceptions,36
+merak_demod_capture,hold_slack_ns,0.088754
+merak_demod_capture,max_delays_ns,81.01
+merak_demod_capture,period_ns,8.51
+merak_demod_capture,power_mw,58.691
+merak_demod_capture,setup_slack_ns,0.202834
+merak_demod_capture,synth_cells,41510
+merak_demod_capture,timed_endpoints,70500
+merak_demod_capture,wire_length_um,3.70179e+06
 merak_demod_eco,bench_burst_cycles,21361
 merak_demod_eco,cell_area_um2,992138
 merak_demod_eco,core_area_um2,4.65606e+06
