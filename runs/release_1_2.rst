@@ -89,6 +89,21 @@ The netlist is release 1.1's, so release 1.1's own proof still covers it: ``make
 netlist equal to the patched RTL from reset (run record "Release 1.1"). Sign-off's equiv and rtl checks passed again
 in this run, with the same 34 ``partial_cross`` compare points on random cycles.
 
+From a clean checkout of release 1.2
+------------------------------------
+
+A clone of the project, checked out at commit a7145f7, rebuilt release 1.0's flow, release 1.1's ECO, the capture
+timing and the views with ``make signoff`` and passed, and every own check that followed passed with the figures
+above. Its last lines::
+
+    PASS  drc          3 of 3 items passed, 1570 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS merak_demod_capture: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check was not applicable in the clone, which has no locked copy of the limits beside it; in the project it
+passed. ``signoff run signoff/merak_demod_capture.toml --release`` was started on the same build after it and had
+not finished when this record was written; it is not recorded as passed.
+
 Earlier releases
 ----------------
 
