@@ -101,8 +101,9 @@ above. Its last lines::
     SIGNOFF PASS merak_demod_capture: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check was not applicable in the clone, which has no locked copy of the limits beside it; in the project it
-passed. ``signoff run signoff/merak_demod_capture.toml --release`` was started on the same build after it and had
-not finished when this record was written; it is not recorded as passed.
+passed. ``signoff run signoff/merak_demod_capture.toml --release`` then ran on the same build and passed::
+
+    SIGNOFF PASS merak_demod_capture: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Earlier releases
 ----------------

@@ -35,3 +35,4 @@ signoff_1_1_after_capture,b7036a2,make signoff-1.1: release 1.1's configuration 
 signoff_1_0_after_capture,b7036a2,make signoff-1.0: release 1.0's configuration with release 1.2's Makefile (SIGNOFF PASS; own checks pass),0.386,0.000,0.089,,0,2055382,52297
 signoff_record_r12,e4aa844,release 1.2: make signoff with --record (SIGNOFF PASS; func shift capture; own checks pass),0.203,0.000,0.089,,0,2055478,52308
 release_make_signoff_v1.2,a7145f7,clean checkout: make signoff of release 1.2 (SIGNOFF PASS; record 16/16; own checks pass),0.203,0.000,0.089,,0,2055478,52308
+release_run_v1.2,a7145f7,clean checkout: signoff run --release of release 1.2 (SIGNOFF PASS),0.203,0.000,0.089,,0,2055478,52308
