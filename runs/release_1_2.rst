@@ -105,6 +105,9 @@ passed. ``signoff run signoff/merak_demod_capture.toml --release`` then ran on t
 
     SIGNOFF PASS merak_demod_capture: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+The release run left the kit's extra DRC rules out at this size, by its own note; ``make signoff`` ran them on the
+same layout and passed.
+
 Earlier releases
 ----------------
 
