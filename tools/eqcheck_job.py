@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--design", help="design description with the resets")
     parser.add_argument("--reset-cycles", default="4")
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--setting", action="append", default=[], help="one more key of the job, as key=value")
     args = parser.parse_args()
 
     strip_ports(args.netlist, os.path.join(args.folder, "in", "netlist.v"), args.remove)
@@ -66,6 +67,9 @@ def main():
     lines.append("threads: %s" % args.threads)
     if args.hints:
         lines.append("hints: ['%s']" % args.hints)
+    for setting in args.setting:
+        key, value = setting.split("=", 1)
+        lines.append("%s: %s" % (key, value))
     open(os.path.join(args.folder, "job.yaml"), "w").write("\n".join(lines) + "\n")
 
 

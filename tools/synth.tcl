@@ -16,8 +16,11 @@ read_lef -tech $::env(TECH_LEF)
 read_lef -library $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef -library $lef }
 
-# Scan flops come in after the floorplan, and the clock gates only where the RTL places them.
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl*}
+# Scan flops come in after the floorplan, and the clock gates only where the RTL places them, unless a script that
+# sources this one asks for inferred gates (synth_gated.tcl), which frees its gate cell.
+set barred {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl*}
+if {[info exists ::gate_cell]} { set barred [lsearch -all -inline -not -exact $barred $::gate_cell] }
+set_dont_use $barred
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 set rtl_options [list -top $top]
@@ -30,8 +33,9 @@ if {[info exists ::env(RTL_INCLUDES)]} {
 read_rtl {*}$rtl_options {*}$rtl_files
 
 # Registers stay as written, so the sign-off RTL check and the equivalence check can pair them by name.
+# Kept registers keep their enable multiplexers, so inferred gating keeps only the register policy.
 set_register_policy keep
-set_keep_registers
+if {![info exists ::gate_cell]} { set_keep_registers }
 set_design_rules -same_polarity
 
 # The units are kept in place, so every cell, not only the registers, carries its unit's path in the flat netlist.
@@ -41,6 +45,7 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne ""} {
 }
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc_file
+if {[info exists ::gate_cell]} { gating_setup }
 
 synthesize -stages $out_dir/stages
 

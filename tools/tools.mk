@@ -49,6 +49,8 @@ endef
 # $(1) the folder, $(2) the netlist, $(3) the ports taken off both sides, $(4) inputs held at 0, $(5) the synthesis
 # stages that give hints (default the layout netlist's)
 EQCHECK_WALL_S := 1800
+# Release 2.0's gates stand for the enables that they replace.
+EQCHECK_SETTINGS ?=
 EQCHECK_CLOCKS := clk_core clk_fe hclk clk_ncr clk_scan
 define equivalence_run
 	rm -rf $(1) && mkdir -p $(1)/in
@@ -57,7 +59,8 @@ define equivalence_run
 	  || { tail -20 $(1)/reference.log; exit 1; }
 	cp -r $(or $(5),$(BUILD)/synth/stages) $(1)/in/stages
 	python3 tools/eqcheck_job.py --folder $(1) --top $(DESIGN) --netlist $(2) --remove $(3) --constants $(4) \
-	  --clocks $(EQCHECK_CLOCKS) --libs $(SLOW_LIBS) --hints in/stages --wall $(EQCHECK_WALL_S) --design $(DESIGN_JSON)
+	  --clocks $(EQCHECK_CLOCKS) --libs $(SLOW_LIBS) --hints in/stages --wall $(EQCHECK_WALL_S) --design $(DESIGN_JSON) \
+	  $(foreach setting,$(EQCHECK_SETTINGS),--setting $(setting))
 	cd $$(realpath $(1)) && $(EQCHECK_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -5 eqcheck.log; exit $$status
 endef
@@ -72,3 +75,13 @@ SIM_TOOL := poppy
 REQUIRED_TOOLS := $(SYNTH_TOOL) $(PNR_TOOL) $(EQCHECK_TOOL) $(SIM_TOOL) $(GUI_TOOL) signoff verilator
 tools-check:
 	@for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Release 2.0's synthesis with inferred clock gates, on the gating view.
+# $(1) the output folder, $(2) units kept for the count by unit, $(3) the view's files, $(4) its SDC
+GATED_SYNTH_SCRIPT := tools/synth_gated.tcl
+define gated_synth_run
+	mkdir -p $(1)
+	SYNTH_DIR=$(1) SYNTH_KEEP_UNITS="$(2)" RTL_FILES="$(3)" SYNTH_SDC=$(4) \
+	  $(SYNTH_TOOL) --run-record $(1)/run.json $(GATED_SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	grep -h "SEQ-011\|FLOW-040\|FLOW-042\|clock gating:" $(1)/synth.log || true
+endef
