@@ -47,7 +47,8 @@ endef
 # Equivalence of the CI flow's last netlist with the RTL. eqcheck refuses paths through links and inputs in its
 # working folder, so it runs in the real folder with its inputs one below.
 # $(1) the folder, $(2) the netlist, $(3) the ports taken off both sides, $(4) inputs held at 0, $(5) the synthesis
-# stages that give hints (default the layout netlist's)
+# stages that give hints (default the layout netlist's; none for a proof without), $(6) the reference's files
+# (default the RTL)
 EQCHECK_WALL_S := 1800
 # Release 2.0's gates stand for the enables that they replace.
 EQCHECK_SETTINGS ?=
@@ -55,11 +56,12 @@ EQCHECK_CLOCKS := clk_core clk_fe hclk clk_ncr clk_scan
 define equivalence_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(3),--remove-port $(port)) \
-	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(or $(6),$(RTL_FILES)) > $(1)/reference.log 2>&1 \
 	  || { tail -20 $(1)/reference.log; exit 1; }
-	cp -r $(or $(5),$(BUILD)/synth/stages) $(1)/in/stages
+	$(if $(filter none,$(5)),,cp -r $(or $(5),$(BUILD)/synth/stages) $(1)/in/stages)
 	python3 tools/eqcheck_job.py --folder $(1) --top $(DESIGN) --netlist $(2) --remove $(3) --constants $(4) \
-	  --clocks $(EQCHECK_CLOCKS) --libs $(SLOW_LIBS) --hints in/stages --wall $(EQCHECK_WALL_S) --design $(DESIGN_JSON) \
+	  --clocks $(EQCHECK_CLOCKS) --libs $(SLOW_LIBS) $(if $(filter none,$(5)),,--hints in/stages) \
+	  --wall $(EQCHECK_WALL_S) --design $(DESIGN_JSON) \
 	  $(foreach setting,$(EQCHECK_SETTINGS),--setting $(setting))
 	cd $$(realpath $(1)) && $(EQCHECK_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -5 eqcheck.log; exit $$status
