@@ -63,14 +63,38 @@ endef
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
         routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
-        eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1
+        eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+EQUIVALENCE_HINTS :=
+EARLY_CONFIG := signoff/$(DESIGN).toml
+ifeq ($(SYNTH_VARIANT),gated)
+SYNTH_INPUTS += $(GATED_SYNTH_SCRIPT) scripts/gating_view.py scripts/gated_netlist.py $(wildcard flow/gating/*.sv)
+EQCHECK_SETTINGS := clock_gates=as_enables
+EARLY_CONFIG := signoff/$(DESIGN)_gated.toml
+endif
 $(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) $(RTL_FILES) $(RTL_INCLUDES) $(UNITS) $(RTL_PARAMETERS))
+ifeq ($(SYNTH_VARIANT),gated)
+# Release 2.0: synthesis of the gating view, whose placeholders the netlist step turns back into the RTL's cells
+GATING_VIEW := $(BUILD)/view
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	python3 scripts/gating_view.py --design $(DESIGN_JSON) --views flow/gating --sdc $(FUNC_SDC) --out $(GATING_VIEW)
+	$(call gated_synth_run,$(BUILD)/synth/view,$(UNITS),$$(cat $(GATING_VIEW)/files.txt),$(GATING_VIEW)/func_synthesis.sdc)
+	python3 scripts/gated_netlist.py --netlist $(BUILD)/synth/view/$(DESIGN).v --out $@.part \
+	  --report $(BUILD)/synth/restored.tsv
+	rm -rf $(BUILD)/synth/hints && cp -r $(BUILD)/synth/view/hints $(BUILD)/synth/hints
+	for stage in $$(sed -n 's/^middle [^ ]* \([^ ]*\) .*/\1/p' $(BUILD)/synth/hints/hints.lec); do \
+	  python3 scripts/gated_netlist.py --stage --netlist $(BUILD)/synth/view/hints/$$stage \
+	    --out $(BUILD)/synth/hints/$$stage --report $(BUILD)/synth/hints/$$stage.restored.tsv > /dev/null || exit 1; done
+	python3 scripts/gating_counts.py --registers $(BUILD)/synth/view/registers.tsv --netlist $@.part \
+	  --out $(BUILD)/synth/gating_counts.rst > /dev/null
+	mv $@.part $@
+else
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	$(call synth_run,$(BUILD)/synth,$(UNITS))
+endif
 synth: $(BUILD)/synth/$(DESIGN).v
 
 cell-count: $(BUILD)/synth/$(DESIGN).v
@@ -86,7 +110,9 @@ $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 endef
 
 export NETLIST := $(BUILD)/synth/$(DESIGN).v
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(NETLIST) $(FUNC_SDC)))
+# A new implementation of an earlier release places its pins from a table of that release's (PINS_TABLE).
+export PINS_TABLE ?=
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(NETLIST) $(FUNC_SDC) $(PINS_TABLE)))
 $(eval $(call stage,grid,flow/power_grid.tcl,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/grid/grid.odb))
 $(eval $(call stage,global,flow/global_place.tcl,$(BUILD)/scan/scan.odb))
@@ -187,12 +213,25 @@ ci-flow: $(foreach m,$(MODES),$(BUILD)/stitch/reports/check_setup_$(m).rpt)
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(BUILD)/stitch/reports/floorplan_check.rpt
 
 # Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en held low
+ifeq ($(SYNTH_VARIANT),gated)
+# Release 2.0 in two proofs: the synthesis view's netlist against the view's RTL with its hints, then the layout
+# netlist against the netlist that the restoring step made of the first (design plan, The synthesis view). The
+# proof in one step, of the layout netlist against the RTL with the restored hints, has not come to an answer.
+EQUIVALENCE_NETLIST ?= $(BUILD)/stitch/$(DESIGN).v
 equivalence: $(BUILD)/stitch/stitch.odb
-	$(call equivalence_run,$(BUILD)/equivalence,$(BUILD)/stitch/$(DESIGN).v,scan_out,scan_en)
+	$(call equivalence_run,$(BUILD)/equivalence_view,$(BUILD)/synth/view/$(DESIGN).v,scan_out,scan_en,\
+	  $(BUILD)/synth/view/hints,$$(cat $(GATING_VIEW)/files.txt))
+	$(call equivalence_run,$(BUILD)/equivalence,$(EQUIVALENCE_NETLIST),scan_out,scan_en,none,$(BUILD)/synth/$(DESIGN).v)
+equivalence-rtl: $(BUILD)/stitch/stitch.odb
+	$(call equivalence_run,$(BUILD)/equivalence_rtl,$(EQUIVALENCE_NETLIST),scan_out,scan_en,$(BUILD)/synth/hints)
+else
+equivalence: $(BUILD)/stitch/stitch.odb
+	$(call equivalence_run,$(BUILD)/equivalence,$(BUILD)/stitch/$(DESIGN).v,scan_out,scan_en,$(EQUIVALENCE_HINTS))
+endif
 
 # Sign-off's early checks on the placed design
 early: $(BUILD)/detail/detail.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail/placed.def --out build/signoff/$(DESIGN).early
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/detail/placed.def --out build/signoff/$(notdir $(basename $(EARLY_CONFIG))).early
 
 floorplan-check: $(BUILD)/detail/detail.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/detail/placed.def --settings flow/settings.tcl \
@@ -326,27 +365,56 @@ r12-source: $(R12_DESIGN)
 
 # Capture timing of the final database at each corner, in a session each: worst paths by class, and at the slow
 # corner the capture constraints as the timer applied them (the hand-off SDC of the capture mode)
-CAPTURE := $(R12)/capture
-CAPTURE_INPUTS := $(ECO)/final/final.odb $(CAPTURE_SDC) flow/capture_timing.tcl flow/settings.tcl flow/open.tcl
+CAPTURE ?= $(R12)/capture
+CAPTURE_FINAL ?= $(ECO)/final
+CAPTURE_INPUTS := $(CAPTURE_FINAL)/final.odb $(CAPTURE_SDC) flow/capture_timing.tcl $(FLOW_SCRIPTS)
 $(CAPTURE)/capture_classes_%.rpt: $(CAPTURE_INPUTS)
 	$(call pnr_run,flow/capture_timing.tcl,$(CAPTURE),capture_$*,CAPTURE_CORNER=$* CAPTURE_LIBS="$(CORNER_LIBS_$*)" \
-	  CAPTURE_DB=$(ECO)/final/final.odb CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_SPEF=$(ECO)/final/$(DESIGN)_$*.spef)
+	  CAPTURE_DB=$(CAPTURE_FINAL)/final.odb CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_SPEF=$(CAPTURE_FINAL)/$(DESIGN)_$*.spef)
 $(CAPTURE)/$(DESIGN)_capture.sdc: $(CAPTURE)/capture_classes_slow.rpt
 capture-timing: $(foreach c,slow fast,$(CAPTURE)/capture_classes_$(c).rpt)
 r12-views: eco-views capture-timing $(CAPTURE)/$(DESIGN)_capture.sdc
 
+# Release 2.0: release 1.2's sources implemented anew with clock gates inferred on the enable registers, on release
+# 1.2's outline, pins and floorplan. The layout stages are release 1.0's, run in a folder of their own.
+R20 := build/r20
+R20_FLOW := $(R20)/flow
+R20_FLOW_SCRIPTS := flow/settings.tcl flow/open.tcl $(wildcard flow/gated/*.tcl)
+R20_MAKE = $(MAKE) --no-print-directory BUILD=$(R20_FLOW) DESIGN_JSON=$(R12_DESIGN) SYNTH_VARIANT=gated FLOW_DIR=flow/gated \
+  FLOW_SCRIPTS="$(R20_FLOW_SCRIPTS)" PINS_TABLE=flow/gated/release_1_2_pins.tsv
+r20-%: $(R12_DESIGN)
+	$(R20_MAKE) $*
+
+# Capture timing and the capture SDC view of release 2.0's final database
+r20-capture: $(R12_DESIGN)
+	$(R20_MAKE) CAPTURE=$(R20)/capture CAPTURE_FINAL=$(R20_FLOW)/final capture-timing $(R20)/capture/$(DESIGN)_capture.sdc
+
 # Sign-off: every result rebuilt to GDS, then the whole run with the project's own checks. make signoff judges
-# release 1.2 (capture timed on release 1.1's layout), make signoff-1.1 release 1.1 (the ECO) and make signoff-1.0
-# release 1.0. --record renews runs/signoff.csv, and --release applies the release bars.
+# release 2.0 (clock gating, with release 1.2's layout as its frozen start), make signoff-1.2 release 1.2 (capture
+# timed on release 1.1's layout), make signoff-1.1 release 1.1 (the ECO) and make signoff-1.0 release 1.0.
+# --record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT_1_0 ?= build/signoff/$(DESIGN)
 SIGNOFF_OUT_1_1 ?= build/signoff/$(DESIGN)_eco
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)_capture
+SIGNOFF_OUT_1_2 ?= build/signoff/$(DESIGN)_capture
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_gated
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
-signoff: r12-views r12-source
-	signoff run signoff/$(DESIGN)_capture.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks $(R12_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
+R20_CHECKS := CHECK_FLOW=$(R20_FLOW) CHECK_OUT=build/checks_r20 CHECK_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v \
+  CHECK_DESIGN_JSON=$(R12_DESIGN) CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv
+# The scan shift check must fail on release 2.0's netlist with one inferred gate's test pin tied low.
+R20_FAULT := CHECK_GATED_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v
+signoff: r20-views r20-capture r12-source eco-final
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_gated.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks $(R20_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
+	    || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R20_FAULT) || status=1; \
+	  $(R20_MAKE) equivalence EQUIVALENCE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v || status=1; exit $$status
+
+signoff-1.2: r12-views r12-source
+	signoff run signoff/$(DESIGN)_capture.toml --out $(SIGNOFF_OUT_1_2) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks $(R12_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT_1_2)/bench/run.test=stop_restart.log \
 	    || status=1; exit $$status
 
 signoff-1.1: eco-views
@@ -368,7 +436,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 UNIT_TESTS := $(sort $(wildcard tests/unit/run_*.sh))
 
-.PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci-signoff-r12 ci
+.PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-flow-r20 ci
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -396,5 +464,13 @@ ci-signoff-eco: eco-source
 ci-signoff-r12: r12-source
 	signoff run signoff/$(DESIGN)_capture.toml --only lock,design,bench --out build/signoff/ci_r12
 
+# Release 2.0's configuration, and its flow through the stitched placement with the constraint checks, the proof of
+# that netlist and sign-off's early checks
+ci-signoff-r20: r12-source
+	signoff run signoff/$(DESIGN)_gated.toml --only lock,design,bench --out build/signoff/ci_r20
+ci-flow-r20: r12-source
+	$(R20_MAKE) ci-flow equivalence early
+
 # The test command of the README
-ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-flow equivalence early floorplan-check-test
+ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-flow equivalence early \
+  floorplan-check-test ci-flow-r20

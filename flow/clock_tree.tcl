@@ -122,6 +122,11 @@ proc balance {net clock scene prefix} {
     }
     estimate_parasitics -placement
     set target [tcl::mathfunc::max {*}[dict values [arrivals $pins $clock $scene]]]
+    # A domain with a set target is padded up to it instead, so that its mean arrival stays where the chip balances
+    # its own registers. Sinks later than the target stay as they are.
+    if {[info exists ::clock_balance_targets] && [dict exists $::clock_balance_targets $clock]} {
+        set target [dict get $::clock_balance_targets $clock]
+    }
     for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
         set times [arrivals $pins $clock $scene]
         if {![pad_net $net $times $target $prefix]} break
@@ -134,6 +139,15 @@ detailed_placement
 propagate_clocks
 dict for {port mux} $domain_roots {
     balance [[output_of $mux] getNet] $port func_slow ${port}_pad
+}
+
+# Pads ahead of a domain's mux on its functional input, where a release sets them, delay the whole domain in func
+# without touching clk_scan.
+if {[info exists ::clock_root_pads]} {
+    dict for {port count} $::clock_root_pads {
+        lappend tree_cells {*}[insert_chain [[dict get $domain_roots $port] findITerm A0] $count $clock_pad_buffer \
+                                   ${port}_root_pad]
+    }
 }
 
 # Scan clock

@@ -342,6 +342,16 @@ set_io_pin_constraint -pin_names $west_names -region left:$west_bottom-[expr {$h
 set_io_pin_constraint -pin_names $south_names -region bottom:$margin_x-[expr {$east_x - $macro_gap}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
+# A new implementation of an earlier release keeps that release's pins, which the chip has placed against.
+if {[info exists ::env(PINS_TABLE)] && $::env(PINS_TABLE) ne ""} {
+    set kept [keep_pins $::env(PINS_TABLE)]
+    set signals [llength [lmap bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        set bterm
+    }]]
+    if {$kept != $signals} { error "kept $kept pins of $::env(PINS_TABLE) for $signals signal ports" }
+}
+
 # Macro legality
 set problems {}
 foreach inst [concat $ring_insts $grid_insts] {

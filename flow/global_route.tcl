@@ -35,7 +35,11 @@ foreach round {1 2} {
     foreach port $scan_domains {
         set mux [root_mux $port]
         set times [arrivals [sinks_under [$mux findITerm A0]] $port func_slow]
-        pad_net [[output_of $mux] getNet] $times [tcl::mathfunc::max {*}[dict values $times]] ${port}_route_pad
+        set target [tcl::mathfunc::max {*}[dict values $times]]
+        if {[info exists ::clock_route_targets] && [dict exists $::clock_route_targets $port]} {
+            set target [dict get $::clock_route_targets $port]
+        }
+        pad_net [[output_of $mux] getNet] $times $target ${port}_route_pad
     }
     detailed_placement
     global_route -end_incremental

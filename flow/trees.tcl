@@ -167,13 +167,19 @@ proc arrivals {pins clock scene} {
     return $found
 }
 
-# Domain roots: the clock mux that each functional clock port reaches
+# Domain roots: the clock mux that each functional clock port reaches, through any pads ahead of it
 proc root_mux {port} {
     set net [[output_of [[ord::get_db_block] findInst ${port}_port_buffer]] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match $::clock_mux_cell [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match $::clock_mux_cell [[$inst getMaster] getName]]} { return $inst }
+            if {[is_clock_buffer $inst]} { set next [[output_of $inst] getNet] }
         }
+        if {$next eq ""} break
+        set net $next
     }
     error "clock port $port reaches no clock mux"
 }

@@ -23,7 +23,8 @@ CHECKS := check-scan check-four-state check-four-state-netlist check-clock-tree 
 check-scan_command = python3 scripts/checks/scan_shift.py --stitched $(CHECK_STITCHED) --netlist $(CHECK_NETLIST) \
   --chains-report $(dir $(CHECK_STITCHED))reports/chains.rpt --out $(CHECK_OUT)/scan_shift
 
-check-four-state_command = python3 scripts/checks/four_state.py --out $(CHECK_OUT)/four_state
+CHECK_DESIGN_JSON ?= design.json
+check-four-state_command = python3 scripts/checks/four_state.py --design $(CHECK_DESIGN_JSON) --out $(CHECK_OUT)/four_state
 
 # The netlist runs with hready from the block itself and from the fabric, which holds it high outside the block's
 # own data phases. Only the runs that meet the integration rules R-a and R-b decide; the others are listed.
@@ -31,8 +32,20 @@ four_state_netlist_orders = together core,fe,ncr,bus bus,ncr,fe,core together,co
 check-four-state-netlist_command = python3 scripts/checks/four_state.py --netlist $(CHECK_NETLIST) --hready own fabric \
   --orders $(four_state_netlist_orders) --integration-rules --out $(CHECK_OUT)/four_state_netlist
 
+# With CHECK_PORT_REFERENCE, the mean clock arrival at each interface's port registers is held to that file's.
+CHECK_PORT_REFERENCE ?=
 check-clock-tree_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
-  --out $(CHECK_OUT)/clock_tree
+  $(if $(CHECK_PORT_REFERENCE),--reference $(CHECK_PORT_REFERENCE)) --out $(CHECK_OUT)/clock_tree
+
+# Release 1.2's port-register means, the reference for a new implementation of its RTL. The target reads the built
+# layout and never rebuilds it, so that the reference stays release 1.2's.
+CHECK_R12_FLOW ?= build/eco
+CHECK_R12_OUT ?= build/checks_r12
+r12_final = $(CHECK_R12_FLOW)/final
+port-arrival-reference:
+	TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db $(r12_final)/final.odb \
+	  --spef-slow $(r12_final)/$(CHECK_DESIGN)_slow.spef --spef-fast $(r12_final)/$(CHECK_DESIGN)_fast.spef \
+	  --out $(CHECK_R12_OUT)/port_arrival_reference --write-reference $(CHECK_R12_OUT)/port_arrival_reference.tsv
 
 check-sram-hold_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/sram_hold.py --db "$(CHECK_DB)" $(spef_options) \
   --out $(CHECK_OUT)/sram_hold
@@ -46,7 +59,7 @@ check-floorplan-final_command = { test -f "$(CHECK_DEF)" || \
   python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --settings flow/settings.tcl \
   --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(CHECK_OUT)/floorplan_check.rpt
 
-.PHONY: checks checks-test $(CHECKS)
+.PHONY: checks checks-test port-arrival-reference $(CHECKS)
 
 $(CHECKS):
 	$($@_command)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock skew, insertion delay and reset release spread per clock domain, one timing session a corner."""
+"""Clock skew, insertion delay, reset release spread and port-register arrival per clock, a timing session a corner."""
 
 import argparse
 import math
@@ -12,7 +12,7 @@ import kit  # noqa: E402
 NAME = "clock tree"
 
 
-def measure(args, corner, sdc, tag):
+def measure(args, corner, sdc, tag, interfaces=()):
     folder = args.out
     table = os.path.join(folder, f"{corner}{tag}.tsv")
     if os.path.exists(table):
@@ -31,6 +31,7 @@ def measure(args, corner, sdc, tag):
         "CHECK_RULES": os.path.join(kit.platform(), "rcx_patterns.rules"),
         "CHECK_PARASITICS": parasitics,
         "CHECK_OUT": table,
+        "CHECK_INTERFACES": " ".join(f"{clock} {{{pattern}}}" for clock, pattern in interfaces),
     }
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree.tcl")
     log = os.path.join(folder, f"{corner}{tag}.log")
@@ -44,6 +45,7 @@ def read_table(path):
     sinks = {}
     resets = {}
     reset_pins = {}
+    ports = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         try:
@@ -55,17 +57,23 @@ def read_table(path):
                 resets.setdefault(clock, []).append((pin, float(arrival), start, start_clock))
             elif fields[0] == "reset_pins":
                 reset_pins[fields[1]] = int(fields[2])
+            elif fields[0] == "interface":
+                _, clock, inputs, outputs = fields
+                ports[clock] = {"port_count": int(inputs) + int(outputs), "input": set(), "output": set()}
+            elif fields[0] == "port":
+                _, clock, side, pin = fields
+                ports[clock][side].add(pin)
             else:
                 raise ValueError(fields[0])
-        except ValueError:
+        except (ValueError, KeyError):
             raise kit.CannotRun(f"{path}:{number}: unparsed line")
     if not sinks:
         raise kit.CannotRun(f"{path}: no clock sinks")
-    return sinks, resets, reset_pins
+    return sinks, resets, reset_pins, ports
 
 
 def judge(args, corner, data, judge_resets=True):
-    sinks, resets, reset_pins = data
+    sinks, resets, reset_pins = data[:3]
     rows = []
     misses = []
     for clock in sorted(sinks):
@@ -126,7 +134,92 @@ def judge(args, corner, data, judge_resets=True):
     return rows, misses
 
 
-def write_report(path, args, results, misses):
+def port_arrivals(corner, data, interfaces):
+    sinks, ports = data[0], data[3]
+    rows = []
+    misses = []
+    for clock, pattern in interfaces:
+        if clock not in ports:
+            raise kit.CannotRun(f"the timing session gave no port list for {clock}")
+        found = ports[clock]
+        if not found["port_count"]:
+            misses.append(f"{corner} {clock}: no port matches {pattern}")
+            continue
+
+        # A pin of another clock (the far side of a two-port macro, say) is not this interface's register.
+        arrivals = {pin: arrival for pin, _, arrival in sinks.get(clock, []) if math.isfinite(arrival)}
+        registers = (found["input"] | found["output"]) & arrivals.keys()
+        if not registers:
+            misses.append(f"{corner} {clock}: no timed port register behind {pattern}")
+            continue
+        times = [arrivals[pin] for pin in registers]
+        rows.append({
+            "clock": clock, "corner": corner, "pattern": pattern,
+            "registers": len(registers),
+            "from_inputs": len(found["input"] & registers), "to_outputs": len(found["output"] & registers),
+            "other": len((found["input"] | found["output"]) - registers),
+            "mean": sum(times) / len(times), "earliest": min(times), "latest": max(times),
+        })
+    return rows, misses
+
+
+def write_reference(path, args, rows):
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as output:
+        output.write(f"# Mean late clock arrival at the port registers of {args.db}, written by "
+                     f"scripts/checks/clock_tree.py\n")
+        output.write("clock\tcorner\tmean_ns\n")
+        for row in rows:
+            output.write(f"{row['clock']}\t{row['corner']}\t{row['mean']:.4f}\n")
+
+
+def read_reference(path):
+    kit.require(path)
+    means = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if line.startswith("#") or fields == ["clock", "corner", "mean_ns"]:
+            continue
+        try:
+            clock, corner, mean = fields
+            if (clock, corner) in means:
+                raise ValueError(clock)
+            means[clock, corner] = float(mean)
+        except ValueError:
+            raise kit.CannotRun(f"{path}:{number}: unparsed line")
+    if not means:
+        raise kit.CannotRun(f"{path}: no reference rows")
+    return means
+
+
+def compare(args, rows, reference):
+    """Each measured mean against the reference, both ways round; a row on one side only is a miss."""
+    measured = {(row["clock"], row["corner"]): row["mean"] for row in rows}
+    order = [clock for clock, _ in args.interfaces]
+    corners = list(kit.CORNERS)
+    lines = [f"{'clock':10} {'corner':6} {'reference':>10} {'measured':>10} {'moved':>8}"]
+    misses = []
+    for clock, corner in sorted(measured.keys() | reference.keys(),
+                                key=lambda key: (order.index(key[0]) if key[0] in order else len(order), key[0],
+                                                 corners.index(key[1]) if key[1] in corners else len(corners))):
+        now, before = measured.get((clock, corner)), reference.get((clock, corner))
+        if now is None or before is None:
+            shown = ["-" if value is None else f"{value:.4f}" for value in (before, now)]
+            lines.append(f"{clock:10} {corner:6} {shown[0]:>10} {shown[1]:>10} {'-':>8}  MISS")
+            misses.append(f"{corner} {clock}: port-register mean missing in "
+                          f"{'this layout' if now is None else 'the reference'}")
+            continue
+        # The reference holds four decimals, so the measurement is rounded alike before the difference.
+        moved = round(round(now, 4) - before, 4) + 0.0
+        wrong = abs(moved) > args.mean_shift
+        lines.append(f"{clock:10} {corner:6} {before:10.4f} {now:10.4f} {moved:+8.4f}{'  MISS' if wrong else ''}")
+        if wrong:
+            misses.append(f"{corner} {clock} port-register mean moved {moved:+.3f} ns from the reference "
+                          f"(limit {args.mean_shift})")
+    return lines, misses
+
+
+def write_report(path, args, results, port_rows, comparison, misses):
     with open(path, "w") as report:
         report.write(f"database {args.db}\nconstraints {args.sdc}, and {args.shift_sdc} for {args.shift_clock}\n")
         report.write(f"targets: skew {args.skew} ns, insertion {args.insertion} ns, reset spread {args.reset_spread} ns\n")
@@ -146,6 +239,16 @@ def write_report(path, args, results, misses):
                 if row["tied"]:
                     report.write(f"  {row['clock']}: {row['tied']} reset pins without a timed release "
                                  f"(tied, or cleared from a port)\n")
+            report.write(f"\n{corner} corner, port registers, late clock arrival in ns\n")
+            report.write(f"{'clock':10} {'ports':10} {'count':>6} {'inputs':>6} {'outputs':>7} {'other':>5} "
+                         f"{'mean':>8} {'earliest':>8} {'latest':>8}\n")
+            for row in port_rows.get(corner, []):
+                report.write(f"{row['clock']:10} {row['pattern']:10} {row['registers']:6d} {row['from_inputs']:6d} "
+                             f"{row['to_outputs']:7d} {row['other']:5d} {row['mean']:8.3f} {row['earliest']:8.3f} "
+                             f"{row['latest']:8.3f}\n")
+        if comparison:
+            report.write(f"\nport-register means against {args.reference}, limit {args.mean_shift} ns\n")
+            report.write("\n".join(comparison) + "\n")
         for line in misses:
             report.write(f"MISS {line}\n")
 
@@ -164,34 +267,63 @@ def main():
     parser.add_argument("--skew", type=float, default=0.6)
     parser.add_argument("--insertion", type=float, default=2.7)
     parser.add_argument("--reset-spread", type=float, default=1.5)
+    # Interfaces are named by their clock and their ports' prefix.
+    parser.add_argument("--interfaces", nargs="*", default=["clk_core=dec_*", "clk_fe=fe_*", "hclk=h*"],
+                        metavar="CLOCK=PATTERN")
+    parser.add_argument("--write-reference", metavar="FILE", help="write the port-register means as a reference")
+    parser.add_argument("--reference", metavar="FILE", help="port-register means of an earlier layout")
+    parser.add_argument("--mean-shift", type=float, default=0.1)
     parser.add_argument("--out", default="build/checks/clock_tree")
     args = parser.parse_args()
+    if not all(interface.count("=") == 1 for interface in args.interfaces):
+        parser.error("--interfaces takes CLOCK=PATTERN")
+    args.interfaces = [tuple(interface.split("=")) for interface in args.interfaces]
 
     try:
         kit.require(args.db, args.sdc, args.shift_sdc)
         os.makedirs(args.out, exist_ok=True)
+        reference = read_reference(args.reference) if args.reference else None
         results = {}
+        port_rows = {}
         misses = []
         for corner in args.corners:
-            data, parasitics = measure(args, corner, args.sdc, "")
+            data, parasitics = measure(args, corner, args.sdc, "", args.interfaces)
             rows, corner_misses = judge(args, corner, data)
-            sinks, resets, reset_pins = measure(args, corner, args.shift_sdc, "_shift")[0]
+            port_rows[corner], port_misses = port_arrivals(corner, data, args.interfaces)
+            corner_misses += port_misses
+            sinks = measure(args, corner, args.shift_sdc, "_shift")[0][0]
             if args.shift_clock not in sinks:
                 raise kit.CannotRun(f"{args.shift_sdc}: no sinks of {args.shift_clock}")
             shift_data = ({args.shift_clock: sinks[args.shift_clock]}, {}, {})
             shift_rows, shift_misses = judge(args, corner, shift_data, judge_resets=False)
             results[corner] = (parasitics, rows + shift_rows)
             misses += corner_misses + shift_misses
+        every_port_row = [row for corner in args.corners for row in port_rows[corner]]
+        if args.write_reference:
+            write_reference(args.write_reference, args, every_port_row)
+        comparison = []
+        if reference is not None:
+            comparison, reference_misses = compare(args, every_port_row, reference)
+            misses += reference_misses
     except kit.CannotRun as reason:
         kit.cannot_run(NAME, reason)
 
     report = os.path.join(args.out, "clock_tree.rpt")
-    write_report(report, args, results, misses)
+    write_report(report, args, results, port_rows, comparison, misses)
+    for row in every_port_row:
+        print(f"port registers {row['clock']} {row['corner']}: {row['registers']}, mean late arrival "
+              f"{row['mean']:.3f} ns")
+    if comparison:
+        print("\n".join(comparison))
     worst = {key: max(row[key] for _, rows in results.values() for row in rows) for key in ("skew", "insertion")}
     spreads = [row["spread"] for _, rows in results.values() for row in rows if math.isfinite(row["spread"])]
     text = (f"worst skew {worst['skew']:.3f} ns, insertion {worst['insertion']:.3f} ns, reset spread "
             f"{max(spreads) if spreads else float('nan'):.3f} ns over {', '.join(args.corners)} on {args.db}; "
             f"table in {report}")
+    if reference is not None:
+        text += f"; port-register means against {args.reference}"
+    if args.write_reference:
+        text += f"; reference written to {args.write_reference}"
     if misses:
         text += f"; {len(misses)} misses, first: {misses[0]}"
     kit.finish(NAME, not misses, text)

@@ -36,4 +36,40 @@ foreach clock [all_clocks] {
     }
     puts $out [join [list reset_pins $name [llength $pins]] \t]
 }
+
+# Port registers of each interface, given as pairs of clock and port pattern
+# A register or macro counts when a timed path from one of the interface's inputs ends at it, or when it reaches one
+# of the interface's outputs through logic alone. Paths under a delay exception (the resets) do not count, and a
+# clock gate whose enable comes from a port is no port register.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach {name pattern} [expr {[info exists ::env(CHECK_INTERFACES)] ? $::env(CHECK_INTERFACES) : {}}] {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports -quiet $pattern] {
+        if {[get_full_name $port] in $clock_ports} continue
+        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+    puts $out [join [list interface $name [llength $inputs] [llength $outputs]] \t]
+
+    if {[llength $inputs]} {
+        set ends [find_timing_paths -from $inputs -path_delay max -group_path_count 10000000 -endpoint_path_count 1 \
+                      -unique_paths_to_endpoint]
+        foreach end $ends {
+            if {[$end is_path_delay] || ![$end is_check]} continue
+            set pin [get_property $end endpoint_clock_pin]
+            if {$pin eq "" || [get_property [get_cells -of_objects $pin] is_clock_gate]} continue
+            puts $out [join [list port $name input [get_full_name $pin]] \t]
+        }
+    }
+
+    if {[llength $outputs]} {
+        foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+            if {![get_property $pin is_register_clock]} continue
+            puts $out [join [list port $name output [get_full_name $pin]] \t]
+        }
+    }
+}
 close $out

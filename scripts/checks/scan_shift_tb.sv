@@ -56,6 +56,10 @@ module scan_shift_tb;
     .scan_out    (scan_out)
   );
 
+  // Every clock gate's functional enable held low, so that only its test pin can open it. The check writes this
+  // module from the netlist.
+  scan_shift_gate_holds gate_holds ();
+
   always #(SCAN_PERIOD / 2.0) clk_scan = ~clk_scan;
 
   // Chain lengths and inversions come from the stitched netlist

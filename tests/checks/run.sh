@@ -3,7 +3,7 @@
 # The timing checks take the timer's command line from TIMER.
 set -u
 cd "$(dirname "$0")/../.."
-work=build/checks/tests
+work=${CHECK_TEST_OUT:-build/checks/tests}
 mkdir -p $work
 
 failures=0
@@ -58,6 +58,18 @@ expect clock_skew 1 "skew 1\.[0-9]* ns > 0.6" \
     --shift-sdc tests/cases/checks/skewed.sdc --shift-clock clk_core --out $work/clock_skew
 found reset_spread "reset spread 2\.[0-9]* ns > 1.5" $work/clock_skew/clock_tree.rpt
 
+# Clock tree: the port-register means of a small design against its own reference with one mean moved by 0.2 ns
+port_check() {
+    python3 scripts/checks/clock_tree.py --db tests/checks/port_registers.def --sdc tests/checks/port_registers.sdc \
+        --shift-sdc tests/checks/port_registers.sdc --shift-clock clk_core --interfaces "clk_core=dec_*" "$@"
+}
+expect port_reference 0 "reference written" \
+    port_check --out $work/port_reference --write-reference $work/port_reference/reference.tsv
+awk -F '\t' -v OFS='\t' '$1 == "clk_core" && $2 == "slow" {$3 = sprintf("%.4f", $3 + 0.2)} {print}' \
+    $work/port_reference/reference.tsv > $work/port_reference/moved.tsv
+expect port_mean_moved 1 "slow clk_core port-register mean moved -0.200 ns" \
+    port_check --out $work/port_mean_moved --reference $work/port_reference/moved.tsv
+
 # SRAM hold: an address launched on the early clock into a macro on the late one
 expect sram_hold 1 "A_ADDR\[0\] hold -" \
     python3 scripts/checks/sram_hold.py --db tests/cases/checks/skewed.def --sdc tests/cases/checks/skewed.sdc --out $work/sram_hold
@@ -66,6 +78,23 @@ expect sram_hold 1 "A_ADDR\[0\] hold -" \
 expect gap_open 1 "gate stayed open in the gap after tick 5452" \
     python3 scripts/checks/gate_closures.py --log tests/cases/checks/gap_open.log
 expect cut_short 2 "cannot run" python3 scripts/checks/gate_closures.py --log tests/cases/checks/cut_short.log
+
+# Scan shift: the first inferred clock gate with its test pin tied low. The check holds every gate's enable low, so
+# that gate's registers stop in shift whatever the patterns. CHECK_GATED_NETLIST and CHECK_GATED_STITCHED name a
+# clock-gated layout's netlists. A netlist without inferred gates fails here; CHECK_GATE_TAKEN=u_dump_gate takes one
+# of the RTL's own gates instead.
+gated=${CHECK_GATED_NETLIST:-${netlist:-missing}}
+mkdir -p $work/gate_test_low
+if python3 tests/checks/gate_test_low.py --netlist "$gated" --out $work/gate_test_low/merak_demod.v \
+    ${CHECK_GATE_TAKEN:+--rtl-gate $CHECK_GATE_TAKEN} > $work/gate_test_low/copy.log 2>&1; then
+    expect gate_test_low 1 "chain [0-9]* gave [0-9]* wrong and [0-9]* unknown" \
+        python3 scripts/checks/scan_shift.py --stitched ${CHECK_GATED_STITCHED:-build/flow/stitch/merak_demod.v} \
+        --netlist $work/gate_test_low/merak_demod.v --out $work/gate_test_low
+    found gate_test_low_held "gate enables held low [1-9]" $work/gate_test_low/scan_shift.rpt
+else
+    echo "MISS gate_test_low: $(tail -1 $work/gate_test_low/copy.log)"
+    failures=$((failures + 1))
+fi
 
 # The simulator keeps a flop behind zero-delay clock buffers on its old input, which the scan shift relies on.
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

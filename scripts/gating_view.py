@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Synthesis view of release 2.0's sources, in which clock gating can be inferred (flow/gating/)."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import sys
+
+# In the view the soft reset still has a reader, and each domain's raw reset is its port through a placeholder
+# buffer, so that synthesis sees the port as the registers' reset. gated_netlist.py turns the placeholders into the
+# RTL's AND gates.
+RAW_RESETS = {"core_raw_n": "rst_core_n", "fe_raw_n": "rst_fe_n", "ncr_raw_n": "rst_ncr_n"}
+VIEW_MODULES = {"clock_mux.sv": "clock_mux_view.sv", "reset_sync.sv": "reset_sync_view.sv"}
+
+
+def top_view(text):
+    for net, port in RAW_RESETS.items():
+        line = f"  assign {net} = {port} & ~soft_reset_applied;\n"
+        if text.count(line) != 1:
+            sys.exit(f"gating view: the top does not assign {net} as expected")
+        unit = net.replace("_raw_n", "")
+        text = text.replace(line, f"  sg13g2_buf_1 u_{unit}_raw_view (.A({port}), .X({net}));\n")
+    anchor = "  assign soft_reset_applied = soft_reset & ~test_mode;\n"
+    if text.count(anchor) != 1:
+        sys.exit("gating view: the top does not form soft_reset_applied as expected")
+    return text.replace(anchor, anchor + "  logic soft_reset_released;\n"
+                        "  sg13g2_inv_1 u_soft_reset_view (.A(soft_reset_applied), .Y(soft_reset_released));\n")
+
+
+# Reset ports are timed as inputs of their own domain, since synthesis gates no register whose reset lies on a path
+# with an exception. Layout and sign-off keep the functional SDC.
+RESET_LINES = {
+    "set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n hresetn rst_ncr_n}] 8.510":
+        "set_input_delay 0 -clock clk_core [get_ports rst_core_n]\n"
+        "set_input_delay 0 -clock clk_fe [get_ports rst_fe_n]\n"
+        "set_input_delay 0 -clock hclk [get_ports hresetn]\n"
+        "set_input_delay 0 -clock clk_ncr [get_ports rst_ncr_n]",
+    "set_false_path -hold -from [get_ports {rst_core_n rst_fe_n hresetn rst_ncr_n}]": "",
+}
+
+
+def sdc_view(text):
+    for line, replacement in RESET_LINES.items():
+        if text.count(line) != 1:
+            sys.exit(f"gating view: the SDC has no single line '{line}'")
+        text = text.replace(line, replacement)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="design.json of release 1.2's sources")
+    parser.add_argument("--views", required=True, help="folder of the committed module views")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    design = json.load(open(args.design))
+    rtl = os.path.join(args.out, "rtl")
+    shutil.rmtree(args.out, ignore_errors=True)
+    os.makedirs(rtl)
+    files = []
+    for path in design["files"]:
+        name = os.path.basename(path)
+        target = os.path.join(rtl, name)
+        if name in VIEW_MODULES:
+            shutil.copyfile(os.path.join(args.views, VIEW_MODULES[name]), target)
+        elif name == design["top"] + ".sv":
+            open(target, "w").write(top_view(open(path).read()))
+        else:
+            shutil.copyfile(path, target)
+        files.append(target)
+    missing = set(VIEW_MODULES) - {os.path.basename(path) for path in files}
+    if missing:
+        sys.exit(f"gating view: no source {' '.join(sorted(missing))}")
+    open(os.path.join(args.out, "func_synthesis.sdc"), "w").write(sdc_view(open(args.sdc).read()))
+    open(os.path.join(args.out, "files.txt"), "w").write(" ".join(files) + "\n")
+    print(f"gating view: {len(files)} files in {rtl}")
+
+
+if __name__ == "__main__":
+    main()
