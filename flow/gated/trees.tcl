@@ -34,3 +34,11 @@ proc build_tree {source pins prefix fanout leaf_master tree_master {joins {}} {l
     }
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] 0 {} {}
 }
+
+# The last pad in front of an SRAM clock pin drives that pin's load at the die's edge, which sg13g2_buf_2 brought
+# over the SRAM's own transition limit, so pads there are the leaf buffer's size.
+rename insert_chain insert_chain_any
+proc insert_chain {iterm count master prefix} {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set master $::clock_leaf_buffer }
+    insert_chain_any $iterm $count $master $prefix
+}
