@@ -407,3 +407,321 @@ outcome that the interface document states.
        and the burst ends normally.
      - holds (O1 covers a reset still asserted at the end)
      - ``overrun`` (end stall with rst_fe_n)
+
+Clock gating review (release 2.0)
+---------------------------------
+
+Release 2.0 builds release 1.2's RTL anew with 339 latch-based gates
+(``sg13g2_slgcp_1``) that synthesis infers on enable registers, 299 of them
+below the root gate of clk_core and 40 below the muxes of clk_fe and clk_ncr.
+We worked the cases below through the plan's sections Clock gating, Crossings,
+Resets and Test and the integration notes' sections Clocks, Test, and
+Channelizer and the clk_fe stop, and measured each case on release 2.0's
+layout.
+
+Layout figures are from the final stage of an earlier build of release 2.0
+(the same synthesis, balancing pads ``sg13g2_buf_2``, pins from the
+floorplan's own placer), read with the timer on its extracted parasitics in
+func and capture at the slow and fast corners, and from a trace of its
+netlist. Figures of the build before it (pads ``sg13g2_buf_4``) say so.
+Synthesis figures are from release 2.0's synthesis, its report of enable slack
+per gate and its list of register bits. Release 2.0's final layout keeps
+release 1.2's pins and differs in its pads; the "covered by" column names the
+runs on that final layout. G5 led to a change of the scan shift check and G11
+to one of the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 47 15 25
+
+   * - id
+     - severity
+     - case worked, with its analysis
+     - status
+     - covered by
+   * - G1
+     - none
+     - An enable that starts far away, at the slow corner. A gate latches its
+       enable at its own clock pin, which comes ahead of its registers' clock
+       by the gate's delay and any tree below it, and the GATE pin's setup
+       stands in for the register's setup behind its multiplexer. In the layout
+       the check comes 0.20 to 0.28 ns early for the 290 gates that drive their
+       registers straight, and 0.40 to 0.80 ns early for the 49 with a tree of
+       their own. At risk are the enables from input ports (``dec_ready`` into
+       32 gates of ``decoder_link``, ``fe_valid`` into four of ``fe_ingest``)
+       and from the sequencer's state decode. Synthesis limits the risk by
+       keeping the multiplexers of the 1,102 bits whose enable it finds late or
+       untimed, and of the overrun group by name (P1). The worst enable slack
+       is +1.976 ns by synthesis's estimate and +1.939 ns in the layout
+       (``u_decoder_link.clockgate$_17`` from ``dec_ready``). From a register
+       it is +2.539 ns (``u_burst_sequencer.clockgate$_27``, own tree, from
+       ``state[1]``). The worst func setup of the layout is +0.450 ns, on a
+       path without an inferred gate.
+     - holds
+     - synthesis's report of enable slack per gate (read). Sign-off's slack
+       check, gating slack in func and capture at the slow corner (to be read
+       from make signoff)
+   * - G2
+     - none
+     - Hold into a gated register from an ungated one, at the fast corner. A
+       gate that drives its registers stands where a leaf buffer would and
+       takes 0.084 to 0.113 ns at fast. The mean late arrival of gated
+       registers against their ungated neighbours is 0.968 against 0.975 ns in
+       clk_core, 0.583 against 0.575 ns in clk_fe and 0.557 against 0.572 ns in
+       clk_ncr, so a gated register is neither later nor earlier by more than
+       0.015 ns on average. The domain's skew bounds the difference (clk_core
+       0.121 ns at fast, final stage's clock report), and hold repair times
+       through the gate as through any clock buffer. The worst hold into a
+       gated register from an ungated one is +0.114 ns
+       (``u_burst_sequencer.track_kp[3]`` from ``loop_fields[3]``), and +0.116
+       ns into a scan input, against +0.109 ns for the worst register pair of
+       the layout.
+     - holds
+     - sign-off's slack check, hold in func and shift at the fast corner (to be
+       read)
+   * - G3
+     - none
+     - The root gate closes while an inferred gate's latch is open. 299
+       inferred gates take their clock from the root gate's tree. While the
+       root gate is closed their clock stays low, so their latches stay open
+       and follow their enables, but each output is the AND of that low clock
+       and the latch and stays low whatever the enable does. An inferred gate
+       therefore passes only whole pulses of the root gate's output. Those are
+       whole because the root gate's enable is a register on the free-running
+       branch (``u_core_clock_control.gate_enable``) that changes in the high
+       phase, while the root latch is closed (setup +4.522 ns at slow, hold
+       +1.176 ns at fast). The first edge after the root gate opens meets each
+       inferred gate's own enable check like any other edge. The equivalence
+       checks take every gate as the enable of its registers and do not look
+       for glitches, so glitch freedom rests on these timing checks alone.
+     - holds
+     - sign-off's slack check, gating slack of the root gate and of every
+       inferred gate at both corners. Sign-off's gatesim run
+       ``test=stop_restart`` on the final netlist, whose bench fails when the
+       root gate misses an idle gap (passed in the run under way, G4)
+   * - G4
+     - none
+     - clk_fe and hclk stopped and restarted. Release 2.0 gates no hclk
+       register, so an hclk stop meets no gate. clk_fe has 27 inferred gates
+       over 123 bits. The testbench rests a stopped clock low, so each latch
+       stays open with its output low, while the enable is held by the stopped
+       clk_fe registers and, in four gates, by ``fe_valid``, which the
+       channelizer drives from clk_fe. The first edge after the restart closes
+       the latch on a settled enable, under the gate's own check (``fe_valid``
+       hold +0.660 ns at slow and +0.218 ns at fast). A clock stopped high
+       leaves the latch closed and the output high until the clock falls, so no
+       edge is added or lost either way. A runt pulse at a stop would reach
+       gated and ungated registers alike, as in release 1.2. The RTL has no
+       inferred gate, so only gatesim runs the stops through the gates, with no
+       cell delays.
+     - holds
+     - sign-off's gatesim runs ``test=stop_restart`` on the synthesized and the
+       final netlist. In the sign-off run now under way all eight ended in
+       BENCH PASS, with 100 clk_fe stops, 102 hclk stops and a closure in each
+       of the four idle gaps (verdict to be read). The gate closures check,
+       which reads the RTL run
+   * - G5
+     - medium
+     - Shift with a gate's functional enable low. In shift ``scan_en`` holds
+       every test pin high, which opens each gate whatever its enable. In the
+       layout all 344 test pins reach ``scan_en`` through buffers alone, and
+       capture times ``scan_en`` to each of them. On a later netlist, a gate
+       whose test pin had lost ``scan_en`` would be found only by the scan
+       shift check, and that check holds no enable low. Its enables follow the
+       patterns in the chains, with ``fe_valid`` low and ``dec_ready`` high, so
+       a gate whose enable happens to stay high through the flush shifts
+       correctly with its test pin cut. The equivalence checks hold ``scan_en``
+       low and never see the test pins, and the RTL bench has no inferred gate.
+       The check's own test ties one gate's test pin low, which shows that the
+       check can fail, not that it fails for every gate.
+     - fixed in the check. The scan shift check now holds the enable of
+       every ``sg13g2_slgcp_1`` low for the whole flush (at the cell model's
+       own copy of GATE, so that the enable net's other loads, some of them
+       scan links, keep their values), and prints how many it held (344 on
+       release 2.0, 5 on release 1.2)
+     - scan shift check: passes on release 2.0 and 1.2, and fails with every
+       bit behind the gate unknown when one gate's test pin is tied low, shown
+       on nine gates (first, middle and last inferred gate, one per domain,
+       the root gate and a dump gate), and on four of them also with the
+       enable tied high, where the check without the holds had passed
+   * - G6
+     - none
+     - A synchronizer or Gray pointer on a gated clock. Synthesis gates only
+       registers with an enable, and no synchronizer stage, Gray pointer or the
+       ring's Gray count has one, so none of the 1,580 gated bits is among them
+       (list of register bits and the netlist trace). Behind the root gate
+       stand, as in release 1.2, the core's read-side synchronizers of the
+       write count, of both write pointers and of the ring reset state (50
+       bits). They stop with the gate and catch up within two edges after it
+       opens. The gate itself opens on ``core_clock_control``'s own copies of
+       the wake level and both write pointers, on the free-running branch.
+     - holds
+     - sign-off's crossings check (to be read). The ``stop_restart`` run on the
+       RTL and in gatesim
+   * - G7
+     - none
+     - The crossing check's view of a gated launch. No crossing source sits
+       behind an inferred gate. The loads of every gated bit end at registers
+       of its own domain or at its own port of an SRAM (netlist trace), and the
+       queue words, held handshake words, Gray pointers and levels keep their
+       multiplexers or have no enable. The only gated ends of a crossing are
+       ``u_ncr_timer.window_mark`` and ``wake_mark`` (64 bits), the capture
+       side of the static TP_LEADS crossing. Their gate opens on the same pop
+       that loaded them through the multiplexer before. The crossing list of
+       the sign-off run now under way shows the same, with no func crossing
+       from a gated bit.
+     - holds
+     - sign-off's crossings check (verdict to be read)
+   * - G8
+     - none
+     - Gates at the capture edge. In capture the gates follow enables loaded
+       from the chains, and ``scan_en`` falls before the capture edge. Every
+       GATE pin is timed on clk_scan (worst setup +16.78 ns at slow, worst hold
+       +0.169 ns at fast from ``fe_valid``, a tester input with a minimum delay
+       of 0). ``scan_en`` reaches all 344 test pins with setup +12.53 ns at
+       slow (the root gate) and hold +0.486 ns at fast.
+     - holds
+     - sign-off's slack check in capture at both corners (to be read)
+   * - G9
+     - medium
+     - The placeholders of the synthesis view. The netlist step put back the 4
+       clock muxes, 15 reset bypasses and 3 raw-reset ANDs, the counts that it
+       demands, and tied the test pins of all 339 inferred gates. No enable
+       cone of the layout holds a reset port, a reset synchronizer, the soft
+       reset or a restored cell (netlist trace), so the gating does not rest on
+       the reset timing that the view gave synthesis. The proof of release
+       2.0's netlist against the RTL has given no verdict yet. Its runs so far,
+       with and without the hints, ended without finding a relation between the
+       registers. The plan's statement that the layout netlist has the RTL's
+       function is therefore not shown yet.
+     - holds. The one-step proof against the RTL stays open
+     - sign-off's equiv and rtl checks (pass on release 2.0's final netlist),
+       and the project's proof in two steps (``make r20-equivalence``: the
+       view's netlist against the view's RTL with the hints, then the routed
+       netlist against the restored netlist; both pass). Eight runs of the
+       one-step proof came to no answer (run record "Power recovery by clock
+       gating (release 2.0)")
+   * - G10
+     - low
+     - An SRAM clock pin moved up the tree. SRAM clock pins join two levels
+       above the leaves and are padded up to the domain's target. In the layout
+       clk_core's SRAM clocks arrive at 2.261 to 2.480 ns at slow (release 1.2:
+       2.288 to 2.385 ns, the clock-tree check), and ring bank 5 is the
+       domain's latest sink. The ring read into the capture registers keeps
+       +0.747 ns of setup (bank 4), and hold into the SRAM inputs is +0.139 ns
+       at fast. The build before this layout put ring banks 0 and 1 at 2.10 ns,
+       0.19 ns early of the register mean, and clk_core's skew went to 0.393
+       ns, so the spread turns on the pads.
+     - holds in this layout
+     - sign-off's slack check, setup at slow and hold at fast. The SRAM hold
+       check and the clock-tree check of make signoff (to be read)
+   * - G11
+     - low
+     - The plan's account of gates in the trees. The plan says that a gate
+       takes about as long as a leaf buffer and the level above it, puts its
+       delay at 0.3 to 0.4 ns, and gives a tree of its own only to the root and
+       dump gates. In the layout a gate that drives its registers takes 0.20 to
+       0.28 ns at slow and stands in for one leaf buffer. 49 inferred gates got
+       a tree of their own, because their four or five registers lie wider than
+       the leaf span, and these check their enables 0.40 to 0.80 ns early (G1).
+       Gated registers of clk_fe arrive 0.048 ns later than their neighbours on
+       average at slow.
+     - fixed in the plan's text (Gates in the trees)
+     - sign-off's slack check (gating checks in func, shift and capture at
+       every corner) and the clock-tree check's skew rows, both passing on the
+       final layout
+   * - G12
+     - medium
+     - Two means at the port registers. The chip balances each interface to the
+       means in the integration notes (section Clocks), which are sign-off's
+       figures (release 1.2: clk_core 2.259 ns at slow). The plan and the
+       clock-tree check hold release 2.0 to the project's own means (clk_core
+       2.370 ns), which are measured another way and stood 0.11 ns apart in
+       release 1.2. The two moved apart in the build before this layout, where
+       the project's clk_core mean moved 0.093 ns early, 7 ps inside the bound,
+       and sign-off's 0.020 ns early. In this layout our reading over the
+       check's registers gives clk_core 0.039 ns early, clk_fe 0.072 ns late
+       and hclk 0.019 ns late at slow. Each change of pads moves both by
+       several hundredths, and nothing compares sign-off's means with release
+       1.2's.
+     - holds on the final layout by both measures. The integration notes now
+       give release 2.0's sign-off means beside release 1.2's
+     - the clock-tree check's port-register rows against release 1.2's (final
+       layout: clk_core -0.085, clk_fe +0.046, hclk +0.020 ns at slow), and a
+       reading of sign-off's means in its clocks check against release 1.2's
+       run (clk_core +0.014, clk_fe +0.002, hclk +0.020 ns at slow; +0.030,
+       -0.014, +0.008 ns at fast). No check holds sign-off's means to release
+       1.2's; the reading is by hand
+   * - G13
+     - low
+     - Pads in front of gates. Balancing pads the earliest subtree that it
+       finds, and in the layout 245 inferred gates carry one to three
+       ``sg13g2_buf_2`` pads (288 in all) in front of their clock pin, each pad
+       driving that gate alone. A pad switches on every edge of its branch,
+       open gate or not, at 0.020 pJ a cycle by the plan's figures, more than
+       the gate's own clock pin (0.0152 pJ). With one pad the smallest group
+       worth a gate, at half the cycles open, grows from 2.0 to about 3.9
+       registers, so the 91 padded gates of four registers save little or
+       nothing. Padding the branch above the gate, which its neighbours share,
+       would keep the plan's figure.
+     - left as it is. The goal is met with 1.5 mW to spare, and moving the
+       pads up would move branches that other registers share
+     - sign-off's power check against the goal of 47.0 mW: 45.50 mW on the
+       final layout
+   * - G14
+     - none
+     - Unknown enables after reset. 56 inferred gates in ``tracking``, the
+       search engine and the peak picker take an enable from registers without
+       a reset (``u_peak_picker.candidate``, say). Until those are loaded, a
+       four-state simulation sees an unknown enable and so an unknown clock at
+       the gated registers, where the RTL's multiplexer gives an unknown only
+       where its two inputs differ. Whether a control output is then unknown
+       after reset is what the four-state check of the netlist decides.
+     - to be seen
+     - the four-state check on the final netlist (make signoff, to be read)
+   * - P1
+     - high
+     - Gating the group that ``overrun`` loads turns the worst func path of
+       release 1.2 (+0.203 ns) into a gating miss of about 0.08 ns. Release 2.0
+       leaves the group ungated. Its 65 bits sit behind the root gate alone in
+       the layout (netlist trace), and synthesis's report lists no gate for
+       them. In this layout their worst setup is +1.946 ns.
+     - fixed in the plan
+     - synthesis's report of enable slack per gate (read). Sign-off's func
+       slack at the slow corner: +0.810 ns on the final layout
+   * - P2
+     - high
+     - The ``workload`` case sets the power figure and the burst cycles, and a
+       longer idle share in it would cut power with no change to the design. It
+       is locked with the other cases.
+     - fixed
+     - the lock check. Sign-off's lock check passes on the working tree (41
+       locked files, the four ``workload`` case files among them)
+   * - P3
+     - high
+     - clk_scan's insertion (2.524 ns in release 1.2) has less margin than one
+       gate's delay, since in shift every gate is open in its path. The build
+       before this layout measured 2.647 ns at slow, 0.053 ns under 2.7 ns,
+       with a gated register of ``fe_ingest`` as the latest sink. The final
+       stage's clock report of this layout gives 2.566 ns.
+     - fixed, with little margin
+     - the clock-tree check in shift at both corners: 2.533 ns at slow on the
+       final layout
+   * - P4
+     - medium
+     - Trees rebuilt for power move the mean clock arrival at the port
+       registers, to which the chip balances, while every check of release 2.0
+       still passes. On a trial layout of release 2.0, sign-off's clocks check
+       passed every item with clk_core's mean at 2.471 ns, 0.21 ns later than
+       release 1.2's 2.259 ns. See G12 for the figures of this layout.
+     - fixed in the plan (G12 remains)
+     - the port-register arrival rows of the clock-tree check against release
+       1.2's figures: largest move 0.085 ns (clk_core, slow) on the final layout
+   * - P5
+     - medium
+     - A broad pending row would let an earlier release's run end OPEN with
+       exit 0. The pending list is empty. A sign-off run of release 1.2's
+       configuration ended in SIGNOFF PASS.
+     - fixed
+     - ``make signoff-1.2``, ``-1.1`` and ``-1.0``, each ending in SIGNOFF PASS
+       (release 1.2 read, the other two to be read)

@@ -106,7 +106,9 @@ VSS    0.96 mV (0.080%)   1% (12 mV)   sign-off of release 1.0, static
 =====  =================  ===========  =====================================
 
 The drop comes from the power of the testbench's workload run, 58.7 mW at the
-typical corner (about 49 mA from 1.2 V).
+typical corner (about 49 mA from 1.2 V). Release 2.0 takes 45.5 mW on the same
+run (about 38 mA), with a static drop of 0.095% on each rail (its sign-off
+run).
 
 Clocks
 ------
@@ -148,6 +150,13 @@ from the sign-off run of the same layout. The typical corner's earliest and
 latest arrivals were not measured. clk_ncr has no clocked port. The targets are
 0.6 ns of skew and at most 2.7 ns of insertion per clock, and every clock meets
 both at both corners.
+
+Release 2.0 rebuilds the trees with clock gates in them and keeps these means
+within 0.1 ns of release 1.2's: its sign-off run gives clk_core 2.273 ns,
+clk_fe 1.376 ns and hclk 1.425 ns at the slow corner, and 0.992, 0.581 and
+0.675 ns at the fast one, so a chip balanced to release 1.2 takes release 2.0
+as it is. Its insertion is at most 2.50 ns (clk_core) and 2.53 ns (clk_scan in
+shift).
 
 Port timing
 -----------

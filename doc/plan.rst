@@ -363,6 +363,154 @@ empty and no descriptor waits to be pushed. The window lead must be at least
 64 samples (87 ticks) plus three ticks of synchronizer plus the channelizer's
 longest retune, as the integration notes state.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 implements release 1.2's RTL anew on the same outline, pins and
+floorplan, with clock gates that synthesis infers on the enable registers. The
+aim is power. Release 1.2's sign-off put the block at 58.7 mW at the typical
+corner over the whole ``workload`` run, and release 2.0 must come to at most
+47.0 mW. Of release 1.2's figure, 30.7 mW went to the 8,712 flip-flops (the
+search engine's 3,176 took 11.6 mW, ``burst_sequencer``'s 973 took 4.7 mW and
+tracking's 781 took 3.4 mW), 23.6 mW to the 2,494 cells of the clock trees
+(14.4 mW in ``sg13g2_buf_8`` and 6.2 mW in ``sg13g2_buf_16``), 3.4 mW to logic
+and other buffers and 1.0 mW to the SRAMs, so about 92% is clock. A register
+that holds its value through a multiplexer still takes every clock edge, and so
+does its share of the tree. A gate stops both while its enable is low. The
+trees are the other half of the clock power, so release 2.0 also sizes them for
+power.
+
+The gate is ``sg13g2_slgcp_1``. The functional enable drives its GATE pin and
+``scan_en`` its test pin SCE, so in shift every gate is open and the chains
+pass through every gated register. In func, and at the capture edge, each gate
+follows its enable.
+
+The smallest group worth a gate follows from the typical corner's Liberty. Per
+cycle (internal energy, rise plus fall, middle of each table) the clock pin of
+``sg13g2_sdfrbpq_1`` takes 0.0218 pJ, the gate's CLK pin 0.0152 pJ in every
+cycle and its GCLK 0.0148 pJ in each cycle that it is open, and a leaf buffer
+0.077 pJ (``buf_8``), 0.038 pJ (``buf_4``) or 0.020 pJ (``buf_2``). A group
+of ``n`` registers whose enable is high in a share ``a`` of the cycles saves
+``0.0218 x n x (1 - a)`` and costs ``0.0152 + a x (0.0148 + leaf)``, so the
+gate pays from
+
+``n = (0.0152 + a x (0.0148 + leaf)) / (0.0218 x (1 - a))``
+
+==========  ==========  ===============  ===============
+open share  no leaf     ``buf_2`` leaf   ``buf_8`` leaf
+==========  ==========  ===============  ===============
+0.25        1.1         1.4              2.3
+0.5         2.0         2.9              5.4
+0.75        4.7         7.4              14.8
+==========  ==========  ===============  ===============
+
+With the gate open half the time a group pays from about two registers. We take
+three, for the gate's input wire and the load of its clock pin on the parent
+tree (5.0 fF against 2.9 fF for a flop). A gate drives its registers itself,
+with no leaf buffer, since behind a ``buf_8`` a group of five saves power only
+while it is open in fewer than half of the cycles.
+
+Gated and ungated registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0's synthesis put in 339 gates over 1,580 register bits, besides the
+RTL's own five (the root gate ``u_clock_gate`` and the search engine's four
+dump gates). It splits a wide enable by the gate's drive, so most gates drive
+four or five registers. The run record of the power work gives the count by
+unit and clock. These registers get no gate of their own:
+
+- Registers without an enable (3,831 bits), among them the synchronizer
+  stages, which must sample on every edge, and the dump registers.
+- The Gray pointers of the four queues and the ring's Gray write count. They
+  are crossing sources and stay on their domain's clock, unjoined with other
+  registers, so that the crossing check sees a plain launch.
+- ``core_clock_control`` and the rest of clk_core's free-running branch. It
+  decides the root gate and holds the synchronizers of every request that
+  reaches the core.
+- The 65 bits that ``overrun`` loads in ``burst_sequencer``
+  (``count_overruns``, ``burst_cycles``, ``header_freq`` and
+  ``header_offsets``). Release 1.2's worst func path (+0.203 ns, from
+  ``u_tracking.data_valid``) ends at their enable. A gate would check the
+  enable earlier by its own delay (0.3 to 0.4 ns at the slow corner), while the
+  multiplexer that it replaces gives back only about 0.2 ns, so the path would
+  miss by about 0.08 ns.
+- Every hclk register. Nearly all of them (1,300 of 1,783) are port registers
+  of the bus, and in the first tree the gates of the configuration queue's
+  storage, which stands by the core, added a level to hclk's tree and moved its
+  mean arrival from 1.41 ns to 1.92 ns at the slow corner. hclk runs at
+  50 MHz, so its registers take about a sixth of the flip-flops' power.
+- Enables that synthesis finds late or untimed, and sets under three bits.
+  Most of these are the write sides of the queues and handshakes that two raw
+  resets clear, and ``burst_sequencer``'s configuration copy (536 bits). The
+  reports do not say why synthesis kept their multiplexers.
+
+The synthesis view
+^^^^^^^^^^^^^^^^^^
+
+Synthesis infers no gate for a register whose clock comes through a multiplexer
+of two clocks, nor for one whose enable is unknown in reset while its
+asynchronous reset comes through the test-mode bypass of ``reset_sync`` or from
+the soft reset's AND with a raw reset (a register of another clock). So release
+2.0 synthesizes a view of the sources in which the four clock muxes, the 15
+reset bypasses and those three ANDs are placeholder buffers, and whose SDC
+times each reset port as an input of its own domain. A netlist step turns the
+placeholders back into the RTL's cells (``sg13g2_mux2_2``, ``sg13g2_mux2_1``
+and ``sg13g2_and2_1``) and ties the test pin of every inferred gate to
+``scan_en``. It refuses a netlist in which synthesis read around a placeholder.
+The layout netlist thus has the RTL's function. The project proves it in two
+steps: the view's netlist against the view's RTL with synthesis's hints, and
+the layout netlist against the restored netlist. The placeholders are the same
+cells in the view's RTL and in its netlist, and the step puts the same cells
+back in both places. Sign-off's equiv and rtl checks compare the final netlist
+with the restored netlist and with the RTL itself. A proof in one step, of the
+layout netlist against the RTL with the stages restored the same way as hints,
+came to no answer.
+
+Gates in the trees
+^^^^^^^^^^^^^^^^^^
+
+The clock tree stage builds the trees as in release 1.0, below each domain's
+root and each gate, children first, with these changes:
+
+- A gate with at most eight registers within the leaf span drives them itself
+  and joins its parent's tree as a leaf buffer does (one level up from its
+  registers). It takes 0.20 to 0.28 ns at the slow corner, a little more than
+  the leaf buffer that it stands in for, so its registers come out close to
+  their neighbours. A gate whose registers lie further apart (49 inferred
+  gates), and the root and dump gates, get a tree of their own and join one
+  level above its top.
+- Leaves are ``sg13g2_buf_4`` (release 1.0: ``buf_8``) and balancing pads are
+  ``sg13g2_buf_2`` (release 1.0: ``buf_4``), for power, except the pads that
+  drive an SRAM clock pin, which are ``buf_4`` to keep that pin's edge within
+  the SRAM's limit. Upper levels stay ``sg13g2_buf_16``, since their nets span
+  the die.
+- SRAM clock pins join two levels above the leaves. The SRAMs stand apart at
+  the die's edges and were the latest sinks of their domains as leaves.
+- Balancing pads each domain up to a set latest arrival on placement and again
+  on the global routes, release 1.0's own, rather than to the domain's latest
+  sink. The chip balances its registers to the block's mean arrival, so that
+  mean stays where release 1.2 had it, and a late outlier no longer drags
+  every branch after it. clk_core's targets are 0.05 ns earlier, and one pad
+  ahead of its mux, on the functional input alone, takes the whole domain back
+  up with far fewer pads and leaves clk_scan as it was.
+
+With the gates in the trees, insertion must stay within 2.7 ns and skew within
+0.6 ns per domain, and reset release within 1.5 ns. The tightest clock is
+clk_scan in shift, which runs through a domain's mux, the root gate and an
+inferred gate, all held open. Release 1.2's clock-tree check measured 2.524 ns
+there, 0.176 ns under the limit and less than one gate's delay, so the trees
+are planned against clk_scan's insertion with the gates in it. The mean clock
+arrival at each interface's port registers must stay within 0.1 ns of release
+1.2's at the slow and fast corners, as the project's clock-tree check measures
+it (release 1.2: clk_core 2.370 ns, clk_fe 1.387 ns and hclk 1.405 ns late
+arrival at the slow corner, 0.972, 0.576 and 0.632 ns at the fast one).
+
+Each functional enable gets a clock-gating check, setup and hold at the gate's
+GATE pin, in func and capture, which the timer infers from the gate cell's
+Liberty. In capture, ``scan_en`` is timed to the test pin of every gate, as it
+already is to the RTL's five. The synthesis report lists the enable slack of
+every gate by synthesis's estimate of the layout.
+
 Crossings
 ~~~~~~~~~
 
@@ -491,7 +639,10 @@ total               41,594  734,781   8,712      32,624                 674,581
 
 The top level holds the clock muxes and gate, the reset synchronizers, the
 crossing queues and handshakes, and the core's copy of the configuration. The
-eight SRAMs add 1,063,341 um2.
+eight SRAMs add 1,063,341 um2. Release 2.0's synthesis, with its clock gates,
+counts 38,764 cells (8,645 registers) and 713,317 um2 without the SRAMs, 3%
+less area than release 1.2's 734,990 um2, since a gate replaces the enable
+multiplexers of its registers. The outline stands.
 
 Placed cells by kind, from the release 1.0 layout (its sign-off run counts
 52,297; the layout of commit 061d6ee, before the clock trees stood where they

@@ -36,3 +36,13 @@ signoff_1_0_after_capture,b7036a2,make signoff-1.0: release 1.0's configuration 
 signoff_record_r12,e4aa844,release 1.2: make signoff with --record (SIGNOFF PASS; func shift capture; own checks pass),0.203,0.000,0.089,,0,2055478,52308
 release_make_signoff_v1.2,a7145f7,clean checkout: make signoff of release 1.2 (SIGNOFF PASS; record 16/16; own checks pass),0.203,0.000,0.089,,0,2055478,52308
 release_run_v1.2,a7145f7,clean checkout: signoff run --release of release 1.2 (SIGNOFF PASS),0.203,0.000,0.089,,0,2055478,52308
+signoff_r12_rebuilt,24764a6,release 1.2 rebuilt from scratch: make signoff (SIGNOFF PASS; own checks pass; power 58.69 mW),0.203,0.000,0.089,,0,2055478,52308
+r20_synthesis_view,157b461,release 2.0 synthesis of the gating view (339 gates over 1580 bits; estimate misses clk_core by 1.45 ns),,,,,,1776658,38764
+r20_first_tree,157b461+,release 2.0 clock trees as release 1.0's (gates three levels up): clk_core latest 2.890 ns and clk_scan 3.060 ns at the tree stage,,,,,,,
+r20_first_power,157b461+,release 2.0 first final layout (buf_8 leaves; 1314 buf_4 pads): power 54.03 mW,0.883,0.000,-0.160,,,,
+r20_buf2_leaves,157b461+,release 2.0 with buf_2 leaves: power 46.95 mW; clk_scan 2.738 ns over 2.7 once extracted,,,,,,,
+r20_route_targets,157b461+,release 2.0 buf_4 leaves and balancing to set targets: power 47.36 mW; clk_core port mean 0.093 ns early,0.740,0.000,0.075,,,,
+r20_whole_run_pins,157b461+,release 2.0 whole sign-off (buf_2 pads; later clk_core targets): all pass but frozen pins and power 47.49 mW,0.421,0.000,0.082,,0,2033241,51136
+r20_pins_rootpad,1e02731,release 2.0 with release 1.2's pins and a pad ahead of clk_core's mux: power 45.68 mW; one SRAM clock pin over its slew limit,0.622,0.000,0.081,,,,
+r20_final,4d39774,release 2.0 final layout (leaf-sized pads at SRAM pins): power 45.50 mW; electrical clocks frozen pass,0.794,0.000,0.095,,,,
+signoff_record_r20,4d39774,release 2.0: make signoff with --record (SIGNOFF PASS; 30 passed; own checks pass; power 45.50 mW),0.810,0.000,0.084,,0,2025878,50422

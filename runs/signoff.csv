@@ -41,3 +41,17 @@ merak_demod_eco,setup_slack_ns,0.202834
 merak_demod_eco,synth_cells,41510
 merak_demod_eco,timed_endpoints,42003
 merak_demod_eco,wire_length_um,3.70179e+06
+merak_demod_gated,bench_burst_cycles,21361
+merak_demod_gated,cell_area_um2,962537
+merak_demod_gated,core_area_um2,4.65606e+06
+merak_demod_gated,die_area_um2,4.7512e+06
+merak_demod_gated,excepted_endpoints,10628
+merak_demod_gated,exceptions,36
+merak_demod_gated,hold_slack_ns,0.084227
+merak_demod_gated,max_delays_ns,81.01
+merak_demod_gated,period_ns,8.51
+merak_demod_gated,power_mw,45.504
+merak_demod_gated,setup_slack_ns,0.809503
+merak_demod_gated,synth_cells,38756
+merak_demod_gated,timed_endpoints,71272
+merak_demod_gated,wire_length_um,3.72999e+06
