@@ -63,7 +63,7 @@ endef
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
         routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
-        eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture
+        eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture r20-routed-picture
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -384,6 +384,13 @@ R20_MAKE = $(MAKE) --no-print-directory BUILD=$(R20_FLOW) DESIGN_JSON=$(R12_DESI
   FLOW_SCRIPTS="$(R20_FLOW_SCRIPTS)" PINS_TABLE=flow/gated/release_1_2_pins.tsv
 r20-%: $(R12_DESIGN)
 	$(R20_MAKE) $*
+
+# Picture of release 2.0's routed layout
+r20-routed-picture: doc/routed_r20.png
+doc/routed_r20.png: $(R20_FLOW)/final/final.odb flow/routed_picture.tcl
+	PICTURE_DEF=$(R20_FLOW)/final/$(DESIGN).def PICTURE_PNG=$(R20_FLOW)/final/routed.png \
+	  $(call gui_run,flow/routed_picture.tcl,$(R20_FLOW)/final/picture.log)
+	convert $(R20_FLOW)/final/routed.png -colors 32 -strip $@
 
 # Capture timing and the capture SDC view of release 2.0's final database
 r20-capture: $(R12_DESIGN)
