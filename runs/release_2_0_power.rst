@@ -86,8 +86,15 @@ an enable), and 1,430 bits that synthesis left with their multiplexers (the conf
 ``burst_sequencer``, 536 bits, the write sides of the descriptor and start queues, the handshakes' other halves).
 Its note counts 1,102 bits with a late or untimed enable and 94 in sets under three, and names no reason for the
 rest. The
-worst gate enable slack by synthesis's estimate is +1.98 ns; on the final layout the worst gate enable path has
-+1.94 ns at the slow corner (review G1). ``make r20-synth`` writes the counts by unit to
+worst gate enable slack by synthesis's estimate is +1.98 ns (all 344 gates are listed in
+``gate_enable_slack.rpt``; its first lines)::
+
+    Endpoint u_decoder_link/clockgate$_17/GATE, slack 1.9763, from dec_ready
+    Endpoint u_decoder_link/clockgate$_25/GATE, slack 1.9996, from dec_ready
+    Endpoint u_decoder_link/clockgate$_5/GATE, slack 2.0343, from dec_ready
+
+On an earlier build of the layout the worst gate enable path had +1.94 ns at the slow corner (review G1); on the
+final layout sign-off's func setup slack, gating checks included, is +0.810 ns, on a path that ends at no gate. ``make r20-synth`` writes the counts by unit to
 ``build/r20/flow/synth/gating_counts.rst`` (``scripts/gating_counts.py``).
 
 Trees
