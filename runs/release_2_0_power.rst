@@ -183,6 +183,15 @@ enables held low, four-state on the RTL and the routed netlist, clock tree with 
 release 1.2's, SRAM hold, gate closures and the floorplan check; the check tests passed, among them the scan shift
 failing with one inferred gate's test pin tied low.
 
+From a fresh clone of commit 69eb9a6 (the release), ``make signoff`` built every result from the committed files
+(release 1.0's flow, release 1.1's ECO, release 2.0's synthesis and layout) and gave the same figures::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS merak_demod_gated: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with every own check, the check tests and the two-step proof passing after it. The lock check has nothing to
+compare in a clone outside the project's folder (not applicable); in the project it passed.
+
 Equivalence
 -----------
 
@@ -205,4 +214,6 @@ Not run or not checked
   say why for all of them; the configuration copy (536 bits) and the queues' write sides are the largest. No run
   looked further.
 - The balancing pads in front of 245 inferred gates (review G13) were not moved up to the branch above the gate.
+- Tie cells were not shared between neighbouring SRAM pins. The final netlists hold 2,558 tie cells (release 1.2)
+  and 2,531 (release 2.0); the repair stage still puts one at each unused SRAM input in the macro's pin band.
 - Glitch power is left out by the power check (its activity comes from a run without cell delays).

@@ -46,3 +46,4 @@ r20_whole_run_pins,157b461+,release 2.0 whole sign-off (buf_2 pads; later clk_co
 r20_pins_rootpad,1e02731,release 2.0 with release 1.2's pins and a pad ahead of clk_core's mux: power 45.68 mW; one SRAM clock pin over its slew limit,0.622,0.000,0.081,,,,
 r20_final,4d39774,release 2.0 final layout (leaf-sized pads at SRAM pins): power 45.50 mW; electrical clocks frozen pass,0.794,0.000,0.095,,,,
 signoff_record_r20,4d39774,release 2.0: make signoff with --record (SIGNOFF PASS; 30 passed; own checks pass; power 45.50 mW),0.810,0.000,0.084,,0,2025878,50422
+release_make_signoff_v2.0,69eb9a6,clean checkout: make signoff of release 2.0 (SIGNOFF PASS; record 16/16; own checks check tests and two-step proof pass),0.810,0.000,0.084,,0,2025878,50422
