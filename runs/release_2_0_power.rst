@@ -190,7 +190,9 @@ From a fresh clone of commit 69eb9a6 (the release), ``make signoff`` built every
     SIGNOFF PASS merak_demod_gated: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 with every own check, the check tests and the two-step proof passing after it. The lock check has nothing to
-compare in a clone outside the project's folder (not applicable); in the project it passed.
+compare in a clone outside the project's folder (not applicable); in the project it passed. ``signoff run
+--release`` on the same build then gave SIGNOFF PASS (30 passed, record 16 of 16), with its own note that the kit's
+extra DRC rules were left out at this size; ``make signoff`` had run them.
 
 Equivalence
 -----------

@@ -47,3 +47,4 @@ r20_pins_rootpad,1e02731,release 2.0 with release 1.2's pins and a pad ahead of 
 r20_final,4d39774,release 2.0 final layout (leaf-sized pads at SRAM pins): power 45.50 mW; electrical clocks frozen pass,0.794,0.000,0.095,,,,
 signoff_record_r20,4d39774,release 2.0: make signoff with --record (SIGNOFF PASS; 30 passed; own checks pass; power 45.50 mW),0.810,0.000,0.084,,0,2025878,50422
 release_make_signoff_v2.0,69eb9a6,clean checkout: make signoff of release 2.0 (SIGNOFF PASS; record 16/16; own checks check tests and two-step proof pass),0.810,0.000,0.084,,0,2025878,50422
+release_run_v2.0,69eb9a6,clean checkout: signoff run --release of release 2.0 (SIGNOFF PASS; record 16/16; extra DRC rules left out by its own note),0.810,0.000,0.084,,0,2025878,50422
