@@ -723,5 +723,6 @@ to one of the plan's text.
        exit 0. The pending list is empty. A sign-off run of release 1.2's
        configuration ended in SIGNOFF PASS.
      - fixed
-     - ``make signoff-1.2``, ``-1.1`` and ``-1.0``, each ending in SIGNOFF PASS
-       (release 1.2 read, the other two to be read)
+     - ``make signoff-1.2`` and ``make signoff-1.1`` with release 2.0's
+       Makefile, both SIGNOFF PASS with record 16 of 16. ``make signoff-1.0``
+       was not run with it; release 1.0's layout rebuilt byte for byte

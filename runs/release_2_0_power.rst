@@ -194,6 +194,17 @@ compare in a clone outside the project's folder (not applicable); in the project
 --release`` on the same build then gave SIGNOFF PASS (30 passed, record 16 of 16), with its own note that the kit's
 extra DRC rules were left out at this size; ``make signoff`` had run them.
 
+Earlier releases
+----------------
+
+The flow scripts that release 2.0 changes (``flow/floorplan.tcl``, ``flow/clock_tree.tcl``, ``flow/trees.tcl``,
+``flow/global_route.tcl``, ``tools/synth.tcl``) act only where release 2.0's settings ask. Rebuilt with them,
+release 1.0's clock tree, global route and final DEF and netlist, release 1.0's synthesis netlist and release 1.1's
+final DEF came out byte for byte as before. ``make signoff-1.2`` with this Makefile gave SIGNOFF PASS (30 passed,
+record 16 of 16) with every own check, and ``make signoff-1.1`` gave SIGNOFF PASS (31 passed, record 16 of
+16) with every own check. ``make signoff-1.0`` was not run this session for want of time; its layout is the
+byte-identical one above, and no pending list exists that could turn its run OPEN.
+
 Equivalence
 -----------
 

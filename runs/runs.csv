@@ -48,3 +48,5 @@ r20_final,4d39774,release 2.0 final layout (leaf-sized pads at SRAM pins): power
 signoff_record_r20,4d39774,release 2.0: make signoff with --record (SIGNOFF PASS; 30 passed; own checks pass; power 45.50 mW),0.810,0.000,0.084,,0,2025878,50422
 release_make_signoff_v2.0,69eb9a6,clean checkout: make signoff of release 2.0 (SIGNOFF PASS; record 16/16; own checks check tests and two-step proof pass),0.810,0.000,0.084,,0,2025878,50422
 release_run_v2.0,69eb9a6,clean checkout: signoff run --release of release 2.0 (SIGNOFF PASS; record 16/16; extra DRC rules left out by its own note),0.810,0.000,0.084,,0,2025878,50422
+signoff_1_2_after_gating,843c4b4,make signoff-1.2: release 1.2's configuration with release 2.0's Makefile (SIGNOFF PASS; record 16/16; own checks pass),0.203,0.000,0.089,,0,2055478,52308
+signoff_1_1_after_gating,843c4b4,make signoff-1.1: release 1.1's configuration with release 2.0's Makefile (SIGNOFF PASS; 31 passed; own checks pass),0.203,0.000,0.089,,0,2055478,52308
