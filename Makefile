@@ -71,7 +71,6 @@ EQUIVALENCE_HINTS :=
 EARLY_CONFIG := signoff/$(DESIGN).toml
 ifeq ($(SYNTH_VARIANT),gated)
 SYNTH_INPUTS += $(GATED_SYNTH_SCRIPT) scripts/gating_view.py scripts/gated_netlist.py $(wildcard flow/gating/*.sv)
-EQCHECK_SETTINGS := clock_gates=as_enables
 EARLY_CONFIG := signoff/$(DESIGN)_gated.toml
 endif
 $(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE

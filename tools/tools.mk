@@ -51,7 +51,8 @@ endef
 # (default the RTL)
 EQCHECK_WALL_S := 1800
 # Release 2.0's gates stand for the enables that they replace.
-EQCHECK_SETTINGS ?=
+EQCHECK_SETTINGS_gated := clock_gates=as_enables
+EQCHECK_SETTINGS ?= $(EQCHECK_SETTINGS_$(SYNTH_VARIANT))
 EQCHECK_CLOCKS := clk_core clk_fe hclk clk_ncr clk_scan
 define equivalence_run
 	rm -rf $(1) && mkdir -p $(1)/in
