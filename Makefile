@@ -63,7 +63,8 @@ endef
 .PHONY: FORCE synth cell-count floorplan grid scan global place stitch detail ci-flow equivalence early floorplan-check \
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
         routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
-        eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture r20-routed-picture
+        eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture r20-routed-picture \
+        reset-paths r21-capture r21-views signoff-2.0
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -372,6 +373,13 @@ $(CAPTURE)/capture_classes_%.rpt: $(CAPTURE_INPUTS)
 	  CAPTURE_DB=$(CAPTURE_FINAL)/final.odb CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_SPEF=$(CAPTURE_FINAL)/$(DESIGN)_$*.spef)
 $(CAPTURE)/$(DESIGN)_capture.sdc: $(CAPTURE)/capture_classes_slow.rpt
 capture-timing: $(foreach c,slow fast,$(CAPTURE)/capture_classes_$(c).rpt)
+
+# Each reset's recovery and removal in capture, and its paths to the outputs with the preset and clear arcs traced
+$(CAPTURE)/reset_paths_%.rpt: $(CAPTURE_INPUTS) flow/capture_reset_paths.tcl
+	$(call pnr_run,flow/capture_reset_paths.tcl,$(CAPTURE),reset_paths_$*,CAPTURE_CORNER=$* \
+	  CAPTURE_LIBS="$(CORNER_LIBS_$*)" CAPTURE_DB=$(CAPTURE_FINAL)/final.odb CAPTURE_SDC=$(CAPTURE_SDC) \
+	  CAPTURE_SPEF=$(CAPTURE_FINAL)/$(DESIGN)_$*.spef)
+reset-paths: $(foreach c,slow fast,$(CAPTURE)/reset_paths_$(c).rpt)
 r12-views: eco-views capture-timing $(CAPTURE)/$(DESIGN)_capture.sdc
 
 # Release 2.0: release 1.2's sources implemented anew with clock gates inferred on the enable registers, on release
@@ -395,25 +403,45 @@ doc/routed_r20.png: $(R20_FLOW)/final/final.odb flow/routed_picture.tcl
 r20-capture: $(R12_DESIGN)
 	$(R20_MAKE) CAPTURE=$(R20)/capture CAPTURE_FINAL=$(R20_FLOW)/final capture-timing $(R20)/capture/$(DESIGN)_capture.sdc
 
+# Release 2.1: release 2.0's layout with scan capture timed for all four resets switched by the tester
+R21 := build/r21
+R21_CAPTURE := CAPTURE=$(R21)/capture CAPTURE_FINAL=$(R20_FLOW)/final CAPTURE_SDC=constraints/capture_resets.sdc
+r21-capture: $(R12_DESIGN)
+	$(R20_MAKE) $(R21_CAPTURE) capture-timing reset-paths $(R21)/capture/$(DESIGN)_capture.sdc
+
 # Sign-off: every result rebuilt to GDS, then the whole run with the project's own checks. make signoff judges
-# release 2.0 (clock gating, with release 1.2's layout as its frozen start), make signoff-1.2 release 1.2 (capture
-# timed on release 1.1's layout), make signoff-1.1 release 1.1 (the ECO) and make signoff-1.0 release 1.0.
-# --record renews runs/signoff.csv, and --release applies the release bars.
+# release 2.1 (release 2.0's layout, capture timed with every reset switched by the tester, and the capture
+# simulation), make signoff-2.0 release 2.0 (clock gating, with release 1.2's layout as its frozen start), make
+# signoff-1.2 release 1.2 (capture timed on release 1.1's layout), make signoff-1.1 release 1.1 (the ECO) and make
+# signoff-1.0 release 1.0. --record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT_1_0 ?= build/signoff/$(DESIGN)
 SIGNOFF_OUT_1_1 ?= build/signoff/$(DESIGN)_eco
 SIGNOFF_OUT_1_2 ?= build/signoff/$(DESIGN)_capture
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)_gated
+SIGNOFF_OUT_2_0 ?= build/signoff/$(DESIGN)_gated
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_scan_resets
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R20_CHECKS := CHECK_FLOW=$(R20_FLOW) CHECK_OUT=build/checks_r20 CHECK_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v \
   CHECK_DESIGN_JSON=$(R12_DESIGN) CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv
-# The scan shift check must fail on release 2.0's netlist with one inferred gate's test pin tied low.
+R21_CHECKS := $(subst build/checks_r20,build/checks_r21,$(R20_CHECKS))
+# The scan shift check must fail on release 2.0's netlist with one inferred gate's test pin tied low, and the scan
+# capture check on its bad copies of release 2.1's netlist.
 R20_FAULT := CHECK_GATED_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v
-signoff: r20-views r20-capture r12-source eco-final
+R21_FAULT := $(R20_FAULT) CHECK_CAPTURE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CHECK_TEST_OUT=build/checks_r21/tests
+r21-views: r20-views r21-capture
+signoff: r21-views r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
-	signoff run signoff/$(DESIGN)_gated.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks $(R20_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log \
+	signoff run signoff/$(DESIGN)_scan_resets.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R21_CHECKS) \
+	    CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R21_FAULT) || status=1; \
+	  $(R20_MAKE) equivalence EQUIVALENCE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v || status=1; exit $$status
+
+signoff-2.0: r20-views r20-capture r12-source eco-final
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_gated.toml --out $(SIGNOFF_OUT_2_0) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks $(R20_CHECKS) CHECK_BENCH_LOG=$(SIGNOFF_OUT_2_0)/bench/run.test=stop_restart.log \
 	    || status=1; \
 	  $(MAKE) --no-print-directory checks-test $(R20_FAULT) || status=1; \
 	  $(R20_MAKE) equivalence EQUIVALENCE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v || status=1; exit $$status
