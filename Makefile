@@ -64,7 +64,7 @@ endef
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
         routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
         eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture r20-routed-picture \
-        reset-paths r21-capture r21-views signoff-2.0
+        reset-paths r21-capture r21-views signoff-2.0 capture-constraints
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -201,9 +201,14 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # that matches nothing in either mode, and on an endpoint that no mode constrains (scan paths are false in func and
 # timed in shift).
 MODES := func shift
-mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
-$(BUILD)/stitch/reports/check_setup_%.rpt: $(BUILD)/stitch/stitch.odb flow/check_constraints.tcl $(FUNC_SDC) $(SHIFT_SDC)
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(if $(filter shift,$(1)),$(SHIFT_SDC),constraints/$(1).sdc))
+$(BUILD)/stitch/reports/check_setup_%.rpt: $(BUILD)/stitch/stitch.odb flow/check_constraints.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+  $(wildcard constraints/capture*.sdc)
 	$(call pnr_run,flow/check_constraints.tcl,$(BUILD)/stitch,check_$*,MODE=$* MODE_SDC=$(call mode_sdc,$*))
+
+# Release 2.1's capture constraints on the stitched design, where every line must match
+capture-constraints: $(BUILD)/stitch/reports/check_setup_capture_resets.rpt
+	@! grep -E "$(PNR_UNMATCHED)" $(BUILD)/stitch/check_capture_resets.log || { echo "capture constraints that match nothing"; exit 1; }
 
 ci-flow: $(foreach m,$(MODES),$(BUILD)/stitch/reports/check_setup_$(m).rpt)
 	@! grep -E "$(PNR_UNMATCHED)" $(BUILD)/*/stage.log $(BUILD)/stitch/check_*.log || { echo "constraints that match nothing"; exit 1; }
@@ -503,7 +508,7 @@ ci-signoff-r12: r12-source
 ci-signoff-r20: r12-source
 	signoff run signoff/$(DESIGN)_gated.toml --only lock,design,bench --out build/signoff/ci_r20
 ci-flow-r20: r12-source
-	$(R20_MAKE) ci-flow equivalence early
+	$(R20_MAKE) ci-flow equivalence early capture-constraints
 
 # The test command of the README
 ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-flow equivalence early \
