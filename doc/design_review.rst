@@ -458,9 +458,13 @@ to one of the plan's text.
        ``state[1]``). The worst func setup of the layout is +0.450 ns, on a
        path without an inferred gate.
      - holds
-     - synthesis's report of enable slack per gate (read). Sign-off's slack
-       check, gating slack in func and capture at the slow corner (to be read
-       from make signoff)
+     - synthesis's report of enable slack per gate (read). Release 2.0's
+       recorded sign-off run: the slack check passed every item in func,
+       shift and capture at three corners (func setup +0.810 ns at slow).
+       Its report gives no item of its own to the gates' enable checks. The
+       capture read of the final layout (``make r20-capture``) gives the
+       gate_enable class +14.389 ns of setup at slow and +0.142 ns of hold at
+       fast
    * - G2
      - none
      - Hold into a gated register from an ungated one, at the fast corner. A
@@ -477,8 +481,9 @@ to one of the plan's text.
        ns into a scan input, against +0.109 ns for the worst register pair of
        the layout.
      - holds
-     - sign-off's slack check, hold in func and shift at the fast corner (to be
-       read)
+     - release 2.0's recorded sign-off run: hold passed in func and shift at
+       the fast corner, worst +0.095 ns in both (a scan input of
+       ``u_search_engine.rotated_i[1][2]``, ungated)
    * - G3
      - none
      - The root gate closes while an inferred gate's latch is open. 299
@@ -495,10 +500,10 @@ to one of the plan's text.
        checks take every gate as the enable of its registers and do not look
        for glitches, so glitch freedom rests on these timing checks alone.
      - holds
-     - sign-off's slack check, gating slack of the root gate and of every
-       inferred gate at both corners. Sign-off's gatesim run
-       ``test=stop_restart`` on the final netlist, whose bench fails when the
-       root gate misses an idle gap (passed in the run under way, G4)
+     - release 2.0's recorded sign-off run: the slack check passed at every
+       corner, and gatesim's ``test=stop_restart`` on the final netlist, whose
+       bench fails when the root gate misses an idle gap, passed from all four
+       start states (G4)
    * - G4
      - none
      - clk_fe and hclk stopped and restarted. Release 2.0 gates no hclk
@@ -515,11 +520,11 @@ to one of the plan's text.
        inferred gate, so only gatesim runs the stops through the gates, with no
        cell delays.
      - holds
-     - sign-off's gatesim runs ``test=stop_restart`` on the synthesized and the
-       final netlist. In the sign-off run now under way all eight ended in
-       BENCH PASS, with 100 clk_fe stops, 102 hclk stops and a closure in each
-       of the four idle gaps (verdict to be read). The gate closures check,
-       which reads the RTL run
+     - release 2.0's recorded sign-off run: gatesim passed ``test=stop_restart``
+       on the synthesized and the final netlist from all four start states
+       (eight runs, 100 clk_fe stops, 102 hclk stops and a closure in each of
+       the four idle gaps). The gate closures check on the RTL run passed in
+       the same make signoff
    * - G5
      - medium
      - Shift with a gate's functional enable low. In shift ``scan_en`` holds
@@ -556,8 +561,9 @@ to one of the plan's text.
        opens. The gate itself opens on ``core_clock_control``'s own copies of
        the wake level and both write pointers, on the free-running branch.
      - holds
-     - sign-off's crossings check (to be read). The ``stop_restart`` run on the
-       RTL and in gatesim
+     - release 2.0's recorded sign-off run: the crossings check passed, with
+       no unclocked register and no unlisted crossing in func or capture. The
+       ``stop_restart`` run on the RTL and in gatesim passed
    * - G7
      - none
      - The crossing check's view of a gated launch. No crossing source sits
@@ -567,21 +573,24 @@ to one of the plan's text.
        multiplexers or have no enable. The only gated ends of a crossing are
        ``u_ncr_timer.window_mark`` and ``wake_mark`` (64 bits), the capture
        side of the static TP_LEADS crossing. Their gate opens on the same pop
-       that loaded them through the multiplexer before. The crossing list of
-       the sign-off run now under way shows the same, with no func crossing
-       from a gated bit.
+       that loaded them through the multiplexer before.
      - holds
-     - sign-off's crossings check (verdict to be read)
+     - release 2.0's recorded sign-off run: the crossings check passed every
+       entry, and found no func crossing without an entry
    * - G8
      - none
      - Gates at the capture edge. In capture the gates follow enables loaded
        from the chains, and ``scan_en`` falls before the capture edge. Every
-       GATE pin is timed on clk_scan (worst setup +16.78 ns at slow, worst hold
-       +0.169 ns at fast from ``fe_valid``, a tester input with a minimum delay
-       of 0). ``scan_en`` reaches all 344 test pins with setup +12.53 ns at
-       slow (the root gate) and hold +0.486 ns at fast.
+       GATE and SCE pin is timed on clk_scan. On the final layout the
+       gate_enable class has +14.389 ns of setup at slow (``scan_en`` into
+       ``u_burst_sequencer.clockgate$_29``) and +0.142 ns of hold at fast
+       (``fe_valid``, a tester input with a minimum delay of 0, into
+       ``u_fe_ingest.clockgate$_1``).
      - holds
-     - sign-off's slack check in capture at both corners (to be read)
+     - release 2.0's recorded sign-off run: the slack check passed in capture
+       at every corner (setup +12.255 ns at slow, hold +0.095 ns at fast), and
+       the capture read of the final layout (``make r20-capture``) for the
+       class figures
    * - G9
      - medium
      - The placeholders of the synthesis view. The netlist step put back the 4
@@ -613,8 +622,10 @@ to one of the plan's text.
        0.19 ns early of the register mean, and clk_core's skew went to 0.393
        ns, so the spread turns on the pads.
      - holds in this layout
-     - sign-off's slack check, setup at slow and hold at fast. The SRAM hold
-       check and the clock-tree check of make signoff (to be read)
+     - release 2.0's recorded sign-off run (setup +0.810 ns at slow, on the
+       ring read of bank 4). In the same make signoff the SRAM hold check
+       passed with +0.095 ns at fast (``B_ADDR[2]`` of ring bank 2) and the
+       clock-tree check with clk_core skew 0.275 ns at slow
    * - G11
      - low
      - The plan's account of gates in the trees. The plan says that a gate
@@ -637,13 +648,12 @@ to one of the plan's text.
        figures (release 1.2: clk_core 2.259 ns at slow). The plan and the
        clock-tree check hold release 2.0 to the project's own means (clk_core
        2.370 ns), which are measured another way and stood 0.11 ns apart in
-       release 1.2. The two moved apart in the build before this layout, where
-       the project's clk_core mean moved 0.093 ns early, 7 ps inside the bound,
-       and sign-off's 0.020 ns early. In this layout our reading over the
-       check's registers gives clk_core 0.039 ns early, clk_fe 0.072 ns late
-       and hclk 0.019 ns late at slow. Each change of pads moves both by
-       several hundredths, and nothing compares sign-off's means with release
-       1.2's.
+       release 1.2. On the final layout of release 2.0 the project's means
+       moved by -0.085 ns (clk_core), +0.046 ns (clk_fe) and +0.020 ns (hclk)
+       at slow, and sign-off's by +0.014, +0.002 and +0.020 ns (clk_core 2.273,
+       clk_fe 1.376, hclk 1.425 ns against 2.259, 1.374 and 1.405 ns). So the
+       two measures differ by up to 0.1 ns in the direction of clk_core's
+       move, and nothing compares sign-off's means with release 1.2's.
      - holds on the final layout by both measures. The integration notes now
        give release 2.0's sign-off means beside release 1.2's
      - the clock-tree check's port-register rows against release 1.2's (final
@@ -677,8 +687,12 @@ to one of the plan's text.
        the gated registers, where the RTL's multiplexer gives an unknown only
        where its two inputs differ. Whether a control output is then unknown
        after reset is what the four-state check of the netlist decides.
-     - to be seen
-     - the four-state check on the final netlist (make signoff, to be read)
+     - holds. After reset only ``dec_valid``, ``dec_header`` and ``dec_last``
+       are unknown, and only before their domain's reset
+     - the four-state check on release 2.0's final netlist in make signoff:
+       the three judged runs (resets together, bus first, and together then
+       one at a time, with ``hready`` from the fabric) passed with no unknown
+       control output. The five runs outside R-a or R-b are listed and fail
    * - P1
      - high
      - Gating the group that ``overrun`` loads turns the worst func path of
@@ -726,3 +740,93 @@ to one of the plan's text.
      - ``make signoff-1.2`` and ``make signoff-1.1`` with release 2.0's
        Makefile, both SIGNOFF PASS with record 16 of 16. ``make signoff-1.0``
        was not run with it; release 1.0's layout rebuilt byte for byte
+
+Capture with switched resets review (release 2.1)
+-------------------------------------------------
+
+Release 2.1 takes release 2.0's routed layout unchanged and times scan capture
+with all four resets switched by the tester, ``hresetn`` included, in place of
+release 1.2's rule that held ``hresetn`` high through scan test. A first plan
+for this release changed the RTL so that the bus slave took its reset state
+from a register. We worked the cases below through the plan's sections Resets
+and Test, the integration notes' sections Power-up and Test, and the interface
+document's bus section, and that plan was dropped (E2, E3). Layout figures are
+from the capture read of the final layout at each corner (``make
+r21-capture``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 47 15 25
+
+   * - id
+     - severity
+     - case worked, with its analysis
+     - status
+     - covered by
+   * - E1
+     - high
+     - A reset switched in a capture cycle clears registers through their
+       asynchronous pins, and the outputs that those registers drive change
+       within the same cycle. By default the timer traces no arc through a
+       set or clear pin, so capture reported such a reset as met while the
+       tester's strobe could see either value. With the preset and clear arcs
+       traced and the cut taken away, every reset reaches outputs: rst_core_n
+       53 outputs (worst setup -9.265 ns at slow, ``hrdata[9]`` through
+       ``u_status_handshake.dst_data[41]``), rst_fe_n one (``fe_stop_ack``,
+       -4.751 ns), rst_ncr_n 32 (``hrdata[9]``, -8.591 ns) and hresetn 35
+       (``hrdata[9]``, -9.284 ns, and ``hreadyout`` through logic alone). At
+       fast the worst is -4.228 ns. Release 1.2's and 2.0's capture
+       constraints let three resets switch without the rule, so they too
+       report as met paths that the tester cannot rely on.
+     - fixed in the tester protocol. A pattern that switches a reset in its
+       capture cycle has no output strobe in that cycle, and the reset is
+       high again before the first unload edge. Release 2.1's capture
+       constraints cut exactly the paths from the four reset ports to the
+       outputs on that rule
+     - the reset read of the final layout (``reset_paths_slow.rpt`` and
+       ``reset_paths_fast.rpt`` of ``make r21-capture``), the capture
+       constraints, and the capture simulation's assertion that no output
+       is strobed in a cycle in which a reset changes
+   * - E2
+     - medium
+     - Release 2.0's synthesis runs on a view in which every ``reset_sync``
+       is replaced and its bypasses counted, and the netlist step puts the
+       RTL's cells back and demands those counts. An RTL change inside
+       ``reset_sync``, or a new port on it, cannot pass that step unchanged.
+     - not taken. Release 2.1 changes no RTL
+     - none needed in this release
+   * - E3
+     - medium
+     - A register that holds the bus reset state in func would delay by one
+       cycle the transfer that is held across the synchronized release, so
+       the bus would answer differently from release 2.0.
+     - not taken. Release 2.1 changes no RTL
+     - none needed in this release
+   * - E4
+     - high
+     - Rule R-a cannot be removed within the reset rules. ``hreadyout`` could
+       be high from the assertion of ``hresetn``, before any hclk edge, only
+       if the raw reset reached a register other than a synchronizer, or if
+       the slave dropped the transfer captured between the raw release and
+       the synchronized one. Only the raw reset or the synchronizer's first
+       stage tells reset apart from the two cycles after its release. A
+       transfer captured at the first edge after the release is lost when
+       the first stage resolves late. The smallest change that would remove
+       R-a is a reset on ``phase_valid`` from the synchronized reset, which
+       drops that transfer. It belongs in a later functional release.
+     - rule R-a stays. The reason and the smallest change are in the
+       interface document (section AHB-Lite slave)
+     - the four-state check on the final netlist, whose runs outside R-a are
+       listed and fail
+   * - E5
+     - medium
+     - A zero-delay capture simulation that compares only the unloaded bits
+       passes on a netlist with the -9.86 ns path of ``hresetn`` into
+       ``hreadyout``, and it cannot see E1 at all, because the change through
+       a clear pin happens at zero delay inside the cycle.
+     - fixed in the capture simulation's design. It compares the outputs at
+       the strobe in every cycle in which no reset changes, and leaves
+       timing to the capture constraints
+     - the capture simulation and its three bad inputs (a scan flop whose
+       select pin is tied high, an inferred gate whose functional enable is
+       cut, a bus-domain flop whose reset pin is tied inactive)

@@ -362,16 +362,50 @@ pulse is clk_scan's own, not an at-speed one. The tester must keep to this:
   never changes within a pattern.
 - ``scan_en`` changes within 20 ns after a clk_scan edge, measured from the
   mean clock arrival at the port registers, like every test input.
-- ``rst_core_n``, ``rst_fe_n`` and ``rst_ncr_n`` may be asserted or released in
-  a capture cycle, with the same 20 ns. They are high at every shift edge.
-- ``hresetn`` stays high through shift and capture. In test mode it reaches
-  ``hreadyout`` and ``hresp`` without a register, and the budgets leave that
-  path no time within one cycle, so the bus domain's reset is not used in scan
-  test.
+- Any of the four resets (``rst_core_n``, ``rst_fe_n``, ``rst_ncr_n`` and
+  ``hresetn``) may be asserted or released in a capture cycle, with the same
+  20 ns. Each is high at every shift edge, so a reset asserted for the capture
+  is high again before the first unload edge.
+- In a pattern that switches a reset in its capture cycle, the tester strobes
+  no output in that cycle or in the cycle in which the reset is released. A
+  reset changes the outputs within the cycle through the clear pins of the
+  registers that drive them, and ``hresetn`` also reaches ``hreadyout`` and
+  ``hresp`` without a register, so such a strobe could see either value.
 - The functional inputs are forced and the outputs strobed with 20 ns on each
   side, as in shift.
 
-``constraints/capture.sdc`` times exactly this at 40 ns, with 1.2 ns of setup
+Release 2.1's ``constraints/capture_resets.sdc`` times exactly this at 40 ns,
+with 1.2 ns of setup and 50 ps of hold uncertainty and 5% derates. Every
+crossing of func is an ordinary clk_scan path there, setup and hold, the clock
+gates are timed with their functional enables and ``scan_en``, and all four
+resets get recovery and removal at every asynchronous pin that they reach. The
+paths from the four reset ports to the outputs are cut on the strobe rule
+above. The hand-off SDC of the mode is ``merak_demod_capture.sdc`` of ``make
+r21-views`` (README, release 2.1 views).
+
+The strobe rule holds for the patterns of every release. Releases 1.2 and 2.0
+were signed off with ``constraints/capture.sdc``, which holds ``hresetn`` high
+through scan test and lets the other three resets switch, and they keep it.
+Their patterns follow the same rule for those three resets.
+
+==========  ======  ===========  ==========  ====
+reset       corner  recovery ns  removal ns  pins
+==========  ======  ===========  ==========  ====
+hresetn     slow    +13.577      +0.406      1395
+hresetn     fast    +16.750      +0.071      1395
+rst_core_n  slow    +12.659      +1.639      1546
+rst_core_n  fast    +16.340      +0.621      1546
+rst_fe_n    slow    +12.953      +1.394      193
+rst_fe_n    fast    +16.485      +0.533      193
+rst_ncr_n   slow    +14.632      +0.309      146
+rst_ncr_n   fast    +17.134      +0.089      146
+==========  ======  ===========  ==========  ====
+
+The table gives each reset's worst slack in capture on release 2.0's layout
+under release 2.1's constraints, and the asynchronous pins that it reaches,
+from the reset read of ``make r21-capture``.
+
+Release 1.2's ``constraints/capture.sdc`` timed the earlier rule at 40 ns, with 1.2 ns of setup
 and 50 ps of hold uncertainty and 5% derates. Every crossing of func is an
 ordinary clk_scan path there, setup and hold; the clock gates are timed with
 their functional enables and ``scan_en``. The hand-off SDC of the mode is

@@ -116,6 +116,17 @@ hresetn asserted ``hreadyout`` is unknown. The block relies on the fabric to
 hold ``hready`` high while hresetn is asserted, which is rule R-a of the
 Merak-Demod integration notes (section Resets, Power-up).
 
+R-a stays because the block cannot do without it under its own reset rules.
+For ``hreadyout`` to be high from the assertion of hresetn, before any hclk
+edge, either the raw reset would have to reach a register other than a
+synchronizer, or the slave would have to drop the transfer captured between
+the raw release and the synchronized one. Only the raw reset or the
+synchronizer's first stage tells reset apart from the two cycles after its
+release, and a transfer captured at the first edge after the release is lost
+when that stage resolves late. The smallest change that removes R-a is a reset
+on ``phase_valid`` from the synchronized bus reset, at the cost of that one
+transfer. It is left for a later functional release.
+
 Registers
 ~~~~~~~~~
 
