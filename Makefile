@@ -433,7 +433,8 @@ R21_CHECKS := $(subst build/checks_r20,build/checks_r21,$(R20_CHECKS))
 # The scan shift check must fail on release 2.0's netlist with one inferred gate's test pin tied low, and the scan
 # capture check on its bad copies of release 2.1's netlist.
 R20_FAULT := CHECK_GATED_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v
-R21_FAULT := $(R20_FAULT) CHECK_CAPTURE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CHECK_TEST_OUT=build/checks_r21/tests
+R21_FAULT := $(R20_FAULT) CHECK_CAPTURE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CHECK_CAPTURE_DESIGN=$(R12_DESIGN) \
+  CHECK_TEST_OUT=build/checks_r21/tests
 r21-views: r20-views r21-capture
 signoff: r21-views r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference

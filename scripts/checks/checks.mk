@@ -24,6 +24,14 @@ check-scan_command = python3 scripts/checks/scan_shift.py --stitched $(CHECK_STI
   --chains-report $(dir $(CHECK_STITCHED))reports/chains.rpt --out $(CHECK_OUT)/scan_shift
 
 CHECK_DESIGN_JSON ?= design.json
+
+# Scan capture against the RTL of CHECK_DESIGN_JSON, which must be the RTL that the netlist was built from. The
+# synthesis register record tells which RTL registers were merged into another flop or removed as constant.
+CHECK_REGISTERS ?= $(CHECK_FLOW)/synth/view/registers.tsv
+check-scan-capture_command = python3 scripts/checks/scan_capture.py --stitched $(CHECK_STITCHED) \
+  --netlist $(CHECK_NETLIST) --chains-report $(dir $(CHECK_STITCHED))reports/chains.rpt --design $(CHECK_DESIGN_JSON) \
+  --registers $(CHECK_REGISTERS) --out $(CHECK_OUT)/scan_capture
+
 check-four-state_command = python3 scripts/checks/four_state.py --design $(CHECK_DESIGN_JSON) --out $(CHECK_OUT)/four_state
 
 # The netlist runs with hready from the block itself and from the fabric, which holds it high outside the block's
@@ -59,9 +67,9 @@ check-floorplan-final_command = { test -f "$(CHECK_DEF)" || \
   python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --settings flow/settings.tcl \
   --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(CHECK_OUT)/floorplan_check.rpt
 
-.PHONY: checks checks-test port-arrival-reference $(CHECKS)
+.PHONY: checks checks-test port-arrival-reference $(CHECKS) check-scan-capture
 
-$(CHECKS):
+$(CHECKS) check-scan-capture:
 	$($@_command)
 
 # Every check runs, and any miss fails the target.

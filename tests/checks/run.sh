@@ -101,4 +101,38 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 expect clock_tree_race 0 "RACE PASS" sh -c "tools/simulate.sh $work/race/simulation.log clock_tree_race \
     $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v tests/cases/checks/clock_tree_race.sv && cat $work/race/simulation.log"
 
+# Scan capture on a routed netlist: a short run that passes, then copies with a scan flop's select tied high, an
+# inferred gate's enable cut and a bus-domain flop's reset tied inactive, and the tester rule's assertion made to fire.
+# CHECK_CAPTURE_NETLIST names the routed netlist, CHECK_CAPTURE_DESIGN the design.json of its RTL.
+if [ -n "${CHECK_CAPTURE_NETLIST:-}" ]; then
+    capture_flow=$(dirname "$(dirname "$CHECK_CAPTURE_NETLIST")")
+    capture_stitched=${CHECK_CAPTURE_STITCHED:-$capture_flow/stitch/merak_demod.v}
+    capture() {
+        python3 scripts/checks/scan_capture.py --stitched "$capture_stitched" \
+            --chains-report "$(dirname "$capture_stitched")/reports/chains.rpt" \
+            --design "${CHECK_CAPTURE_DESIGN:-design.json}" \
+            --registers "${CHECK_CAPTURE_REGISTERS:-$capture_flow/synth/view/registers.tsv}" "$@"
+    }
+    expect capture_pass 0 "scan capture: PASS" \
+        capture --netlist "$CHECK_CAPTURE_NETLIST" --patterns 32 --out $work/capture_pass
+    expect capture_strobe_rule 1 "scan capture: FAIL .*tester rule broken" \
+        capture --netlist "$CHECK_CAPTURE_NETLIST" --patterns 8 --strobe-in-reset-cycles --out $work/capture_strobe_rule
+    for fault in scan-select gate-enable bus-reset; do
+        patterns=32
+        [ $fault = bus-reset ] && patterns=64
+        mkdir -p $work/capture_$fault
+        if python3 tests/checks/capture_faults.py --netlist "$CHECK_CAPTURE_NETLIST" --fault $fault \
+            --coverage $work/capture_pass/scan_capture.rpt --out $work/capture_$fault/merak_demod.v \
+            > $work/capture_$fault/copy.log 2>&1; then
+            expect capture_$fault 1 "scan capture: FAIL .*captured bits differ from the RTL" \
+                capture --netlist $work/capture_$fault/merak_demod.v --patterns $patterns --out $work/capture_$fault
+        else
+            echo "MISS capture_$fault: $(tail -1 $work/capture_$fault/copy.log)"
+            failures=$((failures + 1))
+        fi
+    done
+else
+    echo "skip capture cases: CHECK_CAPTURE_NETLIST is not set"
+fi
+
 [ $failures -eq 0 ] && echo "check tests: PASS" || { echo "check tests: FAIL"; exit 1; }
