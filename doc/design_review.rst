@@ -738,8 +738,12 @@ to one of the plan's text.
        configuration ended in SIGNOFF PASS.
      - fixed
      - ``make signoff-1.2`` and ``make signoff-1.1`` with release 2.0's
-       Makefile, both SIGNOFF PASS with record 16 of 16. ``make signoff-1.0``
-       was not run with it; release 1.0's layout rebuilt byte for byte
+       Makefile, both SIGNOFF PASS with record 16 of 16. With release 2.1's
+       Makefile, ``make signoff-1.0`` and ``make signoff-2.0`` gave SIGNOFF
+       PASS (record 16 of 16, own checks pass), and the layouts of releases
+       1.0, 1.1 and 2.0 rebuilt from a clean checkout byte for byte (DEF and
+       netlist). ``make signoff-1.2`` and ``make signoff-1.1`` were not run
+       with release 2.1's Makefile
 
 Capture with switched resets review (release 2.1)
 -------------------------------------------------
