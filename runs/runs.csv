@@ -50,3 +50,7 @@ release_make_signoff_v2.0,69eb9a6,clean checkout: make signoff of release 2.0 (S
 release_run_v2.0,69eb9a6,clean checkout: signoff run --release of release 2.0 (SIGNOFF PASS; record 16/16; extra DRC rules left out by its own note),0.810,0.000,0.084,,0,2025878,50422
 signoff_1_2_after_gating,843c4b4,make signoff-1.2: release 1.2's configuration with release 2.0's Makefile (SIGNOFF PASS; record 16/16; own checks pass),0.203,0.000,0.089,,0,2055478,52308
 signoff_1_1_after_gating,843c4b4,make signoff-1.1: release 1.1's configuration with release 2.0's Makefile (SIGNOFF PASS; 31 passed; own checks pass),0.203,0.000,0.089,,0,2055478,52308
+capture_reset_read_r21,503c200,make r21-capture: release 2.1's capture constraints on release 2.0's final database; reset-to-output paths with clear arcs traced and the cut taken away (worst -9.284 ns slow; -4.228 ns fast),,,,,,,
+signoff_1_0_r21,503c200,make signoff-1.0: release 1.0's configuration with release 2.1's Makefile (SIGNOFF PASS; record 16/16; own checks pass),0.386,0.000,0.089,,0,2055382,52297
+signoff_2_0_r21,51e4fd8,make signoff-2.0: release 2.0's configuration with release 2.1's Makefile (SIGNOFF PASS; record 16/16; own checks and check tests pass; two-step proof passes),0.810,0.000,0.084,,0,2025878,50422
+capture_simulation_r21,767ef5c,scan capture check on release 2.0's routed netlist: 1000 patterns; 8643000 bits and 1500 strobes equal to the RTL's; 344 of 344 gate enables both ways,,,,,,,

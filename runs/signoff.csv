@@ -55,3 +55,17 @@ merak_demod_gated,setup_slack_ns,0.809503
 merak_demod_gated,synth_cells,38756
 merak_demod_gated,timed_endpoints,71272
 merak_demod_gated,wire_length_um,3.72999e+06
+merak_demod_scan_resets,bench_burst_cycles,21361
+merak_demod_scan_resets,cell_area_um2,962537
+merak_demod_scan_resets,core_area_um2,4.65606e+06
+merak_demod_scan_resets,die_area_um2,4.7512e+06
+merak_demod_scan_resets,excepted_endpoints,10630
+merak_demod_scan_resets,exceptions,36
+merak_demod_scan_resets,hold_slack_ns,0.067131
+merak_demod_scan_resets,max_delays_ns,81.01
+merak_demod_scan_resets,period_ns,8.51
+merak_demod_scan_resets,power_mw,45.504
+merak_demod_scan_resets,setup_slack_ns,0.809503
+merak_demod_scan_resets,synth_cells,38756
+merak_demod_scan_resets,timed_endpoints,72482
+merak_demod_scan_resets,wire_length_um,3.72999e+06
