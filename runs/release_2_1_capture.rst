@@ -112,3 +112,32 @@ Weaknesses of the check:
   strobed at two points per pattern.
 - The bus-reset bad input fails on 2 bits from 4 ``hresetn`` patterns at seed 1, a thin margin.
 - The check is zero-delay. Timing belongs to the capture constraints (E5).
+
+Sign-off
+--------
+
+A clean clone of 767ef5c, built from nothing with ``make r21-views r12-source eco-final`` and then ``make signoff
+SIGNOFF_ARGS=--record``, gave SIGNOFF PASS for ``merak_demod_scan_resets`` (30 passed, the record written, and
+rebuilt, levels and faults not applicable), followed by every own check, the check tests and the two-step proof:
+
+=====================================  ==========================================================================
+check                                  result
+=====================================  ==========================================================================
+sign-off                               SIGNOFF PASS; setup +0.810 ns (func, slow), capture setup +8.292 ns (slow,
+                                       ``hresetn`` into ``u_ahb_regs.code_words[7][19]``), capture removal
+                                       +0.067 ns (fast, ``hresetn`` into ``u_time_dest_reset_sync.meta``), power
+                                       45.50 mW, 36 exceptions all with reasons and paths
+scan capture                           PASS, 1,000 patterns, 8,643,000 bits and 1,500 strobes, 0 differ
+scan shift                             PASS, 8 chains of 419 to 1,474 flops, 344 gate enables held low
+four-state, RTL and netlist            PASS, 3 RTL runs and 3 judged netlist runs
+clock tree                             PASS, skew 0.318 ns, insertion 2.533 ns, reset spread 0.587 ns
+SRAM hold                              PASS, +0.376 ns slow, +0.095 ns fast
+gate closures, floorplan               PASS
+check tests                            PASS, the capture simulation's four bad inputs among them
+two-step proof                         EQUIVALENT, both steps
+=====================================  ==========================================================================
+
+The layouts of releases 1.0, 1.1 and 2.0 that this clone built are byte for byte those of the working build (DEF
+and netlist; the GDS of release 2.0 differs only in the date fields of its structures). With release 2.1's
+Makefile, ``make signoff-1.0`` and ``make signoff-2.0`` gave SIGNOFF PASS with record 16 of 16 and every own
+check. ``make signoff-1.2`` and ``make signoff-1.1`` were not run with it, for want of time (``tb/pending``).
