@@ -137,6 +137,10 @@ check tests                            PASS, the capture simulation's four bad i
 two-step proof                         EQUIVALENT, both steps
 =====================================  ==========================================================================
 
+``signoff run --release`` on the same build, after pulling 62cb8dd (records, documents and ``tb/pending``
+only), gave SIGNOFF PASS with 31 passed and record 16 of 16. Its own note says that the kit's extra DRC rules
+were left out at this size; ``make signoff`` ran them and passed.
+
 The layouts of releases 1.0, 1.1 and 2.0 that this clone built are byte for byte those of the working build (DEF
 and netlist; the GDS of release 2.0 differs only in the date fields of its structures). With release 2.1's
 Makefile, ``make signoff-1.0`` and ``make signoff-2.0`` gave SIGNOFF PASS with record 16 of 16 and every own

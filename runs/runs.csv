@@ -54,3 +54,5 @@ capture_reset_read_r21,503c200,make r21-capture: release 2.1's capture constrain
 signoff_1_0_r21,503c200,make signoff-1.0: release 1.0's configuration with release 2.1's Makefile (SIGNOFF PASS; record 16/16; own checks pass),0.386,0.000,0.089,,0,2055382,52297
 signoff_2_0_r21,51e4fd8,make signoff-2.0: release 2.0's configuration with release 2.1's Makefile (SIGNOFF PASS; record 16/16; own checks and check tests pass; two-step proof passes),0.810,0.000,0.084,,0,2025878,50422
 capture_simulation_r21,767ef5c,scan capture check on release 2.0's routed netlist: 1000 patterns; 8643000 bits and 1500 strobes equal to the RTL's; 344 of 344 gate enables both ways,,,,,,,
+release_signoff_v2.1,767ef5c,clean checkout: make signoff of release 2.1 with --record (SIGNOFF PASS; 30 passed; every own check; check tests; two-step proof),0.810,0.000,0.067,,0,2025878,50422
+release_run_v2.1,62cb8dd,clean checkout: signoff run --release of release 2.1 (SIGNOFF PASS; 31 passed; record 16/16; extra DRC rules left out by its own note),0.810,0.000,0.067,,0,2025878,50422
