@@ -12,12 +12,20 @@ set gate_min_bits 3
 set gate_except {u_burst_sequencer/count_overruns* u_burst_sequencer/burst_cycles* u_burst_sequencer/header_freq*
                  u_burst_sequencer/header_offsets* u_core_clock_control/* u_ahb_regs/* u_config_queue.storage*}
 
+# A release that keeps its own list (GATING_EXCEPT, a pattern a line) replaces this one.
+if {[info exists ::env(GATING_EXCEPT)] && $::env(GATING_EXCEPT) ne ""} {
+    set file [open $::env(GATING_EXCEPT)]
+    set gate_except [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#|$)}]
+    close $file
+    puts "clock gating: [llength $gate_except] patterns kept from $::env(GATING_EXCEPT)"
+}
+
 # The raw resets name the registers' resets, and a gate whose enable is unknown in reset is shut by that reset.
 set_reset_inputs {rst_core_n rst_fe_n hresetn rst_ncr_n}
 
 proc gating_setup {} {
     # Placeholders of the view stay as placed, for the netlist step that restores the RTL's cells
-    set placeholders [get_cells {u_soft_reset_view u_*_raw_view *clock_mux.u_mux *reset_sync.u_bypass}]
+    set placeholders [get_cells {u_soft_reset_view u_*_raw_view u_*_pair_view *clock_mux.u_mux *reset_sync.u_bypass}]
     puts "clock gating: [llength $placeholders] placeholders held"
     set_dont_touch $placeholders
 
