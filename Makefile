@@ -64,7 +64,8 @@ endef
         floorplan-check-test picture clean-flow resets clocks repair groute route eco fill final gds views \
         routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
         eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture r20-routed-picture \
-        reset-paths r21-capture r21-views signoff-2.0 capture-constraints
+        reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
+        r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -72,15 +73,19 @@ EQUIVALENCE_HINTS :=
 EARLY_CONFIG := signoff/$(DESIGN).toml
 ifeq ($(SYNTH_VARIANT),gated)
 SYNTH_INPUTS += $(GATED_SYNTH_SCRIPT) scripts/gating_view.py scripts/gated_netlist.py $(wildcard flow/gating/*.sv)
+# Registers that keep their multiplexers, when a release lists them apart from the synthesis script
+export GATING_EXCEPT ?=
+SYNTH_INPUTS += $(GATING_EXCEPT)
 EARLY_CONFIG := signoff/$(DESIGN)_gated.toml
 endif
 $(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) $(RTL_FILES) $(RTL_INCLUDES) $(UNITS) $(RTL_PARAMETERS))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) $(RTL_FILES) $(RTL_INCLUDES) $(UNITS) $(RTL_PARAMETERS)$(GATING_VIEW_ARGS))
 ifeq ($(SYNTH_VARIANT),gated)
 # Release 2.0: synthesis of the gating view, whose placeholders the netlist step turns back into the RTL's cells
 GATING_VIEW := $(BUILD)/view
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
-	python3 scripts/gating_view.py --design $(DESIGN_JSON) --views flow/gating --sdc $(FUNC_SDC) --out $(GATING_VIEW)
+	python3 scripts/gating_view.py --design $(DESIGN_JSON) --views flow/gating --sdc $(FUNC_SDC) --out $(GATING_VIEW) \
+	  $(GATING_VIEW_ARGS)
 	$(call gated_synth_run,$(BUILD)/synth/view,$(UNITS),$$(cat $(GATING_VIEW)/files.txt),$(GATING_VIEW)/func_synthesis.sdc)
 	python3 scripts/gated_netlist.py --netlist $(BUILD)/synth/view/$(DESIGN).v --out $@.part \
 	  --report $(BUILD)/synth/restored.tsv
@@ -206,9 +211,24 @@ $(BUILD)/stitch/reports/check_setup_%.rpt: $(BUILD)/stitch/stitch.odb flow/check
   $(wildcard constraints/capture*.sdc)
 	$(call pnr_run,flow/check_constraints.tcl,$(BUILD)/stitch,check_$*,MODE=$* MODE_SDC=$(call mode_sdc,$*))
 
-# Release 2.1's capture constraints on the stitched design, where every line must match
-capture-constraints: $(BUILD)/stitch/reports/check_setup_capture_resets.rpt
-	@! grep -E "$(PNR_UNMATCHED)" $(BUILD)/stitch/check_capture_resets.log || { echo "capture constraints that match nothing"; exit 1; }
+# Release 2.1's capture constraints on the stitched design, where every line must match. The test gives a copy with
+# one line that names no pin, and expects the check to fail on it.
+CAPTURE_CONSTRAINTS_SDC ?= constraints/capture_resets.sdc
+CAPTURE_CONSTRAINTS_DIR ?= $(BUILD)/stitch_capture
+capture-constraints: $(BUILD)/stitch/stitch.odb
+	$(call pnr_run,flow/check_constraints.tcl,$(CAPTURE_CONSTRAINTS_DIR),check_capture_resets,MODE=capture_resets \
+	  MODE_SDC=$(CAPTURE_CONSTRAINTS_SDC))
+	@! grep -E "$(PNR_UNMATCHED)" $(CAPTURE_CONSTRAINTS_DIR)/check_capture_resets.log || \
+	  { echo "capture constraints that match nothing"; exit 1; }
+capture-constraints-test: $(BUILD)/stitch/stitch.odb
+	mkdir -p $(BUILD)/stitch_capture_test
+	{ cat constraints/capture_resets.sdc; echo "set_false_path -to [get_pins u_no_such_register/D]"; } \
+	  > $(BUILD)/stitch_capture_test/doctored.sdc
+	if $(MAKE) --no-print-directory capture-constraints CAPTURE_CONSTRAINTS_SDC=$(BUILD)/stitch_capture_test/doctored.sdc \
+	    CAPTURE_CONSTRAINTS_DIR=$(BUILD)/stitch_capture_test > $(BUILD)/stitch_capture_test/make.log 2>&1; then \
+	  echo "capture constraints check passed a line that matches nothing"; exit 1; fi
+	grep -q "capture constraints that match nothing" $(BUILD)/stitch_capture_test/make.log
+	grep -h -m1 -E "$(PNR_UNMATCHED)" $(BUILD)/stitch_capture_test/check_capture_resets.log
 
 ci-flow: $(foreach m,$(MODES),$(BUILD)/stitch/reports/check_setup_$(m).rpt)
 	@! grep -E "$(PNR_UNMATCHED)" $(BUILD)/*/stage.log $(BUILD)/stitch/check_*.log || { echo "constraints that match nothing"; exit 1; }
@@ -414,33 +434,103 @@ R21_CAPTURE := CAPTURE=$(R21)/capture CAPTURE_FINAL=$(R20_FLOW)/final CAPTURE_SD
 r21-capture: $(R12_DESIGN)
 	$(R20_MAKE) $(R21_CAPTURE) capture-timing reset-paths $(R21)/capture/$(DESIGN)_capture.sdc
 
+# Release 2.2: release 1.2's sources with the search engine's datapath gate (eco/release_2_2/), in a copy of their
+# own, implemented anew as release 2.0 was, with more enable groups gated
+R22 := build/r22
+R22_SRC := $(R22)/src
+R22_DESIGN := $(R22)/design.json
+R22_PATCHES := $(sort $(wildcard eco/release_2_2/*.patch))
+$(R22)/src.sha: $(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES) $(ECO_BASE) scripts/eco_design.py FORCE
+	$(call stamp,$(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES) $(ECO_BASE) scripts/eco_design.py,$(R22_SRC))
+$(R22_DESIGN): $(R22)/src.sha
+	rm -rf $(R22_SRC) && mkdir -p $(R22_SRC)
+	cp -r rtl tb model design.json $(R22_SRC)/
+	for patch in $(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES); do patch -s -p1 -d $(R22_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(R22_SRC)/design.json --prefix $(R22_SRC) --out $@
+r22-source: $(R22_DESIGN)
+
+R22_FLOW ?= $(R22)/flow
+R22_GATING_VIEW_ARGS := --crossing-resets
+R22_FLOW_SCRIPTS = flow/settings.tcl flow/open.tcl $(wildcard flow/gated/*.tcl) $(wildcard $(R22_FLOW_DIR)/*.tcl)
+R22_FLOW_DIR ?= flow/power
+R22_GATING_EXCEPT ?= flow/power/gate_except.txt
+R22_MAKE = $(MAKE) --no-print-directory BUILD=$(R22_FLOW) DESIGN_JSON=$(R22_DESIGN) SYNTH_VARIANT=gated FLOW_DIR=$(R22_FLOW_DIR) \
+  FLOW_SCRIPTS="$(R22_FLOW_SCRIPTS)" PINS_TABLE=flow/gated/release_1_2_pins.tsv GATING_EXCEPT=$(R22_GATING_EXCEPT) \
+  GATING_VIEW_ARGS="$(R22_GATING_VIEW_ARGS)" EARLY_CONFIG=signoff/$(DESIGN)_power.toml
+r22-%: $(R22_DESIGN)
+	$(R22_MAKE) $*
+
+# Capture timing, each reset's paths and the capture SDC view of release 2.2's final database
+R22_CAPTURE := CAPTURE=$(R22)/capture CAPTURE_FINAL=$(R22_FLOW)/final CAPTURE_SDC=constraints/capture_resets.sdc
+r22-capture: $(R22_DESIGN)
+	$(R22_MAKE) $(R22_CAPTURE) capture-timing reset-paths $(R22)/capture/$(DESIGN)_capture.sdc
+
+# Picture of release 2.2's routed layout
+r22-routed-picture: doc/routed_r22.png
+doc/routed_r22.png: $(R22_FLOW)/final/final.odb flow/routed_picture.tcl
+	PICTURE_DEF=$(R22_FLOW)/final/$(DESIGN).def PICTURE_PNG=$(R22_FLOW)/final/routed.png \
+	  $(call gui_run,flow/routed_picture.tcl,$(R22_FLOW)/final/picture.log)
+	convert $(R22_FLOW)/final/routed.png -colors 32 -strip $@
+
+# The search engine's accumulator and rotation power and its datapath gate's open cycles per search, from sign-off's
+# power and activity on the workload, with the power by kind and by unit against release 2.0's run where it exists.
+# A search opens the gate for its 16,384 reads, the pipeline's 92 cycles and at most one closing cycle per run of
+# reads in the writer-paced first pass (design plan, Clock gating).
+POWER_BOUNDS := --max-datapath-mw 4.6 --max-open-cycles 16988
+power-report:
+	python3 scripts/power_report.py --signoff-out $(SIGNOFF_OUT) $(POWER_BOUNDS) \
+	  $(if $(wildcard $(SIGNOFF_OUT_2_0)/power/instances.tsv),--compare $(SIGNOFF_OUT_2_0)) --out $(R22)/power_report.rst
+# The power report must fail on bad copies of release 2.0's sign-off run (make signoff-2.0) and of a made-up release
+# 2.2 run.
+power-report-test:
+	POWER_RELEASE_2_0=$(SIGNOFF_OUT_2_0) POWER_TEST_OUT=build/checks_r22/power_tests bash tests/power/run.sh
+
 # Sign-off: every result rebuilt to GDS, then the whole run with the project's own checks. make signoff judges
-# release 2.1 (release 2.0's layout, capture timed with every reset switched by the tester, and the capture
-# simulation), make signoff-2.0 release 2.0 (clock gating, with release 1.2's layout as its frozen start), make
-# signoff-1.2 release 1.2 (capture timed on release 1.1's layout), make signoff-1.1 release 1.1 (the ECO) and make
-# signoff-1.0 release 1.0. --record renews runs/signoff.csv, and --release applies the release bars.
+# release 2.2 (the search engine's datapath gate and more enable groups gated, implemented anew on release 1.2's
+# outline and pins, with release 2.1's three modes, the power report and release 2.0's layout for the check tests),
+# make signoff-2.1 release 2.1 (release 2.0's layout, capture timed with every reset switched by the tester, and the
+# capture simulation), make signoff-2.0 release 2.0 (clock gating, with release 1.2's layout as its frozen start),
+# make signoff-1.2 release 1.2 (capture timed on release 1.1's layout), make signoff-1.1 release 1.1 (the ECO) and
+# make signoff-1.0 release 1.0. --record renews runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT_1_0 ?= build/signoff/$(DESIGN)
 SIGNOFF_OUT_1_1 ?= build/signoff/$(DESIGN)_eco
 SIGNOFF_OUT_1_2 ?= build/signoff/$(DESIGN)_capture
 SIGNOFF_OUT_2_0 ?= build/signoff/$(DESIGN)_gated
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)_scan_resets
+SIGNOFF_OUT_2_1 ?= build/signoff/$(DESIGN)_scan_resets
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_power
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R20_CHECKS := CHECK_FLOW=$(R20_FLOW) CHECK_OUT=build/checks_r20 CHECK_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v \
   CHECK_DESIGN_JSON=$(R12_DESIGN) CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv
 R21_CHECKS := $(subst build/checks_r20,build/checks_r21,$(R20_CHECKS))
+R22_CHECKS := CHECK_FLOW=$(R22_FLOW) CHECK_OUT=build/checks_r22 CHECK_STITCHED=$(R22_FLOW)/stitch/$(DESIGN).v \
+  CHECK_DESIGN_JSON=$(R22_DESIGN) CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv \
+  CHECK_BEHIND_GATES=u_search_engine.u_datapath_gate.u_cell
 # The scan shift check must fail on release 2.0's netlist with one inferred gate's test pin tied low, and the scan
 # capture check on its bad copies of release 2.1's netlist.
 R20_FAULT := CHECK_GATED_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v
 R21_FAULT := $(R20_FAULT) CHECK_CAPTURE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CHECK_CAPTURE_DESIGN=$(R12_DESIGN) \
   CHECK_TEST_OUT=build/checks_r21/tests
+R22_FAULT := CHECK_GATED_NETLIST=$(R22_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R22_FLOW)/stitch/$(DESIGN).v \
+  CHECK_CAPTURE_NETLIST=$(R22_FLOW)/final/$(DESIGN).v CHECK_CAPTURE_DESIGN=$(R22_DESIGN) \
+  CHECK_R20_FINAL=$(R20_FLOW)/final CHECK_TEST_OUT=build/checks_r22/tests
 r21-views: r20-views r21-capture
-signoff: r21-views r12-source eco-final
+r22-all-views: r22-views r22-capture
+signoff: r22-all-views r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
-	signoff run signoff/$(DESIGN)_scan_resets.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks check-scan-capture $(R21_CHECKS) \
+	signoff run signoff/$(DESIGN)_power.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R22_CHECKS) \
 	    CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory power-report || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R22_FAULT) || status=1; \
+	  $(R22_MAKE) equivalence EQUIVALENCE_NETLIST=$(R22_FLOW)/final/$(DESIGN).v || status=1; exit $$status
+
+signoff-2.1: r21-views r12-source eco-final
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_scan_resets.toml --out $(SIGNOFF_OUT_2_1) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R21_CHECKS) \
+	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_2_1)/bench/run.test=stop_restart.log || status=1; \
 	  $(MAKE) --no-print-directory checks-test $(R21_FAULT) || status=1; \
 	  $(R20_MAKE) equivalence EQUIVALENCE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v || status=1; exit $$status
 
@@ -476,13 +566,15 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 UNIT_TESTS := $(sort $(wildcard tests/unit/run_*.sh))
 
-.PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-flow-r20 ci
+.PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-flow-r20 ci \
+        ci-signoff-r22 ci-flow-r22
 
 model-test:
 	python3 -m pytest -q model/test_model.py
 
 # Every unit test runs and prints its own summary, and any failure fails the target.
-unit-test:
+# The gated search engine's test runs on release 2.2's patched copy.
+unit-test: r22-source
 	@mkdir -p build/unit
 	@failed=""; for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$test .sh); echo "== $$name"; \
@@ -511,6 +603,14 @@ ci-signoff-r20: r12-source
 ci-flow-r20: r12-source
 	$(R20_MAKE) ci-flow equivalence early capture-constraints
 
+# Release 2.2's configuration, and its flow through the stitched placement with the constraint checks (the capture
+# constraints and their failing copy among them), the proof of that netlist and sign-off's early checks. Release
+# 2.0's flow left CI with it, since release 2.2 runs the same steps on the netlist that replaces it.
+ci-signoff-r22: r22-source
+	signoff run signoff/$(DESIGN)_power.toml --only lock,design,bench --out build/signoff/ci_r22
+ci-flow-r22: r22-source
+	$(R22_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
+
 # The test command of the README
-ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-flow equivalence early \
-  floorplan-check-test ci-flow-r20
+ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-signoff-r22 ci-flow \
+  equivalence early floorplan-check-test ci-flow-r22

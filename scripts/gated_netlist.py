@@ -8,8 +8,14 @@ import sys
 
 INSTANCE = re.compile(r"^  (\S+)\s+(?:#\((?:[^()]|\([^()]*\))*\)\s+)?(\\\S+ |\S+)\s*\((.*?)\);\n", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
-RTL_GATES = ("u_clock_gate.u_cell", "u_dump_gate.u_cell")
+RTL_GATES = ("u_clock_gate.u_cell", "u_dump_gate.u_cell", "u_datapath_gate.u_cell")
 OUTPUTS = ("X", "Y", "Q", "GCLK", "L_LO", "L_HI")
+# Crossing reset placeholders of scripts/gating_view.py and the second input of the RTL's AND, a raw reset
+# placeholder's output or a port. The configuration queue's read side takes hresetn alone.
+PAIR_RESETS = {"u_plan_pair_view": "u_ncr_raw_view", "u_start_pair_view": "u_fe_raw_view",
+               "u_descriptor_pair_view": "u_core_raw_view", "u_status_pair_view": "hresetn",
+               "u_time_pair_view": "hresetn", "u_config_pair_view": "hresetn",
+               "u_status_dest_pair_view": "u_core_raw_view", "u_time_dest_pair_view": "u_ncr_raw_view"}
 RESET_PINS = ("RESET_B", "ARST")
 
 
@@ -97,6 +103,17 @@ def main():
                 fail(f"no single reset on the last stage of {name}")
             changes[name] = ("sg13g2_mux2_1", {"A0": pins["A"], "A1": raw[0], "S": args.test_mode, "X": pins["X"]})
             counts["reset bypasses"] += 1
+        elif name in PAIR_RESETS:
+            other = PAIR_RESETS[name]
+            if other in by_name:
+                other = by_name[other]["pins"].get("X")
+            if not other or other not in drivers and other not in loads:
+                fail(f"no net for the second reset of {name}")
+            if other == "hresetn" and name == "u_config_pair_view":
+                changes[name] = ("sg13g2_buf_1", {"A": other, "X": pins["X"]})
+            else:
+                changes[name] = ("sg13g2_and2_1", {"A": pins["A"], "B": other, "X": pins["X"]})
+            counts["crossing resets"] += 1
         elif re.fullmatch(r"u_\w+_raw_view", name):
             sole_load(cell, "A")
             changes[name] = ("sg13g2_and2_1", {"A": pins["A"], "B": released, "X": pins["X"]})
@@ -106,6 +123,8 @@ def main():
                 fail(f"inferred gate {name} already has its test pin on {args.scan_enable}")
             changes[name] = (cell["master"], dict(pins, SCE=args.scan_enable))
             counts["inferred gates"] += 1
+    if counts["crossing resets"] not in (0, len(PAIR_RESETS)):
+        fail(f"{counts['crossing resets']} of {len(PAIR_RESETS)} crossing reset placeholders")
     if counts["clock multiplexers"] != 4 or counts["raw resets"] != 3 or counts["reset bypasses"] != 15:
         fail(f"unexpected placeholders: {dict(counts)}")
     if not counts["inferred gates"] and not args.stage:

@@ -15,6 +15,45 @@ RAW_RESETS = {"core_raw_n": "rst_core_n", "fe_raw_n": "rst_fe_n", "ncr_raw_n": "
 VIEW_MODULES = {"clock_mux.sv": "clock_mux_view.sv", "reset_sync.sv": "reset_sync_view.sv"}
 
 
+# A crossing's reset is the AND of two domains' raw resets, which synthesis takes for neither, so it gates no register
+# behind it. With --crossing-resets each AND becomes a placeholder buffer from the raw reset of the side whose
+# registers carry the enables (the queues' write sides and the handshakes' sources), and the configuration queue's
+# read side takes clk_core's raw reset in place of hresetn. gated_netlist.py puts the RTL's AND gates and wire back.
+CROSSING_RESETS = {
+    "  assign plan_raw_n = hresetn & ncr_raw_n;\n": ("plan", "hresetn", "plan_raw_n"),
+    "  assign start_raw_n = ncr_raw_n & fe_raw_n;\n": ("start", "ncr_raw_n", "start_raw_n"),
+    "  assign descriptor_raw_n = fe_raw_n & core_raw_n;\n": ("descriptor", "fe_raw_n", "descriptor_raw_n"),
+    "  assign status_raw_n = core_raw_n & hresetn;\n": ("status", "core_raw_n", "status_raw_n"),
+    "  assign time_raw_n = ncr_raw_n & hresetn;\n": ("time", "ncr_raw_n", "time_raw_n"),
+}
+# The handshakes' hclk halves take their reset synchronizer's input from a placeholder of their own, from hresetn.
+DEST_RESETS = {"status": "status_raw_n", "time": "time_raw_n"}
+CONFIG_RESET = ("  reset_sync u_config_read_reset_sync (\n    .clk       (clk_core_free),\n"
+                "    .rst_n_in  (hresetn),\n")
+
+
+def crossing_resets(text):
+    for line, (name, source, net) in CROSSING_RESETS.items():
+        if text.count(line) != 1:
+            sys.exit(f"gating view: the top does not assign {net} as expected")
+        text = text.replace(line, f"  sg13g2_buf_1 u_{name}_pair_view (.A({source}), .X({net}));\n")
+    for name, net in DEST_RESETS.items():
+        line = f"  reset_sync u_{name}_dest_reset_sync (\n    .clk       (hclk_root),\n    .rst_n_in  ({net}),\n"
+        if text.count(line) != 1:
+            sys.exit(f"gating view: the top does not reset u_{name}_dest_reset_sync from {net} as expected")
+        text = text.replace(line, f"  logic {name}_dest_raw_n;\n"
+                            f"  sg13g2_buf_1 u_{name}_dest_pair_view (.A(hresetn), .X({name}_dest_raw_n));\n"
+                            + line.replace(f"({net})", f"({name}_dest_raw_n)"))
+    if text.count(CONFIG_RESET) != 1:
+        sys.exit("gating view: the top does not reset u_config_read_reset_sync from hresetn as expected")
+    text = text.replace(CONFIG_RESET, CONFIG_RESET.replace("(hresetn)", "(config_raw_n)"))
+    anchor = "  logic cfg_rst_n;\n"
+    if text.count(anchor) != 1:
+        sys.exit("gating view: the top does not declare cfg_rst_n as expected")
+    return text.replace(anchor, anchor + "  logic config_raw_n;\n"
+                        "  sg13g2_buf_1 u_config_pair_view (.A(core_raw_n), .X(config_raw_n));\n")
+
+
 def top_view(text):
     for net, port in RAW_RESETS.items():
         line = f"  assign {net} = {port} & ~soft_reset_applied;\n"
@@ -55,6 +94,7 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the committed module views")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--crossing-resets", action="store_true", help="crossing resets as placeholders")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -68,7 +108,8 @@ def main():
         if name in VIEW_MODULES:
             shutil.copyfile(os.path.join(args.views, VIEW_MODULES[name]), target)
         elif name == design["top"] + ".sv":
-            open(target, "w").write(top_view(open(path).read()))
+            top = top_view(open(path).read())
+            open(target, "w").write(crossing_resets(top) if args.crossing_resets else top)
         else:
             shutil.copyfile(path, target)
         files.append(target)
