@@ -33,11 +33,14 @@ INPUT_BITS = 71
 SRAM_BITS = 32
 
 DONE = re.compile(r"^SCAN CAPTURE DONE patterns (\d+) strobes (\d+) missed (\d+) rule errors (\d+)$", re.M)
-RULE_ERROR = re.compile(r"STROBE IN RESET CYCLE[^\n]*")
+RULE_ERROR = re.compile(r"(?:STROBE IN RESET CYCLE|RESET LOW AT SHIFT EDGE)[^\n]*")
 REGISTER = re.compile(r"^R (\S+) (\d+) (\d+)((?: -?\d+:-?\d+)*)$")
 
 # Every fourth pattern switches one reset in its capture cycle, the four in turn.
 RESET_EVERY = 4
+
+# Asynchronous pins of the kit's cells, both active low, and the value that each leaves at Q
+ASYNC_PINS = {"RESET_B": 0, "SET_B": 1}
 
 
 # Chains
@@ -202,8 +205,9 @@ def expand(path, bits, dimensions):
 # Generated bench modules
 
 def write_access(path, rtl, flops=(), mapped=None, unmatched=(), partners=None, macros=(), read_nets=(), gates=(),
-                 registers=()):
-    """The bench's access module: register deposit and read-back on the RTL, SRAM read data, gate enables."""
+                 registers=(), reset_pins=()):
+    """The bench's access module: register deposit and read-back on the RTL, SRAM read data, gate enables and the
+    netlist's asynchronous pins."""
     scope = "scan_capture_tb.dut."
 
     def instance(name):
@@ -275,6 +279,14 @@ def write_access(path, rtl, flops=(), mapped=None, unmatched=(), partners=None, 
         lines += ["    $fwrite(file, \"G %0d %b\\n\", pattern, enables);"]
     lines += ["  endtask", ""]
 
+    # Asynchronous pins of the netlist
+    lines += ["  task automatic write_reset_pins(input int file, input string label);"]
+    if reset_pins:
+        lines += [f"    logic [{len(reset_pins) - 1}:0] values;"]
+        lines += [f"    values[{index}] = {instance(name)}.{pin};" for index, (name, pin) in enumerate(reset_pins)]
+        lines += ["    $fwrite(file, \"P %s %b\\n\", label, values);"]
+    lines += ["  endtask", ""]
+
     # Dimensions of the RTL's registers
     lines += ["  task automatic describe(input string path);", "    int file;", "    file = $fopen(path, \"w\");"]
     for register in registers:
@@ -302,24 +314,51 @@ def make_patterns(count, seed, flops, macros, unmatched):
             "inputs": generator.getrandbits(INPUT_BITS),
             "srams": generator.getrandbits(SRAM_BITS * max(len(macros), 1)),
             "resets": resets,
+            "pulse": 0,
             "unmatched": [generator.getrandbits(1) for _ in unmatched],
         })
     return patterns
 
 
-def write_patterns(folder, patterns, chains, flops, shift_cycles):
+def probe_patterns(flops, unmatched):
+    """All zeros and all ones loaded, each with one reset pulsed alone and no capture edge."""
+    return [{"state": [value] * len(flops), "inputs": 0, "srams": 0, "resets": 1 << bit, "pulse": 1,
+             "unmatched": [value] * len(unmatched)} for bit in range(len(RESETS)) for value in (0, 1)]
+
+
+def pulse_patterns(seed, flops, macros, unmatched, domains):
+    """One pattern a reset, which loads the complement of the reset state into every flop of its domain and pulses
+    that reset alone. The other flops take random values."""
+    generator = random.Random(f"{seed} reset pulses")
+    patterns = []
+    for bit, domain in enumerate(domains):
+        state = [generator.getrandbits(1) for _ in flops]
+        for number, value in domain.items():
+            state[number] = 1 - value
+        patterns.append({
+            "state": state,
+            "inputs": generator.getrandbits(INPUT_BITS),
+            "srams": generator.getrandbits(SRAM_BITS * max(len(macros), 1)),
+            "resets": 1 << bit,
+            "pulse": 1,
+            "unmatched": [generator.getrandbits(1) for _ in unmatched],
+        })
+    return patterns
+
+
+def write_patterns(folder, patterns, chains, flops, shift_cycles, tag=""):
     index = {name: number for number, name in enumerate(flops)}
-    with open(os.path.join(folder, "inputs.txt"), "w") as output:
+    with open(os.path.join(folder, f"inputs{tag}.txt"), "w") as output:
         for pattern in patterns:
-            output.write(f"{pattern['resets']:04b} {pattern['inputs']:x} {pattern['srams']:x}\n")
-    with open(os.path.join(folder, "state.txt"), "w") as output:
+            output.write(f"{pattern['resets']:04b} {pattern['pulse']} {pattern['inputs']:x} {pattern['srams']:x}\n")
+    with open(os.path.join(folder, f"state{tag}.txt"), "w") as output:
         for pattern in patterns:
             bits = pattern["state"] + pattern["unmatched"]
             output.write("".join(str(bit) for bit in reversed(bits)) + "\n")
 
     # Bit c of a chain's line is shifted in at load cycle c, so flop k from scan_in takes the bit of cycle
     # shift_cycles - 1 - k. Shorter chains take padding first.
-    with open(os.path.join(folder, "shift.txt"), "w") as output:
+    with open(os.path.join(folder, f"shift{tag}.txt"), "w") as output:
         for pattern in patterns:
             for number in sorted(chains):
                 names, inversions, _ = chains[number]
@@ -356,6 +395,54 @@ def read_record(path, flops):
         else:
             raise kit.CannotRun(f"{path}: unknown fate '{fate} {detail}' of {source}")
     return fates, inverted
+
+
+def rtl_domains(results, flops):
+    """The reset state at Q of each flop that a reset clears or sets in the RTL, by reset, from the probe patterns,
+    and the flops that neither keep their load nor take one state."""
+    domains = [{} for _ in RESETS]
+    irregular = []
+    for bit, name in enumerate(RESETS):
+        zeros = results["S"][2 * bit][::-1]
+        ones = results["S"][2 * bit + 1][::-1]
+        for number, flop in enumerate(flops):
+            pair = zeros[number] + ones[number]
+            if pair in ("00", "11"):
+                domains[bit][number] = int(pair[0])
+            elif pair not in ("01", "zz"):
+                irregular.append((name, flop, pair))
+    return domains, irregular
+
+
+def read_reset_pins(path, pins):
+    """Pins that each reset pulls low alone, pins low with every reset high, and pins of unknown value."""
+    values = {}
+    ended = False
+    for line in open(path):
+        words = line.split()
+        if words == ["END"]:
+            ended = True
+        elif len(words) == 3 and words[0] == "P" and len(words[2]) == len(pins):
+            values[words[1]] = words[2][::-1]
+        else:
+            raise kit.CannotRun(f"{path}: unparsed line '{line.strip()[:80]}'")
+    labels = ["none"] + [str(bit) for bit in range(len(RESETS))]
+    if not ended or sorted(values) != sorted(labels):
+        raise kit.CannotRun(f"{path}: pin values for {sorted(values)}, expected {labels}")
+    driven = [set() for _ in RESETS]
+    held = []
+    unknown = []
+    for number in range(len(pins)):
+        if values["none"][number] != "1":
+            (held if values["none"][number] == "0" else unknown).append(number)
+            continue
+        for bit in range(len(RESETS)):
+            value = values[str(bit)][number]
+            if value == "0":
+                driven[bit].add(number)
+            elif value != "1":
+                unknown.append(number)
+    return driven, held, sorted(set(unknown))
 
 
 def read_results(path, kinds):
@@ -534,14 +621,6 @@ def main():
         rtl_only = sorted(name for name, target in rtl_bits.items() if target == name and name not in taken
                           and not (f"{name}[0]" in rtl_bits and rtl_bits[f"{name}[0]"] in taken))
 
-        # Patterns
-        patterns = make_patterns(args.patterns, args.seed, flops, macros, rtl_only)
-        write_patterns(out, patterns, chains, flops, shift_cycles)
-        common = [f"+patterns={args.patterns}", f"+shift_cycles={shift_cycles}",
-                  f"+inputs={os.path.join(out, 'inputs.txt')}"]
-        if args.strobe_in_reset_cycles:
-            common.append("+strobe_in_reset_cycles")
-
         # Reference on the RTL
         access = os.path.join(out, "rtl_access.sv")
         partners = {}
@@ -554,6 +633,59 @@ def main():
                 raise kit.CannotRun(f"{args.registers} records {len(inverted)} inverted flops, the names give "
                                     f"{len(guessed)}")
         write_access(access, rtl=True, flops=flops, mapped=mapped, unmatched=rtl_only, partners=partners, macros=macros)
+        rtl_access = access
+
+        # Each reset's domain in the RTL: flops that take one state after the reset's pulse from all zeros and from
+        # all ones
+        probe = probe_patterns(flops, rtl_only)
+        write_patterns(out, probe, chains, flops, shift_cycles, tag="_reset_probe")
+        probe_results = os.path.join(out, "rtl_results_reset_probe.txt")
+        _, rule, _ = simulate(
+            args, "rtl_reset_probe", rtl_sources + [rtl_access],
+            [f"+patterns={len(probe)}", f"+shift_cycles={shift_cycles}", "+rtl",
+             f"+inputs={os.path.join(out, 'inputs_reset_probe.txt')}",
+             f"+state={os.path.join(out, 'state_reset_probe.txt')}", f"+results={probe_results}"], args.timeout)
+        results, done = read_results(probe_results, ("O", "S"))
+        if rule or done[0] != len(probe) or sorted(results["S"]) != list(range(len(probe))):
+            raise kit.CannotRun(f"the RTL reset probe reports {len(results['S'])} of {len(probe)} states")
+        domains, irregular = rtl_domains(results, flops)
+
+        # Each reset's asynchronous pins in the netlist, in test mode
+        reset_pins = sorted((name, pin) for name, pins in simulated.pins.items() for pin in ASYNC_PINS if pin in pins)
+        with_pins = {name for name, _ in reset_pins}
+        pin_cells = {simulated.cells[name] for name in with_pins}
+        unparsed = sorted(name for name in flops if simulated.cells[name] in pin_cells and name not in with_pins)
+        if unparsed:
+            raise kit.CannotRun(f"{len(unparsed)} flops on the chains without a parsed asynchronous pin, first "
+                                f"{unparsed[0]}")
+        access = os.path.join(out, "netlist_access.sv")
+        write_access(access, rtl=False, macros=macros, read_nets=read_nets, gates=gates, reset_pins=reset_pins)
+        netlist_sources = kit.simulation_models() + [netlist_path, bench, access]
+        pin_values = os.path.join(out, "reset_pins.txt")
+        status = kit.run([args.simulator, os.path.join(out, "reset_pins.log"), "scan_capture_tb"] + netlist_sources
+                         + [f"+reset_pins={pin_values}", "+patterns=1", f"+shift_cycles={shift_cycles}"],
+                         os.path.join(out, "reset_pins.out"), args.timeout)
+        if status != 0 or not os.path.exists(pin_values):
+            raise kit.CannotRun(f"the reset pin run ended with exit {status} (reset_pins.log)")
+        driven, held, unknown_pins = read_reset_pins(pin_values, reset_pins)
+
+        # Patterns: the random ones, then one pulse of each reset after a load against its RTL and netlist domains
+        index = {name: number for number, name in enumerate(flops)}
+        loads = [dict(domain) for domain in domains]
+        for bit in range(len(RESETS)):
+            for number in driven[bit]:
+                name, pin = reset_pins[number]
+                if name in index:
+                    loads[bit].setdefault(index[name], ASYNC_PINS[pin])
+        patterns = make_patterns(args.patterns, args.seed, flops, macros, rtl_only)
+        patterns += pulse_patterns(args.seed, flops, macros, rtl_only, loads)
+        count = len(patterns)
+        write_patterns(out, patterns, chains, flops, shift_cycles)
+        common = [f"+patterns={count}", f"+shift_cycles={shift_cycles}",
+                  f"+inputs={os.path.join(out, 'inputs.txt')}"]
+        if args.strobe_in_reset_cycles:
+            common.append("+strobe_in_reset_cycles")
+
         variants = [2, 0, 1, 3] if len(partners) < len(rtl_only) else [2]
         references = []
         rtl_rule = []
@@ -561,29 +693,27 @@ def main():
         for variant in variants:
             rtl_results = os.path.join(out, f"rtl_results_{variant}.txt")
             _, rule, seconds = simulate(
-                args, f"rtl_{variant}", rtl_sources + [access],
+                args, f"rtl_{variant}", rtl_sources + [rtl_access],
                 common + ["+rtl", f"+variant={variant}", f"+state={os.path.join(out, 'state.txt')}",
                           f"+results={rtl_results}"], args.timeout)
             rtl_rule += rule
             rtl_seconds += seconds
             results, done = read_results(rtl_results, ("O", "S"))
-            if done[0] != args.patterns:
-                raise kit.CannotRun(f"RTL run {variant} reports {done[0]} of {args.patterns} patterns")
+            if done[0] != count:
+                raise kit.CannotRun(f"RTL run {variant} reports {done[0]} of {count} patterns")
             references.append(results)
         reference = references[0]
 
         # The netlist
-        access = os.path.join(out, "netlist_access.sv")
-        write_access(access, rtl=False, macros=macros, read_nets=read_nets, gates=gates)
         netlist_results = os.path.join(out, "netlist_results.txt")
         netlist_log, netlist_rule, netlist_seconds = simulate(
-            args, "netlist", kit.simulation_models() + [netlist_path, bench, access],
+            args, "netlist", netlist_sources,
             common + [f"+shift={os.path.join(out, 'shift.txt')}", f"+results={netlist_results}"], args.timeout)
 
         observed, netlist_done = read_results(netlist_results, ("O", "U", "G"))
-        if netlist_done[0] != args.patterns:
-            raise kit.CannotRun(f"the netlist run reports {netlist_done[0]} of {args.patterns} patterns")
-        for number in range(args.patterns):
+        if netlist_done[0] != count:
+            raise kit.CannotRun(f"the netlist run reports {netlist_done[0]} of {count} patterns")
+        for number in range(count):
             if any(number not in run["S"] for run in references) or number not in observed["G"]:
                 raise kit.CannotRun(f"pattern {number} has no captured RTL state or gate enables")
             for kind in (0, 1):
@@ -601,6 +731,7 @@ def main():
     unknown = 0
     not_strobed = 0
     open_bits = {}
+    unloaded = {}
     chain_values = {number: [0, 0] for number in chains}
     for number, pattern in enumerate(patterns):
         state = reference["S"][number][::-1]
@@ -614,7 +745,11 @@ def main():
                 position = length - 1 - cycle
                 flop = names[position]
                 seen = stream[cycle]
-                if seen == "z" and cycle == 0 and pattern["resets"]:
+                if seen in "01":
+                    seen = str(int(seen) ^ parity ^ inversions[position])
+                if pattern["pulse"]:
+                    unloaded[(number, flop)] = seen
+                elif seen == "z" and cycle == 0 and pattern["resets"]:
                     not_strobed += 1
                     continue
                 if flop not in mapped:
@@ -625,12 +760,14 @@ def main():
                     continue
                 compared += 1
                 if seen in "01" and expected in "01":
-                    seen = str(int(seen) ^ parity ^ inversions[position])
                     if seen == expected:
                         continue
                 else:
                     unknown += 1
                 differ.append((number, flop, seen, expected))
+    differing_flops = {}
+    for _, flop, _, _ in differ:
+        differing_flops[flop] = differing_flops.get(flop, 0) + 1
 
     # Outputs at the strobes, and scan_out in the capture cycle against the loaded state
     names = [f"{name}[{bit}]" if width > 1 else name for name, width in OUTPUTS for bit in range(width - 1, -1, -1)]
@@ -663,13 +800,50 @@ def main():
                         wrong.append(f"scan_out[{chain}]")
             if wrong:
                 output_differ.append((number, kind, " ".join(wrong[:6]) + (" ..." if len(wrong) > 6 else "")))
-    expected_missed = 2 * sum(1 for pattern in patterns if pattern["resets"])
+    capture_resets = sum(1 for pattern in patterns if pattern["resets"] and not pattern["pulse"])
+    pulses = sum(pattern["pulse"] for pattern in patterns)
+    expected_missed = 2 * capture_resets + pulses
     if args.strobe_in_reset_cycles:
         expected_missed = 0
 
+    # Reset pins seen changing in the pulse patterns, which have no capture edge, so that a flop's change from its
+    # load can only come from its asynchronous pin
+    pulse_of = {pattern["resets"].bit_length() - 1: number for number, pattern in enumerate(patterns)
+                if pattern["pulse"]}
+    pins_seen = [0] * len(RESETS)
+    not_seen = [[] for _ in RESETS]
+    for bit in range(len(RESETS)):
+        number = pulse_of[bit]
+        for pin_number in sorted(driven[bit]):
+            name, pin = reset_pins[pin_number]
+            if name not in index:
+                reason = "not on a scan chain"
+            else:
+                loaded = patterns[number]["state"][index[name]]
+                value = unloaded.get((number, name), "z")
+                if value not in "01":
+                    reason = f"unloaded as {value}"
+                elif int(value) == loaded:
+                    reason = f"loaded {loaded} and unloaded {value}"
+                else:
+                    pins_seen[bit] += 1
+                    continue
+            not_seen[bit].append((name, pin, reason))
+
+    # Domains in the RTL against the pins in the netlist
+    rtl_not_driven = []
+    driven_not_rtl = []
+    for bit, reset in enumerate(RESETS):
+        members = {index[reset_pins[number][0]] for number in driven[bit] if reset_pins[number][0] in index}
+        rtl_not_driven += [(reset, flops[number]) for number in sorted(set(domains[bit]) - members)]
+        driven_not_rtl += [(reset, flops[number]) for number in sorted(members - set(domains[bit]))
+                           if flops[number] in mapped]
+
     # Gate enables at the capture edge
     gate_counts = [[0, 0] for _ in gates]
-    for number in range(args.patterns):
+    for number in range(count):
+        if patterns[number]["pulse"]:
+            continue
         enables = observed["G"][number][::-1]
         for gate, value in enumerate(enables):
             if value in "01":
@@ -696,14 +870,36 @@ def main():
     untouched = [chain for chain, counts in chain_values.items() if not all(counts)]
     if untouched:
         misses.append(f"chains {untouched} not loaded with both values")
-    reset_patterns = [sum(1 for pattern in patterns if pattern["resets"] >> bit & 1) for bit in range(len(RESETS))]
+    for bit, reset in enumerate(RESETS):
+        if not driven[bit]:
+            misses.append(f"{reset} drives no asynchronous pin in test mode")
+        if not_seen[bit]:
+            name, pin, reason = not_seen[bit][0]
+            misses.append(f"{reset}: {len(not_seen[bit])} of {len(driven[bit])} reset pins not seen changing, first "
+                          f"{name}.{pin} ({reason})")
+    if rtl_not_driven:
+        misses.append(f"{len(rtl_not_driven)} resets of flops in the RTL do not reach the flop's pin, first "
+                      f"{rtl_not_driven[0][0]} at {rtl_not_driven[0][1]}")
+    if driven_not_rtl:
+        misses.append(f"{len(driven_not_rtl)} resets reach a flop's pin that the RTL does not reset on them, first "
+                      f"{driven_not_rtl[0][0]} at {driven_not_rtl[0][1]}")
+    if held or unknown_pins:
+        first = reset_pins[(held + unknown_pins)[0]]
+        misses.append(f"{len(held)} asynchronous pins asserted and {len(unknown_pins)} unknown with every reset high, "
+                      f"first {first[0]}.{first[1]}")
+    if irregular:
+        misses.append(f"{len(irregular)} flops whose state after a reset pulse in the RTL depends on the load, first "
+                      f"{irregular[0][1]} ({irregular[0][0]})")
+    reset_patterns = [sum(1 for pattern in patterns if pattern["resets"] >> bit & 1 and not pattern["pulse"])
+                      for bit in range(len(RESETS))]
 
     report = os.path.join(args.out, "scan_capture.rpt")
     with open(report, "w") as output:
         output.write(f"netlist {netlist_path}\nstitched {args.stitched}\nRTL {args.design} ({len(rtl_files)} files)\n")
-        output.write(f"patterns {args.patterns}, seed {args.seed}, {shift_cycles} load cycles each at 40 ns\n")
-        output.write("patterns switching a reset in the capture cycle: "
-                     + ", ".join(f"{name} {count}" for name, count in zip(RESETS, reset_patterns)) + "\n")
+        output.write(f"patterns {count}: {args.patterns} random (seed {args.seed}) and {pulses} reset pulses, "
+                     f"{shift_cycles} load cycles each at 40 ns\n")
+        output.write("random patterns switching a reset in the capture cycle: "
+                     + ", ".join(f"{name} {number}" for name, number in zip(RESETS, reset_patterns)) + "\n")
         output.write(f"simulation time: RTL {rtl_seconds:.0f} s, netlist {netlist_seconds:.0f} s, "
                      f"whole check {time.time() - started:.0f} s\n\n")
 
@@ -713,8 +909,8 @@ def main():
         output.write(f"  bits compared                {compared}\n")
         output.write(f"  bits that differ             {len(differ)} (unknown in either simulation: {unknown})\n")
         output.write(f"  bits not strobed             {not_strobed} (last flop of each chain in reset patterns)\n")
-        output.write(f"  bits listed, no RTL register {len(netlist_only) * args.patterns} "
-                     f"({len(netlist_only)} flops x {args.patterns} patterns)\n")
+        output.write(f"  bits listed, no RTL register {len(netlist_only) * count} "
+                     f"({len(netlist_only)} flops x {count} patterns)\n")
         output.write(f"  bits listed, reference open  {sum(open_bits.values())} in {len(open_bits)} flops (next state "
                      f"depends on an RTL register without a flop and a partner)\n")
         output.write(f"  RTL registers without a flop given a partner's value {len(partners)} of {len(rtl_only)}\n")
@@ -725,13 +921,35 @@ def main():
         for number, flop, seen, expected in differ[:20]:
             output.write(f"  DIFF pattern {number} {flop}: netlist {seen}, RTL {expected}\n")
         output.write("\nOutputs\n")
-        output.write(f"  strobes compared {strobes_compared}, missed {strobes_missed} "
-                     f"(capture cycle and the cycle after it in the {expected_missed // 2} reset patterns)\n")
+        output.write(f"  strobes compared {strobes_compared}, missed {strobes_missed} (capture cycle and the cycle "
+                     f"after it in {capture_resets} random reset patterns, capture cycle in {pulses} reset pulses)\n")
         output.write(f"  strobes that differ {len(output_differ)}\n")
         output.write(f"  output bits listed, reference open {sum(open_outputs.values())}"
                      + "".join(f", {name} {count}" for name, count in sorted(open_outputs.items())) + "\n")
         for number, kind, which in output_differ[:20]:
             output.write(f"  DIFF pattern {number} strobe {kind}: {which}\n")
+        output.write("\nReset pins: each reset pulsed alone without a capture edge, after a load of the complement of "
+                     "the reset state into the flops that the RTL resets on it or whose pin it drives\n")
+        for bit, reset in enumerate(RESETS):
+            missing = sum(1 for name, _ in rtl_not_driven if name == reset)
+            output.write(f"  {reset}: {pins_seen[bit]:,} of {len(driven[bit]):,} reset pins seen changing "
+                         f"(pattern {pulse_of[bit]}, {len(loads[bit]):,} flops loaded, {len(domains[bit]):,} reset "
+                         f"in the RTL, {missing} of them without this reset at the pin)\n")
+        output.write(f"  asynchronous pins in the netlist {len(reset_pins):,}, driven by a reset "
+                     f"{len(set().union(*driven)):,}, asserted with every reset high {len(held)}, unknown "
+                     f"{len(unknown_pins)}\n")
+        for bit, reset in enumerate(RESETS):
+            for name, pin, reason in not_seen[bit]:
+                output.write(f"  NOT SEEN {reset} {name}.{pin}: {reason}\n")
+        for reset, name in rtl_not_driven:
+            output.write(f"  NO RESET AT PIN {reset} {name}: reset in the RTL, its pin does not follow the reset\n")
+        for reset, name in driven_not_rtl:
+            output.write(f"  NOT RESET IN RTL {reset} {name}: its pin follows the reset, the RTL keeps its load\n")
+        for number in held + unknown_pins:
+            name, pin = reset_pins[number]
+            output.write(f"  PIN {name}.{pin}: asserted or unknown with every reset high\n")
+        for reset, name, pair in irregular:
+            output.write(f"  IRREGULAR {reset} {name}: {pair[0]} after a load of zeros, {pair[1]} after ones\n")
         output.write("\nChains: patterns loading a 0 and a 1 into each flop, summed over the chain's flops\n")
         for chain in sorted(chains):
             low, high = chain_values[chain]
@@ -756,17 +974,22 @@ def main():
                 given = f"{'complement of ' if invert else ''}{flops[partner]}"
             output.write(f"  {name}: {given}\n")
         output.write(f"\nFlops whose captured bit the reference leaves open ({len(open_bits)}), with the patterns\n")
-        for flop, count in sorted(open_bits.items()):
-            output.write(f"  {flop} {count}\n")
+        for flop, number in sorted(open_bits.items()):
+            output.write(f"  {flop} {number}\n")
+        output.write(f"\nFlops whose captured bit differs ({len(differing_flops)}), with the patterns\n")
+        for flop, number in sorted(differing_flops.items()):
+            output.write(f"  DIFFERS {flop} {number}\n")
         for line in misses:
             output.write(f"MISS {line}\n")
 
-    listed = len(netlist_only) * args.patterns + sum(open_bits.values())
-    text = (f"{args.patterns} patterns through {len(chains)} chains of {netlist_path}: {compared} captured bits and "
+    listed = len(netlist_only) * count + sum(open_bits.values())
+    seen_text = ", ".join(f"{reset} {pins_seen[bit]} of {len(driven[bit])}" for bit, reset in enumerate(RESETS))
+    text = (f"{count} patterns through {len(chains)} chains of {netlist_path}: {compared} captured bits and "
             f"{strobes_compared} output strobes compared with the RTL, {len(differ)} bits differ, {listed} bits listed "
             f"({len(netlist_only)} flops without an RTL register, {sum(open_bits.values())} bits left open by "
             f"{len(rtl_only) - len(partners)} RTL registers merged away), {strobes_missed} strobes missed in reset "
-            f"cycles, {gates_both} of {len(gates)} gates seen both ways ({report})")
+            f"cycles, {gates_both} of {len(gates)} gates seen both ways, reset pins seen changing {seen_text} "
+            f"({report})")
     if misses:
         text += f"; {len(misses)} misses, first: {misses[0]}"
     kit.finish(NAME, not misses, text)

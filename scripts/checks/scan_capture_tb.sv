@@ -84,29 +84,50 @@ module scan_capture_tb;
   // this module for each run.
   scan_capture_access access ();
 
-  always #(SCAN_PERIOD / 2.0) clk_scan = ~clk_scan;
+  // A tester cycle starts every period. The tester withholds clk_scan's rising edge while edges_held counts down.
+  event cycle_start;
+  int edges_held = 0;
+
+  initial forever begin
+    #(SCAN_PERIOD / 2.0);
+    if (edges_held > 0) edges_held--;
+    else clk_scan = 1'b1;
+    -> cycle_start;
+    #(SCAN_PERIOD / 2.0) clk_scan = 1'b0;
+  end
 
   // Tester rule
-  // No output is strobed in a clk_scan cycle in which a reset changes. The timing constraints cut the paths from
-  // the reset ports to the outputs on this rule, so a strobe in such a cycle is an error, wherever it falls.
+  // No output is strobed in a tester cycle in which a reset changes. The timing constraints cut the paths from
+  // the reset ports to the outputs on this rule, so a strobe in such a cycle is an error, wherever it falls. Every
+  // reset is high at each shift edge once the patterns have begun.
   logic [3:0] resets;
   bit reset_changed;
   bit strobed;
   bit strobe_in_reset_cycles;
+  bit patterns_begun = 1'b0;
   int rule_errors = 0;
 
   assign resets = {hresetn, rst_ncr_n, rst_fe_n, rst_core_n};
 
   always @(resets) reset_changed = 1'b1;
 
-  always @(posedge clk_scan) begin
+  always @(cycle_start) begin
     assert (!(strobed && reset_changed)) else begin
       rule_errors++;
-      $error("STROBE IN RESET CYCLE: outputs strobed in the clk_scan cycle ending at %0t, in which a reset changed",
+      $error("STROBE IN RESET CYCLE: outputs strobed in the tester cycle ending at %0t, in which a reset changed",
              $time);
     end
     reset_changed = 1'b0;
     strobed = 1'b0;
+  end
+
+  always @(posedge clk_scan) begin
+    if (patterns_begun && scan_en) begin
+      assert (resets == '1) else begin
+        rule_errors++;
+        $error("RESET LOW AT SHIFT EDGE: resets %b at the clk_scan edge at %0t", resets, $time);
+      end
+    end
   end
 
   // Outputs at a strobe
@@ -143,6 +164,7 @@ module scan_capture_tb;
   int state_file;
 
   logic [3:0]    pattern_resets;
+  logic          pattern_pulse;
   logic [70:0]   pattern_inputs;
   logic [255:0]  pattern_srams;
   logic [MAX_SHIFT-1:0] load [CHAINS];
@@ -159,8 +181,8 @@ module scan_capture_tb;
 
   task automatic read_pattern(input int pattern);
     int count;
-    count = $fscanf(inputs_file, "%b %h %h\n", pattern_resets, pattern_inputs, pattern_srams);
-    if (count != 3) $fatal(1, "SCAN CAPTURE: inputs of pattern %0d unread", pattern);
+    count = $fscanf(inputs_file, "%b %b %h %h\n", pattern_resets, pattern_pulse, pattern_inputs, pattern_srams);
+    if (count != 4) $fatal(1, "SCAN CAPTURE: inputs of pattern %0d unread", pattern);
     if (!rtl) begin
       for (int n = 0; n < CHAINS; n++) begin
         load[n] = '0;
@@ -175,7 +197,7 @@ module scan_capture_tb;
   endtask
 
   task automatic wait_drive();
-    @(posedge clk_scan);
+    @(cycle_start);
     #(DRIVE_DELAY);
   endtask
 
@@ -198,14 +220,32 @@ module scan_capture_tb;
       $finish;
     end
 
+    // Reset pulse on all four resets in test mode, with scan_en high
+    repeat (2) wait_drive();
+    {rst_core_n, rst_fe_n, rst_ncr_n, hresetn} = '1;
+
+    // Asynchronous pins of the netlist with every reset high, then with each reset low alone, the clock still
+    if ($value$plusargs("reset_pins=%s", path)) begin
+      results = $fopen(path, "w");
+      edges_held = 6;
+      wait_drive();
+      access.write_reset_pins(results, "none");
+      for (int n = 0; n < 4; n++) begin
+        wait_drive();
+        {hresetn, rst_ncr_n, rst_fe_n, rst_core_n} = ~(4'b0001 << n);
+        #(STROBE_DELAY - DRIVE_DELAY);
+        access.write_reset_pins(results, $sformatf("%0d", n));
+      end
+      $fwrite(results, "END\n");
+      $fclose(results);
+      $finish;
+    end
+
     results = open_file("results", "w");
     inputs_file = open_file("inputs", "r");
     if (rtl) state_file = open_file("state", "r");
     else shift_file = open_file("shift", "r");
-
-    // Reset pulse on all four resets in test mode, with scan_en high
-    repeat (2) wait_drive();
-    {rst_core_n, rst_fe_n, rst_ncr_n, hresetn} = '1;
+    patterns_begun = 1'b1;
 
     // The RTL takes its state by deposit, so only the netlist shifts. Pattern p's load cycles unload pattern p - 1,
     // and the first of them is p - 1's cycle after the capture edge.
@@ -242,7 +282,7 @@ module scan_capture_tb;
       if (p == patterns) break;
 
       // Capture cycle: scan_en low, the pattern's inputs and resets, SRAM read data alike in both simulations
-      @(posedge clk_scan);
+      @(cycle_start);
       #1;
       if (rtl) access.deposit(state_file, p);
       access.force_srams(pattern_srams);
@@ -250,10 +290,19 @@ module scan_capture_tb;
       scan_en = 1'b0;
       apply_inputs();
       {hresetn, rst_ncr_n, rst_fe_n, rst_core_n} = ~pattern_resets;
+      if (pattern_pulse) edges_held = 2;
       #(STROBE_DELAY - DRIVE_DELAY);
       strobe(p, 0);
       #(SCAN_PERIOD - STROBE_DELAY - 5.0);
       if (!rtl) access.write_gates(results, p);
+
+      // A reset pulse pattern has no capture edge. Its reset is released in a cycle of its own, and the unload
+      // strobes begin in the cycle after that, so that only the asynchronous pins can have changed the loaded state.
+      if (pattern_pulse) begin
+        wait_drive();
+        {hresetn, rst_ncr_n, rst_fe_n, rst_core_n} = '1;
+        #(SCAN_PERIOD - DRIVE_DELAY - 5.0);
+      end
     end
 
     $fwrite(results, "DONE %0d %0d %0d %0d\n", patterns, strobes, missed, rule_errors);

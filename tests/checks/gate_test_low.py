@@ -8,7 +8,7 @@ import sys
 GATE_CELL = "sg13g2_slgcp_1"
 
 # The RTL's own gates: the root gate of clk_core and the search engine's dump-register gates
-RTL_GATES = ("u_clock_gate.u_cell", "u_dump_gate")
+RTL_GATES = ("u_clock_gate.u_cell", "u_dump_gate", "u_datapath_gate")
 
 INSTANCE = re.compile(rf"^\s*{GATE_CELL}\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(([^;]*);", re.M)
 TEST_PIN = re.compile(r"\.SCE\s*\(\s*(\\\S+\s+|[^\s()]+\s*)\)")
