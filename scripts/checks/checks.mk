@@ -41,9 +41,12 @@ check-four-state-netlist_command = python3 scripts/checks/four_state.py --netlis
   --orders $(four_state_netlist_orders) --integration-rules --out $(CHECK_OUT)/four_state_netlist
 
 # With CHECK_PORT_REFERENCE, the mean clock arrival at each interface's port registers is held to that file's.
+# CHECK_BEHIND_GATES lists clock gate cells whose latest sink is reported in both modes and held to the insertion limit.
 CHECK_PORT_REFERENCE ?=
+CHECK_BEHIND_GATES ?=
 check-clock-tree_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
-  $(if $(CHECK_PORT_REFERENCE),--reference $(CHECK_PORT_REFERENCE)) --out $(CHECK_OUT)/clock_tree
+  $(if $(CHECK_PORT_REFERENCE),--reference $(CHECK_PORT_REFERENCE)) \
+  $(foreach gate,$(CHECK_BEHIND_GATES),--behind-gate '$(gate)') --out $(CHECK_OUT)/clock_tree
 
 # Release 1.2's port-register means, the reference for a new implementation of its RTL. The target reads the built
 # layout and never rebuilds it, so that the reference stays release 1.2's.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock skew, insertion delay, reset release spread and port-register arrival per clock, a timing session a corner."""
+"""Clock skew, insertion delay, reset release spread, port-register arrival and the sinks behind named clock gates per
+clock, a timing session a corner."""
 
 import argparse
 import math
@@ -32,6 +33,7 @@ def measure(args, corner, sdc, tag, interfaces=()):
         "CHECK_PARASITICS": parasitics,
         "CHECK_OUT": table,
         "CHECK_INTERFACES": " ".join(f"{clock} {{{pattern}}}" for clock, pattern in interfaces),
+        "CHECK_GATES": " ".join(f"{{{gate}}}" for gate in args.behind_gate),
     }
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree.tcl")
     log = os.path.join(folder, f"{corner}{tag}.log")
@@ -46,6 +48,7 @@ def read_table(path):
     resets = {}
     reset_pins = {}
     ports = {}
+    gates = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         try:
@@ -63,13 +66,25 @@ def read_table(path):
             elif fields[0] == "port":
                 _, clock, side, pin = fields
                 ports[clock][side].add(pin)
+            elif fields[0] == "behind":
+                _, gate, pin = fields
+                gates.setdefault(gate, {"sinks": [], "other": []})["sinks"].append(pin)
+            elif fields[0] == "gate_load":
+                _, gate, pin = fields
+                gates.setdefault(gate, {"sinks": [], "other": []})["other"].append(pin)
+            elif fields[0] == "gate" and fields[2:] == ["missing"]:
+                gates.setdefault(fields[1], {"sinks": [], "other": []})["cell"] = None
+            elif fields[0] == "gate":
+                _, gate, cell, kind, stages, levels = fields
+                entry = gates.setdefault(gate, {"sinks": [], "other": []})
+                entry.update(cell=cell, clock_gate=kind == "clock_gate", stages=int(stages), levels=int(levels))
             else:
                 raise ValueError(fields[0])
         except (ValueError, KeyError):
             raise kit.CannotRun(f"{path}:{number}: unparsed line")
     if not sinks:
         raise kit.CannotRun(f"{path}: no clock sinks")
-    return sinks, resets, reset_pins, ports
+    return sinks, resets, reset_pins, ports, gates
 
 
 def judge(args, corner, data, judge_resets=True):
@@ -163,6 +178,55 @@ def port_arrivals(corner, data, interfaces):
     return rows, misses
 
 
+def behind_gates(args, corner, mode, data):
+    """The latest sink behind each named gate, per clock of the mode, held to the insertion limit."""
+    sinks, gates = data[0], data[4]
+    rows = []
+    misses = []
+    for gate in args.behind_gate:
+        if gate not in gates or "cell" not in gates[gate]:
+            raise kit.CannotRun(f"the {mode} timing session at {corner} gave no row for gate {gate}")
+        found = gates[gate]
+        if found["cell"] is None:
+            misses.append(f"{corner} {mode}: no instance {gate} in {args.db}")
+            continue
+        if not found["clock_gate"]:
+            misses.append(f"{corner} {mode}: {gate} is a {found['cell']}, not a clock gate")
+            continue
+        if found["other"]:
+            misses.append(f"{corner} {mode}: {gate} reaches {len(found['other'])} loads that are no register clock "
+                          f"pin, buffer, inverter or clock gate, first {found['other'][0]}")
+        if not found["sinks"]:
+            misses.append(f"{corner} {mode}: {gate} drives no register clock pin")
+            continue
+
+        # Each sink takes its arrival from the rows of the mode's clocks, so a sink that no clock reaches is a miss.
+        behind = set(found["sinks"])
+        timed = {}
+        for clock in sorted(sinks):
+            for pin, _, arrival in sinks[clock]:
+                if pin in behind and math.isfinite(arrival):
+                    timed.setdefault(clock, []).append((pin, arrival))
+        reached = {pin for pins in timed.values() for pin, _ in pins}
+        if len(reached) < len(behind):
+            misses.append(f"{corner} {mode}: {len(behind) - len(reached)} of {len(behind)} sinks behind {gate} "
+                          f"without a clock arrival, first {sorted(behind - reached)[0]}")
+        for clock, pins in timed.items():
+            latest = max(pins, key=lambda item: item[1])
+            rows.append({"gate": gate, "mode": mode, "clock": clock, "corner": corner, "sinks": len(pins),
+                         "buffers": found["stages"], "levels": found["levels"], "latest": latest[1],
+                         "latest_pin": latest[0]})
+            if latest[1] > args.insertion:
+                misses.append(f"{corner} {mode} {clock} latest sink behind {gate} at {latest[1]:.3f} ns > "
+                              f"{args.insertion}")
+    return rows, misses
+
+
+def gate_line(row):
+    return (f"{row['mode']:5} {row['clock']:9} {row['corner']:6} {row['sinks']:6d} {row['buffers']:7d} "
+            f"{row['levels']:6d} {row['latest']:8.3f}  {row['latest_pin']}")
+
+
 def write_reference(path, args, rows):
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
     with open(path, "w") as output:
@@ -219,7 +283,7 @@ def compare(args, rows, reference):
     return lines, misses
 
 
-def write_report(path, args, results, port_rows, comparison, misses):
+def write_report(path, args, results, port_rows, gate_rows, comparison, misses):
     with open(path, "w") as report:
         report.write(f"database {args.db}\nconstraints {args.sdc}, and {args.shift_sdc} for {args.shift_clock}\n")
         report.write(f"targets: skew {args.skew} ns, insertion {args.insertion} ns, reset spread {args.reset_spread} ns\n")
@@ -246,6 +310,12 @@ def write_report(path, args, results, port_rows, comparison, misses):
                 report.write(f"{row['clock']:10} {row['pattern']:10} {row['registers']:6d} {row['from_inputs']:6d} "
                              f"{row['to_outputs']:7d} {row['other']:5d} {row['mean']:8.3f} {row['earliest']:8.3f} "
                              f"{row['latest']:8.3f}\n")
+        for gate in args.behind_gate:
+            report.write(f"\nsinks behind {gate}, late arrival in ns against the {args.insertion} ns limit\n")
+            report.write(f"{'mode':5} {'clock':9} {'corner':6} {'sinks':>6} {'buffers':>7} {'levels':>6} "
+                         f"{'latest':>8}  latest sink\n")
+            lines = [gate_line(row) for row in gate_rows if row["gate"] == gate]
+            report.write("\n".join(lines or ["not measured"]) + "\n")
         if comparison:
             report.write(f"\nport-register means against {args.reference}, limit {args.mean_shift} ns\n")
             report.write("\n".join(comparison) + "\n")
@@ -273,11 +343,14 @@ def main():
     parser.add_argument("--write-reference", metavar="FILE", help="write the port-register means as a reference")
     parser.add_argument("--reference", metavar="FILE", help="port-register means of an earlier layout")
     parser.add_argument("--mean-shift", type=float, default=0.1)
+    parser.add_argument("--behind-gate", action="append", default=[], metavar="INSTANCE",
+                        help="clock gate cell whose sinks are reported and held to the insertion limit in both modes")
     parser.add_argument("--out", default="build/checks/clock_tree")
     args = parser.parse_args()
     if not all(interface.count("=") == 1 for interface in args.interfaces):
         parser.error("--interfaces takes CLOCK=PATTERN")
     args.interfaces = [tuple(interface.split("=")) for interface in args.interfaces]
+    args.behind_gate = list(dict.fromkeys(args.behind_gate))
 
     try:
         kit.require(args.db, args.sdc, args.shift_sdc)
@@ -285,20 +358,29 @@ def main():
         reference = read_reference(args.reference) if args.reference else None
         results = {}
         port_rows = {}
+        gate_rows = []
         misses = []
         for corner in args.corners:
             data, parasitics = measure(args, corner, args.sdc, "", args.interfaces)
             rows, corner_misses = judge(args, corner, data)
             port_rows[corner], port_misses = port_arrivals(corner, data, args.interfaces)
             corner_misses += port_misses
-            sinks = measure(args, corner, args.shift_sdc, "_shift")[0][0]
+            func_gates, gate_misses = behind_gates(args, corner, "func", data)
+            corner_misses += gate_misses
+            every = measure(args, corner, args.shift_sdc, "_shift")[0]
+            sinks = every[0]
             if args.shift_clock not in sinks:
                 raise kit.CannotRun(f"{args.shift_sdc}: no sinks of {args.shift_clock}")
-            shift_data = ({args.shift_clock: sinks[args.shift_clock]}, {}, {})
+            shift_data = ({args.shift_clock: sinks[args.shift_clock]}, {}, {}, {}, every[4])
             shift_rows, shift_misses = judge(args, corner, shift_data, judge_resets=False)
+            shift_gates, gate_misses = behind_gates(args, corner, "shift", shift_data)
+            shift_misses += gate_misses
+            gate_rows += func_gates + shift_gates
             results[corner] = (parasitics, rows + shift_rows)
             misses += corner_misses + shift_misses
         every_port_row = [row for corner in args.corners for row in port_rows[corner]]
+        gate_rows.sort(key=lambda row: (args.behind_gate.index(row["gate"]), row["mode"] != "func",
+                                        args.corners.index(row["corner"]), row["clock"]))
         if args.write_reference:
             write_reference(args.write_reference, args, every_port_row)
         comparison = []
@@ -309,10 +391,13 @@ def main():
         kit.cannot_run(NAME, reason)
 
     report = os.path.join(args.out, "clock_tree.rpt")
-    write_report(report, args, results, port_rows, comparison, misses)
+    write_report(report, args, results, port_rows, gate_rows, comparison, misses)
     for row in every_port_row:
         print(f"port registers {row['clock']} {row['corner']}: {row['registers']}, mean late arrival "
               f"{row['mean']:.3f} ns")
+    for row in gate_rows:
+        print(f"behind {row['gate']} {row['mode']} {row['clock']} {row['corner']}: {row['sinks']} sinks, latest "
+              f"{row['latest']:.3f} ns at {row['latest_pin']}")
     if comparison:
         print("\n".join(comparison))
     worst = {key: max(row[key] for _, rows in results.values() for row in rows) for key in ("skew", "insertion")}
@@ -320,6 +405,11 @@ def main():
     text = (f"worst skew {worst['skew']:.3f} ns, insertion {worst['insertion']:.3f} ns, reset spread "
             f"{max(spreads) if spreads else float('nan'):.3f} ns over {', '.join(args.corners)} on {args.db}; "
             f"table in {report}")
+    for gate in args.behind_gate:
+        rows = [row for row in gate_rows if row["gate"] == gate]
+        figures = ", ".join(f"{row['mode']} {row['clock']} {row['corner']} {row['latest']:.3f}" for row in rows)
+        text += f"; behind {gate} " + (f"{max(row['sinks'] for row in rows)} sinks, latest {figures} ns"
+                                       if rows else "not measured")
     if reference is not None:
         text += f"; port-register means against {args.reference}"
     if args.write_reference:

@@ -72,4 +72,52 @@ foreach {name pattern} [expr {[info exists ::env(CHECK_INTERFACES)] ? $::env(CHE
         }
     }
 }
+
+# Sinks behind each named clock gate
+# The gate's output is followed through buffers, inverters and further clock gates to register clock pins. Any other
+# load is listed, since the sinks behind it would go uncounted. Loads without an output (antenna diodes) are skipped.
+foreach name [expr {[info exists ::env(CHECK_GATES)] ? $::env(CHECK_GATES) : {}}] {
+    set gate [lsearch -inline -all -exact [lmap cell [get_cells -quiet $name] { get_full_name $cell }] $name]
+    if {![llength $gate]} {
+        puts $out [join [list gate $name missing] \t]
+        continue
+    }
+    set cell [get_cells $gate]
+    if {![get_property $cell is_clock_gate]} {
+        puts $out [join [list gate $name [get_property $cell ref_name] not_clock_gate 0 0] \t]
+        continue
+    }
+
+    set front [get_pins -of_objects $cell -filter "direction == output"]
+    set stages 0
+    set levels 0
+    while {[llength $front]} {
+        set next {}
+        foreach driver $front {
+            foreach net [get_nets -quiet -of_objects $driver] {
+                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set load_cell [get_cells -of_objects $load]
+                    set outputs [get_pins -of_objects $load_cell -filter "direction == output"]
+                    if {[get_property $load is_register_clock]} {
+                        puts $out [join [list behind $name [get_full_name $load]] \t]
+                    } elseif {![llength $outputs]} {
+                        continue
+                    } elseif {[get_property $load_cell is_buffer] || [get_property $load_cell is_inverter]
+                              || ([get_property $load_cell is_clock_gate] && [get_property $load is_clock])} {
+                        incr stages
+                        lappend next {*}$outputs
+                    } else {
+                        puts $out [join [list gate_load $name [get_full_name $load]] \t]
+                    }
+                }
+                foreach port [get_ports -quiet -of_objects $net] {
+                    puts $out [join [list gate_load $name [get_full_name $port]] \t]
+                }
+            }
+        }
+        if {[llength $next]} { incr levels }
+        set front $next
+    }
+    puts $out [join [list gate $name [get_property $cell ref_name] clock_gate $stages $levels] \t]
+}
 close $out

@@ -102,7 +102,10 @@ expect clock_tree_race 0 "RACE PASS" sh -c "tools/simulate.sh $work/race/simulat
     $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v tests/cases/checks/clock_tree_race.sv && cat $work/race/simulation.log"
 
 # Scan capture on a routed netlist: a short run that passes, then copies with a scan flop's select tied high, an
-# inferred gate's enable cut and a bus-domain flop's reset tied inactive, and the tester rule's assertion made to fire.
+# inferred gate's enable cut and the reset of bus-domain flops tied inactive, and the tester rule's assertion made to
+# fire. The bus copy ties every hundredth flop that hresetn reaches, in name order, and the last, and each of them must
+# be reported as differing. Its four random patterns switch no hresetn, so its reset pulse must find them. A flop
+# without scan added on the bus reset must be named as a reset pin not seen changing.
 # CHECK_CAPTURE_NETLIST names the routed netlist, CHECK_CAPTURE_DESIGN the design.json of its RTL.
 if [ -n "${CHECK_CAPTURE_NETLIST:-}" ]; then
     capture_flow=$(dirname "$(dirname "$CHECK_CAPTURE_NETLIST")")
@@ -119,20 +122,57 @@ if [ -n "${CHECK_CAPTURE_NETLIST:-}" ]; then
         capture --netlist "$CHECK_CAPTURE_NETLIST" --patterns 8 --strobe-in-reset-cycles --out $work/capture_strobe_rule
     for fault in scan-select gate-enable bus-reset; do
         patterns=32
-        [ $fault = bus-reset ] && patterns=64
+        [ $fault = bus-reset ] && patterns=4
         mkdir -p $work/capture_$fault
         if python3 tests/checks/capture_faults.py --netlist "$CHECK_CAPTURE_NETLIST" --fault $fault \
             --coverage $work/capture_pass/scan_capture.rpt --out $work/capture_$fault/merak_demod.v \
             > $work/capture_$fault/copy.log 2>&1; then
             expect capture_$fault 1 "scan capture: FAIL .*captured bits differ from the RTL" \
                 capture --netlist $work/capture_$fault/merak_demod.v --patterns $patterns --out $work/capture_$fault
+            if [ $fault = bus-reset ]; then
+                sed -n "s/^capture fault: \(.*\) RESET_B tied to .*/\1/p" $work/capture_$fault/copy.log \
+                    > $work/capture_$fault/tied.txt
+                tied=$(wc -l < $work/capture_$fault/tied.txt)
+                missed=$(while read -r flop; do
+                    grep -qF "  DIFFERS $flop " $work/capture_$fault/scan_capture.rpt || echo "$flop"
+                done < $work/capture_$fault/tied.txt)
+                if [ "$tied" -eq 0 ] || [ -n "$missed" ]; then
+                    echo "MISS capture_bus_reset_each: of $tied tied flops, not reported: $missed"
+                    failures=$((failures + 1))
+                else
+                    echo "ok   capture_bus_reset_each: $tied tied flops, each reported as differing"
+                fi
+            fi
         else
             echo "MISS capture_$fault: $(tail -1 $work/capture_$fault/copy.log)"
             failures=$((failures + 1))
         fi
     done
+    mkdir -p $work/capture_unscanned-reset
+    if python3 tests/checks/capture_faults.py --netlist "$CHECK_CAPTURE_NETLIST" --fault unscanned-reset \
+        --out $work/capture_unscanned-reset/merak_demod.v > $work/capture_unscanned-reset/copy.log 2>&1; then
+        expect capture_unscanned-reset 1 \
+            "scan capture: FAIL .*hresetn: 1 of [0-9]* reset pins not seen changing, first unscanned_bus_flop.RESET_B" \
+            capture --netlist $work/capture_unscanned-reset/merak_demod.v --patterns 4 \
+            --out $work/capture_unscanned-reset
+    else
+        echo "MISS capture_unscanned-reset: $(tail -1 $work/capture_unscanned-reset/copy.log)"
+        failures=$((failures + 1))
+    fi
 else
     echo "skip capture cases: CHECK_CAPTURE_NETLIST is not set"
+fi
+
+# The clock-tree check's sinks behind a named gate, on release 2.0's routed database (CHECK_R20_FINAL)
+if [ -n "${CHECK_R20_FINAL:-}" ]; then
+    if CHECK_TEST_OUT=$work bash tests/checks/clock_tree_gate.sh > $work/clock_tree_gate.log 2>&1; then
+        echo "ok   clock_tree_gate: $(tail -1 $work/clock_tree_gate.log)"
+    else
+        echo "MISS clock_tree_gate: $(tail -1 $work/clock_tree_gate.log)"
+        failures=$((failures + 1))
+    fi
+else
+    echo "skip clock-tree gate cases: CHECK_R20_FINAL is not set"
 fi
 
 [ $failures -eq 0 ] && echo "check tests: PASS" || { echo "check tests: FAIL"; exit 1; }
