@@ -834,3 +834,79 @@ r21-capture``).
      - the capture simulation and its three bad inputs (a scan flop whose
        select pin is tied high, an inferred gate whose functional enable is
        cut, a bus-domain flop whose reset pin is tied inactive)
+
+Power recovery review (release 2.2)
+-----------------------------------
+
+Release 2.2 puts the search engine's rotation registers and accumulators behind
+one clock gate and gates most of the enable groups that release 2.0 left with
+their multiplexers, on release 2.0's outline, pins and pin order. We worked the
+cases below through the plan's sections Signal processing and Clock gating and
+release 2.0's power report before the RTL patch and the first layout. Figures
+are from the runs named in the run record of the power work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 47 15 25
+
+   * - id
+     - severity
+     - case worked, with its analysis
+     - status
+     - covered by
+   * - W1
+     - high
+     - A total power goal does not measure the new gate. The enable groups
+       alone save about as much as a 41 mW goal would need, and an enable
+       that never shuts changes no port, so the locked testbench and the
+       goal would both pass with the gate always open.
+     - covered. The power report holds the accumulator and rotation power
+       to 4.6 mW and the gate's open cycles per search to 16,988. The open
+       cycles are met (16,602.5 per search, open in 0.680 of the gate's
+       clock). The power is not: 4.885 mW, since the accumulators' own data
+       toggles keep about 2.8 mW that no clock gate removes
+     - ``make power-report`` in ``make signoff`` (a listed miss on the power
+       bound), and its test on bad copies (``make power-report-test``)
+   * - W2
+     - high
+     - One gate over the rotation and accumulate stages makes a pass's
+       energies depend on the shut cycles unless its enable covers both
+       stages. In the writer-paced first pass, an enable of one stage adds a
+       sample twice or loses it.
+     - fixed in the RTL patch. The enable is ``sector_valid |
+       rotate_valid``, and the plan (Clock gating, Release 2.2) gives why no
+       energy depends on a shut cycle
+     - the search engine's unit test on the patched copy
+       (``tests/unit/run_search_gated.sh``): writer-paced windows at four
+       pacings, aborts in pass 0, pass 5 and group 1, 9,216 energies per
+       correlator count against the model. With ``sector_valid`` or
+       ``rotate_valid`` alone it fails 18 of 220 checks
+   * - W3
+     - medium
+     - The capture simulation's bus-reset bad input is caught by 2 bits from
+       4 ``hresetn`` patterns, and with random loads about 87 of the 1,395
+       bus reset pins are never seen to change.
+     - fixed. Each reset gets a pattern that loads the inverse of every
+       flop's reset state in its domain and withholds the capture edge, and
+       the check fails on any reset pin not seen changing
+     - the scan capture check (all reset pins seen, per reset) and its
+       bus-reset bad input, which ties every hundredth ``hresetn`` flop and
+       the last
+   * - W4
+     - medium
+     - clk_scan in shift passes the root gate and the new gate on the way to
+       1,224 sinks, with 0.167 ns left under 2.7 ns in release 2.0.
+     - covered. The gate's tree joins clk_core's one level above its top, as
+       the dump gates do, and the branch buffers above the leaves are
+       ``buf_8``. The latest sink behind the gate is reported in func and
+       shift
+     - the clock-tree check with ``--behind-gate`` on the final layout
+   * - W5
+     - medium
+     - Most hclk enable bits are bus port registers, which hold hclk's mean
+       arrival at the port registers. About 450 bits and 1 mW remain.
+     - gated, with hclk's balancing targets 0.1 ns earlier. With release
+       2.0's targets they moved hclk's port-register mean 0.131 ns late. The
+       configuration queue's storage stays ungated: in two trials it moved the
+       mean 0.135 and 0.138 ns late, with either target
+     - the clock-tree check's port-register means against release 1.2's

@@ -511,6 +511,134 @@ Liberty. In capture, ``scan_en`` is timed to the test pin of every gate, as it
 already is to the RTL's five. The synthesis report lists the enable slack of
 every gate by synthesis's estimate of the layout.
 
+Release 2.2
+^^^^^^^^^^^
+
+Release 2.2 takes the power further on release 2.0's outline, pins and pin
+order, with a goal of 40.0 mW on the ``workload`` run. Release 2.0 left the
+search engine at 13.2 mW, 6.35 mW of it in the accumulators (4 bins x 8
+correlators x 2 x 18 = 1,152 bits) and rotation registers (72 bits), which have
+no enable and take every clk_core edge, and it left 3,234 register bits with an
+enable and no gate.
+
+The search engine's datapath gate
+"""""""""""""""""""""""""""""""""
+
+The only RTL change of the release puts the rotation registers and the
+accumulators behind one ``clock_gate``, ``u_search_engine.u_datapath_gate``,
+whose enable is ``sector_valid | rotate_valid``. Its test pin takes
+``scan_en`` like every other gate. The two stages are one cycle apart:
+``sector_valid`` loads a sample into the rotation registers, and in the next
+cycle ``rotate_valid`` adds it into the accumulators (or, with
+``rotate_first``, starts them from it at a pass's first sample) while the
+rotation registers load the next sample or return to zero. So the gate is open
+in every cycle that either stage holds a sample, and for one cycle more after
+each run of samples.
+
+No energy can depend on a shut cycle. A shut cycle has ``sector_valid`` and
+``rotate_valid`` low, so the cycle before it had ``sector_valid`` low, and the
+last open cycle before it left the rotation registers at zero. Ungated, the
+accumulators would add zero and the rotation registers would load zero in it,
+which is what holding does. An abort clears both valids and may leave a sample
+in the rotation registers. The next pass adds it once in its first open cycle,
+and ``rotate_first`` then restarts every accumulator from the pass's first
+sample, so it never reaches a dump. An enable of ``sector_valid`` or
+``rotate_valid`` alone would lose the last or the first sample of every run,
+which the writer-paced first pass breaks into many runs (review W2).
+
+There are no clear cycles of their own: the clear is the ``rotate_first``
+cycle, which is open anyway. A search opens the gate for its
+``2 x 16 x 512 = 16,384`` reads, plus one cycle for each run of reads. An
+unpaced search is one run (16,385 cycles, within ``2 x Q x 512 + 92`` =
+16,476). Only pass 0 can wait for the writer, since by its end the writer is
+ahead of every later pass, so a search opens the gate for at most
+``16,476 + 512 = 16,988`` cycles. The project's power report holds the
+workload's figure to that bound.
+
+Enable groups
+"""""""""""""
+
+Most of what release 2.0 left ungated are the write sides of the queues and
+the handshakes' halves. Their registers are cleared by the AND of two domains'
+raw resets, which synthesis takes for no reset input, and it keeps the
+multiplexer of every enable behind such a clear. The synthesis view of release
+2.2 (``--crossing-resets``) makes each of these ANDs a placeholder buffer from
+the raw reset of the side that holds the enables, gives each handshake's hclk
+half a placeholder of its own from ``hresetn``, and gives the configuration
+queue's read side clk_core's raw reset in place of ``hresetn``. The netlist
+step puts the RTL's ``sg13g2_and2_1`` (and a buffer from ``hresetn`` for the
+configuration queue) back, as for release 2.0's placeholders.
+
+Synthesis then puts in 570 gates over 2,687 bits (release 2.0: 339 over 1,580).
+The groups and their reasons:
+
+===========================================  =====  =========================================================
+group                                        bits   decision
+===========================================  =====  =========================================================
+descriptor queue's write side (clk_fe)       284    gated
+start queue's write side (clk_ncr)           164    gated
+time-plan queue's write side (hclk)          320    gated
+status handshake, both halves                196    194 gated, one bit each half is not
+network-time handshake, both halves          66     64 gated, one bit each half is not
+``ncr_timer``                                145    gated (81 more than release 2.0)
+``ahb_regs`` (hclk)                          664    not gated. Bus port registers, which hold hclk's mean
+configuration queue's storage (hclk)         608    not gated. Port registers of the bus. Gated in a trial,
+                                                    hclk's port-register mean moved 0.135 ns late or more, and
+                                                    clk_scan's skew came to 0.673 ns
+``burst_sequencer``'s configuration copy     536    not gated. Its enable decodes the word that the queue's
+                                                    read multiplexer takes from hclk storage, and synthesis
+                                                    counts it among the late or untimed enables
+``overrun``'s bits in ``burst_sequencer``     65     not gated, enable slack (as release 2.0)
+rest of ``burst_sequencer``                  118    not gated, late or untimed enables by synthesis's count
+``fe_ingest``                                73     not gated, late or untimed enables by synthesis's count
+``core_clock_control``                       16     not gated, it decides the root gate
+smaller groups                               47     sets under three bits, late enables
+===========================================  =====  =========================================================
+
+The hclk groups (about 450 bits) are gated, which release 2.0 left out as a
+whole. With release 2.0's hclk targets they moved hclk's port-register mean
+0.131 ns late of release 1.2's, so hclk's balancing targets come down by
+0.1 ns. The 245 inferred gates of release 2.0 that carry balancing pads keep
+them: clk_core's port registers, most of them behind the decoder link's gates,
+are the domain's early sinks.
+
+Trees
+"""""
+
+The trees are release 2.0's with three changes. Buffers one level above the
+leaves are ``sg13g2_buf_8``, since each drives a few leaves and gates close by,
+and the levels above them keep ``sg13g2_buf_16``. Two pads stand ahead of
+clk_core's mux, where release 2.0 had one, because with one the decoder link's
+gated port registers came 0.127 ns early of release 1.2's. The hclk and clk_fe
+balancing targets are 0.1 and 0.05 ns earlier. The datapath gate drives its
+1,224 registers through a tree of its own that joins clk_core's tree one level
+above its top, as the dump gates do. The project's clock-tree check reports the
+latest sink behind it in func and in shift (review W4).
+
+The flow's tighter edge limit at the SRAM inputs (0.45 ns) is removed in release
+2.2. It never reached a pin in any release, since its filter matches no cell
+once the design is placed. Sign-off's electrical check holds the SRAM inputs to
+their own Liberty limit. The tie cells at the SRAMs are not shared: placement
+gives every tied pin its own tie cell (1,694 at the SRAMs), and a shared tie
+would drive up to 222 pins along a 680 um edge.
+
+Expected and measured power by group, against release 2.0's 45.50 mW (the
+measured figures are the differences of the power report's units between the
+two sign-off runs):
+
+================================================  ========  ==========================
+group                                             expected  measured
+================================================  ========  ==========================
+search engine's datapath gate, with its leaves    2.5       1.54 in the unit, and the
+                                                            tree behind the gate
+configuration copy                                2.2       0 (not gated)
+descriptor and start queues, status handshake     1.9       1.74
+hclk groups                                       1.0       0.75
+smaller groups                                    0.8       0.07
+branch buffers ``buf_8``                          -         1.58 in the upper levels
+total, mW                                         about 37  see the run record
+================================================  ========  ==========================
+
 Crossings
 ~~~~~~~~~
 
