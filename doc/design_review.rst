@@ -743,7 +743,9 @@ to one of the plan's text.
        PASS (record 16 of 16, own checks pass), and the layouts of releases
        1.0, 1.1 and 2.0 rebuilt from a clean checkout byte for byte (DEF and
        netlist). ``make signoff-1.2`` and ``make signoff-1.1`` were not run
-       with release 2.1's Makefile
+       with release 2.1's Makefile. With release 2.2's first Makefile
+       changes, whose recipes for them are unchanged in release 2.2, both
+       gave SIGNOFF PASS (record 16 of 16, own checks pass)
 
 Capture with switched resets review (release 2.1)
 -------------------------------------------------

@@ -158,6 +158,11 @@ clk_fe 1.376 ns and hclk 1.425 ns at the slow corner, and 0.992, 0.581 and
 as it is. Its insertion is at most 2.50 ns (clk_core) and 2.53 ns (clk_scan in
 shift).
 
+Release 2.2 holds the same means with retuned trees: its sign-off run gives
+clk_core 2.341 ns, clk_fe 1.376 ns and hclk 1.394 ns at the slow corner, and
+0.996, 0.591 and 0.604 ns at the fast one. Its insertion is at most 2.64 ns
+(clk_core) and 2.55 ns (clk_scan in shift).
+
 Port timing
 -----------
 
@@ -382,6 +387,11 @@ resets get recovery and removal at every asynchronous pin that they reach. The
 paths from the four reset ports to the outputs are cut on the strobe rule
 above. The hand-off SDC of the mode is ``merak_demod_capture.sdc`` of ``make
 r21-views`` (README, release 2.1 views).
+
+A pattern may also give no capture edge at all: it loads the chains, asserts a
+reset, releases it and unloads, with no strobe in either cycle. The project's
+capture simulation uses one such pattern per reset, loaded with the inverse of
+every reset state in that reset's domain, to see every reset pin change.
 
 The strobe rule holds for the patterns of every release. Releases 1.2 and 2.0
 were signed off with ``constraints/capture.sdc``, which holds ``hresetn`` high

@@ -636,7 +636,7 @@ descriptor and start queues, status handshake     1.9       1.74
 hclk groups                                       1.0       0.75
 smaller groups                                    0.8       0.07
 branch buffers ``buf_8``                          -         1.58 in the upper levels
-total, mW                                         about 37  see the run record
+total, mW                                         about 37  38.87
 ================================================  ========  ==========================
 
 Crossings

@@ -56,3 +56,16 @@ signoff_2_0_r21,51e4fd8,make signoff-2.0: release 2.0's configuration with relea
 capture_simulation_r21,767ef5c,scan capture check on release 2.0's routed netlist: 1000 patterns; 8643000 bits and 1500 strobes equal to the RTL's; 344 of 344 gate enables both ways,,,,,,,
 release_signoff_v2.1,767ef5c,clean checkout: make signoff of release 2.1 with --record (SIGNOFF PASS; 30 passed; every own check; check tests; two-step proof),0.810,0.000,0.067,,0,2025878,50422
 release_run_v2.1,62cb8dd,clean checkout: signoff run --release of release 2.1 (SIGNOFF PASS; 31 passed; record 16/16; extra DRC rules left out by its own note),0.810,0.000,0.067,,0,2025878,50422
+synthesis_r22_view_as_r20,d5c03d6+,release 2.2 synthesis on release 2.0's view and list with the datapath gate: 343 gates over 1596 bits,,,,,,,
+synthesis_r22_timed_crossings,d5c03d6+,release 2.2 synthesis with clocks at multiples of clk_core's period and the crossing exceptions off: 343 gates over 1596 bits (unchanged),,,,,,,
+synthesis_r22_crossing_resets,d5c03d6+,release 2.2 synthesis with crossing reset placeholders and the hclk halves' own: 570 gates over 2687 bits,,,,,,1762242,36369
+layout_r22_trees_r20,d5c03d6+,release 2.2 final with release 2.0's trees: port means -0.127 / +0.062 / +0.131 ns (missed); power 40.36 mW,0.662,0.000,0.097,,,,
+layout_r22_root_pads,d5c03d6+,two pads ahead of clk_core's mux and hclk targets 0.1 ns earlier: means -0.034 / +0.079 / +0.035 ns; power 40.42 mW,0.28,0.000,0.08,,,,
+layout_r22_hclk_ungated,d5c03d6+,hclk groups ungated: clk_fe mean +0.129 ns (missed),0.665,0.000,0.065,,,,
+layout_r22_config_storage,d5c03d6+,configuration queue's storage gated: hclk mean +0.138 ns and clk_scan skew 0.673 ns (missed),0.808,0.000,0.109,,,,
+layout_r22_branch_buf8,d5c03d6+,buf_8 branch buffers: means -0.016 / +0.090 / +0.030 ns,0.514,0.000,0.096,,,,
+layout_r22_release,b35456b,release 2.2 final (flow's SPEF): means -0.046 / +0.086 / +0.035 ns; power 38.87 mW; byte for byte as its trial,0.521,0.000,0.109,,,,
+signoff_1_1_r22,d5c03d6+,make signoff-1.1 with the first release 2.2 Makefile (SIGNOFF PASS; 31 passed; record 16/16; own checks pass),0.203,0.000,0.089,,0,,
+signoff_1_2_r22,d5c03d6+,make signoff-1.2 with the first release 2.2 Makefile (SIGNOFF PASS; 30 passed; record 16/16; own checks pass),0.203,0.000,0.089,,0,,
+release_signoff_v2.2,d090e7e,clean checkout: make signoff of release 2.2 with --record (SIGNOFF PASS; 30 passed; every own check but the power report's 4.6 mW bound; check tests; two-step proof),0.543,0.000,0.105,,0,2007248,47824
+ci_r22,d090e7e,CI in a fresh clone (make ci): passed in 14 min 23 s,,,,,,,

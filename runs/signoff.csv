@@ -55,6 +55,20 @@ merak_demod_gated,setup_slack_ns,0.809503
 merak_demod_gated,synth_cells,38756
 merak_demod_gated,timed_endpoints,71272
 merak_demod_gated,wire_length_um,3.72999e+06
+merak_demod_power,bench_burst_cycles,21361
+merak_demod_power,cell_area_um2,943907
+merak_demod_power,core_area_um2,4.65606e+06
+merak_demod_power,die_area_um2,4.7512e+06
+merak_demod_power,excepted_endpoints,10632
+merak_demod_power,exceptions,36
+merak_demod_power,hold_slack_ns,0.104806
+merak_demod_power,max_delays_ns,81.01
+merak_demod_power,period_ns,8.51
+merak_demod_power,power_mw,38.8735
+merak_demod_power,setup_slack_ns,0.542867
+merak_demod_power,synth_cells,36361
+merak_demod_power,timed_endpoints,73411
+merak_demod_power,wire_length_um,3.65643e+06
 merak_demod_scan_resets,bench_burst_cycles,21361
 merak_demod_scan_resets,cell_area_um2,962537
 merak_demod_scan_resets,core_area_um2,4.65606e+06
