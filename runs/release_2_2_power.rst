@@ -191,6 +191,12 @@ in release 2.0. Then every own check passed on the layout but the power report's
   off the chains, and the clock-tree check's gate cases on release 2.0's database (12 passed)
 - the two-step proof of the routed netlist, both steps EQUIVALENT
 
+``signoff run --release`` on the same build then gave SIGNOFF PASS (31 passed, record 16 of 16), with its own note
+that the kit's extra DRC rules were left out at this size; ``make signoff`` had run them::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS merak_demod_power: 31 passed; not applicable: rebuilt, levels, faults
+
 The layouts of releases 1.0, 1.1, 2.0 and 2.2 in that clone came out byte for byte as the project's builds (final
 DEF and netlist of each). ``make power-report-test`` passed (27 cases, among them each bound failing on a bad copy).
 CI in a fresh clone passed in 14 minutes 23 s, beside the sign-off run; it shows the capture constraints read
