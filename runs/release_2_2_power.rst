@@ -209,6 +209,9 @@ Earlier releases
 check on release 2.0's layout, the capture check with its reset patterns among them (1,004 patterns, 8,677,580 bits,
 0 differ, every reset pin seen), the check tests and the two-step proof.
 
+``make signoff-2.0`` with release 2.2's Makefile gave SIGNOFF PASS (31 passed, record 16 of 16), with every own
+check, the check tests and the two-step proof.
+
 ``make signoff-1.1`` and ``make signoff-1.2`` ran with the first release 2.2 changes to the Makefile,
 whose recipes for them are those of release 2.2's Makefile. Both gave SIGNOFF PASS (31 and 30 passed, record 16 of
 16) and every own check. The clock-tree check's script changed after them; run on release 2.0's database without
