@@ -745,7 +745,9 @@ to one of the plan's text.
        netlist). ``make signoff-1.2`` and ``make signoff-1.1`` were not run
        with release 2.1's Makefile. With release 2.2's first Makefile
        changes, whose recipes for them are unchanged in release 2.2, both
-       gave SIGNOFF PASS (record 16 of 16, own checks pass)
+       gave SIGNOFF PASS (record 16 of 16, own checks pass), and with release
+       2.2's Makefile so did ``make signoff-2.1``, ``make signoff-2.0`` and
+       ``make signoff-1.0``
 
 Capture with switched resets review (release 2.1)
 -------------------------------------------------

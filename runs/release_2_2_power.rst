@@ -199,7 +199,8 @@ that the kit's extra DRC rules were left out at this size; ``make signoff`` had 
 
 The layouts of releases 1.0, 1.1, 2.0 and 2.2 in that clone came out byte for byte as the project's builds (final
 DEF and netlist of each). ``make power-report-test`` passed (27 cases, among them each bound failing on a bad copy).
-CI in a fresh clone passed in 14 minutes 23 s, beside the sign-off run; it shows the capture constraints read
+CI in a fresh clone passed in 14 minutes 23 s beside the sign-off run, and again at 7b61cd8 in 17 minutes 21 s
+beside ``make signoff-1.0``; it shows the capture constraints read
 failing on a copy with a line that names no pin.
 
 Earlier releases
@@ -211,6 +212,9 @@ check on release 2.0's layout, the capture check with its reset patterns among t
 
 ``make signoff-2.0`` with release 2.2's Makefile gave SIGNOFF PASS (31 passed, record 16 of 16), with every own
 check, the check tests and the two-step proof.
+
+``make signoff-1.0`` with release 2.2's Makefile gave SIGNOFF PASS (30 passed, record 16 of 16), with every own
+check.
 
 ``make signoff-1.1`` and ``make signoff-1.2`` ran with the first release 2.2 changes to the Makefile,
 whose recipes for them are those of release 2.2's Makefile. Both gave SIGNOFF PASS (31 and 30 passed, record 16 of

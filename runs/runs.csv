@@ -72,3 +72,5 @@ ci_r22,d090e7e,CI in a fresh clone (make ci): passed in 14 min 23 s,,,,,,,
 release_run_v2.2,d090e7e,clean checkout: signoff run --release of release 2.2 (SIGNOFF PASS; 31 passed; record 16/16; extra DRC rules left out by its own note),0.543,0.000,0.105,,0,2007248,47824
 signoff_2_1_r22,425bf1b,make signoff-2.1: release 2.1's configuration with release 2.2's Makefile (SIGNOFF PASS; 31 passed; record 16/16; own checks and check tests pass; two-step proof passes),0.810,0.000,0.067,,0,2025878,50422
 signoff_2_0_r22,6d667e5,make signoff-2.0: release 2.0's configuration with release 2.2's Makefile (SIGNOFF PASS; 31 passed; record 16/16; own checks and check tests pass; two-step proof passes),0.810,0.000,0.084,,0,2025878,50422
+signoff_1_0_r22,7b61cd8,make signoff-1.0: release 1.0's configuration with release 2.2's Makefile (SIGNOFF PASS; 30 passed; record 16/16; own checks pass),0.386,0.000,0.089,,0,2055382,52297
+ci_r22_b,7b61cd8,CI in a fresh clone (make ci): passed in 17 min 21 s beside make signoff-1.0,,,,,,,
