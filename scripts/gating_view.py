@@ -69,22 +69,24 @@ def top_view(text):
 
 
 # Reset ports are timed as inputs of their own domain, since synthesis gates no register whose reset lies on a path
-# with an exception. Layout and sign-off keep the functional SDC.
+# with an exception. Layout and sign-off keep the functional SDC. The reset ports' bound is one core period, so the
+# line is matched with whatever period the grade's constraints give it.
 RESET_LINES = {
-    "set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n hresetn rst_ncr_n}] 8.510":
+    r"set_max_delay -ignore_clock_latency -from \[get_ports \{rst_core_n rst_fe_n hresetn rst_ncr_n\}\] [0-9.]+":
         "set_input_delay 0 -clock clk_core [get_ports rst_core_n]\n"
         "set_input_delay 0 -clock clk_fe [get_ports rst_fe_n]\n"
         "set_input_delay 0 -clock hclk [get_ports hresetn]\n"
         "set_input_delay 0 -clock clk_ncr [get_ports rst_ncr_n]",
-    "set_false_path -hold -from [get_ports {rst_core_n rst_fe_n hresetn rst_ncr_n}]": "",
+    r"set_false_path -hold -from \[get_ports \{rst_core_n rst_fe_n hresetn rst_ncr_n\}\]": "",
 }
 
 
 def sdc_view(text):
-    for line, replacement in RESET_LINES.items():
-        if text.count(line) != 1:
-            sys.exit(f"gating view: the SDC has no single line '{line}'")
-        text = text.replace(line, replacement)
+    for pattern, replacement in RESET_LINES.items():
+        found = re.findall(f"^{pattern}$", text, flags=re.M)
+        if len(found) != 1:
+            sys.exit(f"gating view: the SDC has no single line matching '{pattern}'")
+        text = text.replace(found[0], replacement)
     return text
 
 
