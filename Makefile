@@ -65,7 +65,8 @@ endef
         routed-picture signoff signoff-1.0 clock-breakdown floorplan-picture eco-source eco-synth eco-layout eco-final \
         eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture r20-routed-picture \
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
-        r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test
+        r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
+        r30-routed-picture r30-all-views signoff-2.2 bench-851
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -472,14 +473,63 @@ doc/routed_r22.png: $(R22_FLOW)/final/final.odb flow/routed_picture.tcl
 	  $(call gui_run,flow/routed_picture.tcl,$(R22_FLOW)/final/picture.log)
 	convert $(R22_FLOW)/final/routed.png -colors 32 -strip $@
 
+# Release 3.0: the 133.3 MHz grade. Release 2.2's sources with release 3.0's patch (eco/release_3_0/), in a copy of
+# their own whose design description sets clk_core's period and target to 7.5 ns, implemented anew as release 2.2
+# was, with the grade's functional constraints and release 2.2's trees but for the SRAM clock pins (flow/speed/).
+R30 := build/r30
+R30_SRC := $(R30)/src
+R30_DESIGN := $(R30)/design.json
+R30_FUNC_SDC := constraints/func_133.sdc
+R30_PATCHES := $(sort $(wildcard eco/release_3_0/*.patch))
+R30_SOURCE_INPUTS := $(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES) $(R30_PATCHES) $(ECO_BASE) scripts/eco_design.py \
+  $(R30_FUNC_SDC)
+$(R30)/src.sha: $(R30_SOURCE_INPUTS) FORCE
+	$(call stamp,$(R30_SOURCE_INPUTS),$(R30_SRC))
+$(R30_DESIGN): $(R30)/src.sha
+	rm -rf $(R30_SRC) && mkdir -p $(R30_SRC)
+	cp -r rtl tb model design.json $(R30_SRC)/
+	for patch in $(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES) $(R30_PATCHES); do \
+	  patch -s -p1 -d $(R30_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(R30_SRC)/design.json --prefix $(R30_SRC) --out $@ \
+	  --period clk_core=7.5 --flow-sdc $(R30_FUNC_SDC)
+r30-source: $(R30_DESIGN)
+
+R30_FLOW ?= $(R30)/flow
+R30_FLOW_DIR ?= flow/speed
+R30_GATING_EXCEPT ?= $(R30_FLOW_DIR)/gate_except.txt
+R30_FLOW_SCRIPTS = flow/settings.tcl flow/open.tcl $(wildcard flow/gated/*.tcl) $(wildcard flow/power/*.tcl) \
+  $(wildcard $(R30_FLOW_DIR)/*.tcl)
+R30_MAKE = $(MAKE) --no-print-directory BUILD=$(R30_FLOW) DESIGN_JSON=$(R30_DESIGN) SYNTH_VARIANT=gated \
+  FLOW_DIR=$(R30_FLOW_DIR) FLOW_SCRIPTS="$(R30_FLOW_SCRIPTS)" PINS_TABLE=flow/gated/release_1_2_pins.tsv \
+  GATING_EXCEPT=$(R30_GATING_EXCEPT) GATING_VIEW_ARGS="$(R22_GATING_VIEW_ARGS)" FUNC_SDC=$(R30_FUNC_SDC) \
+  EARLY_CONFIG=signoff/$(DESIGN)_133.toml
+r30-%: $(R30_DESIGN)
+	$(R30_MAKE) $*
+
+# Capture timing, each reset's paths and the capture SDC view of release 3.0's final database
+R30_CAPTURE := CAPTURE=$(R30)/capture CAPTURE_FINAL=$(R30_FLOW)/final CAPTURE_SDC=constraints/capture_resets.sdc
+r30-capture: $(R30_DESIGN)
+	$(R30_MAKE) $(R30_CAPTURE) capture-timing reset-paths $(R30)/capture/$(DESIGN)_capture.sdc
+
+# Picture of release 3.0's routed layout
+r30-routed-picture: doc/routed_r30.png
+doc/routed_r30.png: $(R30_FLOW)/final/final.odb flow/routed_picture.tcl
+	PICTURE_DEF=$(R30_FLOW)/final/$(DESIGN).def PICTURE_PNG=$(R30_FLOW)/final/routed.png \
+	  $(call gui_run,flow/routed_picture.tcl,$(R30_FLOW)/final/picture.log)
+	convert $(R30_FLOW)/final/routed.png -colors 32 -strip $@
+
 # The search engine's accumulator and rotation power and its datapath gate's open cycles per search, from sign-off's
 # power and activity on the workload, with the power by kind and by unit against release 2.0's run where it exists.
 # A search opens the gate for its 16,384 reads, the pipeline's 92 cycles and at most one closing cycle per run of
 # reads in the writer-paced first pass (design plan, Clock gating).
+# Release 3.0 keeps both bounds and compares with release 2.2's run; release 2.2 compares with release 2.0's.
 POWER_BOUNDS := --max-datapath-mw 4.6 --max-open-cycles 16988
+POWER_OUT ?= $(SIGNOFF_OUT)
+POWER_COMPARE ?= $(SIGNOFF_OUT_2_2)
+POWER_REPORT ?= $(R30)/power_report.rst
 power-report:
-	python3 scripts/power_report.py --signoff-out $(SIGNOFF_OUT) $(POWER_BOUNDS) \
-	  $(if $(wildcard $(SIGNOFF_OUT_2_0)/power/instances.tsv),--compare $(SIGNOFF_OUT_2_0)) --out $(R22)/power_report.rst
+	python3 scripts/power_report.py --signoff-out $(POWER_OUT) $(POWER_BOUNDS) \
+	  $(if $(wildcard $(POWER_COMPARE)/power/instances.tsv),--compare $(POWER_COMPARE)) --out $(POWER_REPORT)
 # The power report must fail on bad copies of release 2.0's sign-off run (make signoff-2.0) and of a made-up release
 # 2.2 run.
 power-report-test:
@@ -498,7 +548,8 @@ SIGNOFF_OUT_1_1 ?= build/signoff/$(DESIGN)_eco
 SIGNOFF_OUT_1_2 ?= build/signoff/$(DESIGN)_capture
 SIGNOFF_OUT_2_0 ?= build/signoff/$(DESIGN)_gated
 SIGNOFF_OUT_2_1 ?= build/signoff/$(DESIGN)_scan_resets
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)_power
+SIGNOFF_OUT_2_2 ?= build/signoff/$(DESIGN)_power
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)_133
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R20_CHECKS := CHECK_FLOW=$(R20_FLOW) CHECK_OUT=build/checks_r20 CHECK_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v \
@@ -515,14 +566,38 @@ R21_FAULT := $(R20_FAULT) CHECK_CAPTURE_NETLIST=$(R20_FLOW)/final/$(DESIGN).v CH
 R22_FAULT := CHECK_GATED_NETLIST=$(R22_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R22_FLOW)/stitch/$(DESIGN).v \
   CHECK_CAPTURE_NETLIST=$(R22_FLOW)/final/$(DESIGN).v CHECK_CAPTURE_DESIGN=$(R22_DESIGN) \
   CHECK_R20_FINAL=$(R20_FLOW)/final CHECK_TEST_OUT=build/checks_r22/tests
+R30_CHECKS := CHECK_FLOW=$(R30_FLOW) CHECK_OUT=build/checks_r30 CHECK_STITCHED=$(R30_FLOW)/stitch/$(DESIGN).v \
+  CHECK_DESIGN_JSON=$(R30_DESIGN) CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv \
+  CHECK_BEHIND_GATES=u_search_engine.u_datapath_gate.u_cell CHECK_FUNC_SDC=$(R30_FUNC_SDC)
+R30_FAULT := CHECK_GATED_NETLIST=$(R30_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R30_FLOW)/stitch/$(DESIGN).v \
+  CHECK_CAPTURE_NETLIST=$(R30_FLOW)/final/$(DESIGN).v CHECK_CAPTURE_DESIGN=$(R30_DESIGN) \
+  CHECK_R20_FINAL=$(R20_FLOW)/final CHECK_TEST_OUT=build/checks_r30/tests
 r21-views: r20-views r21-capture
 r22-all-views: r22-views r22-capture
-signoff: r22-all-views r20-final r12-source eco-final
+r30-all-views: r30-views r30-capture
+
+# The locked testbench on release 3.0's sources at release 2.2's 8.51 ns, since sign-off runs it at 7.5 ns only
+R30_BENCH_851 ?= $(R30)/bench_851
+bench-851: r30-source
+	bash tests/bench/run_patched.sh $(R30_SRC) $(R30_BENCH_851)
+
+signoff: r30-all-views r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
-	signoff run signoff/$(DESIGN)_power.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks check-scan-capture $(R22_CHECKS) \
+	signoff run signoff/$(DESIGN)_133.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R30_CHECKS) \
 	    CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory bench-851 || status=1; \
 	  $(MAKE) --no-print-directory power-report || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R30_FAULT) || status=1; \
+	  $(R30_MAKE) equivalence EQUIVALENCE_NETLIST=$(R30_FLOW)/final/$(DESIGN).v || status=1; exit $$status
+
+signoff-2.2: r22-all-views r20-final r12-source eco-final
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_power.toml --out $(SIGNOFF_OUT_2_2) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R22_CHECKS) \
+	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_2_2)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_2_2) POWER_COMPARE=$(SIGNOFF_OUT_2_0) \
+	    POWER_REPORT=$(R22)/power_report.rst || status=1; \
 	  $(MAKE) --no-print-directory checks-test $(R22_FAULT) || status=1; \
 	  $(R22_MAKE) equivalence EQUIVALENCE_NETLIST=$(R22_FLOW)/final/$(DESIGN).v || status=1; exit $$status
 
@@ -567,7 +642,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 UNIT_TESTS := $(sort $(wildcard tests/unit/run_*.sh))
 
 .PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-flow-r20 ci \
-        ci-signoff-r22 ci-flow-r22
+        ci-signoff-r22 ci-flow-r22 ci-signoff-r30 ci-flow-r30
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -611,6 +686,14 @@ ci-signoff-r22: r22-source
 ci-flow-r22: r22-source
 	$(R22_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
 
+# Release 3.0's configuration, and its flow through the stitched placement with the constraint checks, the proof of
+# that netlist and sign-off's early checks. Release 2.2's flow left CI with it: release 3.0 runs the same steps on
+# the same sources, with the grade's constraints. Release 2.2's bench stays, since it runs those sources at 8.51 ns.
+ci-signoff-r30: r30-source
+	signoff run signoff/$(DESIGN)_133.toml --only lock,design,bench --out build/signoff/ci_r30
+ci-flow-r30: r30-source
+	$(R30_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
+
 # The test command of the README
-ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-signoff-r22 ci-flow \
-  equivalence early floorplan-check-test ci-flow-r22
+ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-signoff-r22 \
+  ci-signoff-r30 ci-flow equivalence early floorplan-check-test ci-flow-r30

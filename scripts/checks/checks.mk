@@ -44,7 +44,10 @@ check-four-state-netlist_command = python3 scripts/checks/four_state.py --netlis
 # CHECK_BEHIND_GATES lists clock gate cells whose latest sink is reported in both modes and held to the insertion limit.
 CHECK_PORT_REFERENCE ?=
 CHECK_BEHIND_GATES ?=
+# The functional constraints of the release under check (a speed grade has its own)
+CHECK_FUNC_SDC ?= constraints/func.sdc
 check-clock-tree_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
+  --sdc $(CHECK_FUNC_SDC) \
   $(if $(CHECK_PORT_REFERENCE),--reference $(CHECK_PORT_REFERENCE)) \
   $(foreach gate,$(CHECK_BEHIND_GATES),--behind-gate '$(gate)') --out $(CHECK_OUT)/clock_tree
 
@@ -59,6 +62,7 @@ port-arrival-reference:
 	  --out $(CHECK_R12_OUT)/port_arrival_reference --write-reference $(CHECK_R12_OUT)/port_arrival_reference.tsv
 
 check-sram-hold_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/sram_hold.py --db "$(CHECK_DB)" $(spef_options) \
+  --sdc $(CHECK_FUNC_SDC) \
   --out $(CHECK_OUT)/sram_hold
 
 # The log of sign-off's own bench run, which make signoff runs ahead of these checks
