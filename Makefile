@@ -66,7 +66,7 @@ endef
         eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture r20-routed-picture \
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
-        r30-routed-picture r30-all-views signoff-2.2 bench-851
+        r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -530,6 +530,16 @@ POWER_REPORT ?= $(R30)/power_report.rst
 power-report:
 	python3 scripts/power_report.py --signoff-out $(POWER_OUT) $(POWER_BOUNDS) \
 	  $(if $(wildcard $(POWER_COMPARE)/power/instances.tsv),--compare $(POWER_COMPARE)) --out $(POWER_REPORT)
+# Instance power by clock source (clk_core's running part, its per-burst part, the other domains), from which
+# release 3.0's power goal is derived (design plan, The 133.3 MHz grade). The test runs it on release 2.2's layout
+# and sign-off run (make signoff-2.2) and on bad copies of them.
+power-split:
+	python3 scripts/power_split.py --netlist $(R30_FLOW)/final/$(DESIGN).v \
+	  --instances $(SIGNOFF_OUT)/power/instances.tsv --out $(R30)/power_split.rst
+power-split-test:
+	SPLIT_NETLIST=$(R22_FLOW)/final/$(DESIGN).v SPLIT_INSTANCES=$(SIGNOFF_OUT_2_2)/power/instances.tsv \
+	  bash tests/power/split.sh
+
 # The power report must fail on bad copies of release 2.0's sign-off run (make signoff-2.0) and of a made-up release
 # 2.2 run.
 power-report-test:
@@ -588,6 +598,7 @@ signoff: r30-all-views r20-final r12-source eco-final
 	    CHECK_BENCH_LOG=$(SIGNOFF_OUT)/bench/run.test=stop_restart.log || status=1; \
 	  $(MAKE) --no-print-directory bench-851 || status=1; \
 	  $(MAKE) --no-print-directory power-report || status=1; \
+	  $(MAKE) --no-print-directory power-split || status=1; \
 	  $(MAKE) --no-print-directory checks-test $(R30_FAULT) || status=1; \
 	  $(R30_MAKE) equivalence EQUIVALENCE_NETLIST=$(R30_FLOW)/final/$(DESIGN).v || status=1; exit $$status
 
@@ -648,12 +659,14 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 # Every unit test runs and prints its own summary, and any failure fails the target.
-# The gated search engine's test runs on release 2.2's patched copy.
-unit-test: r22-source
+# The gated search engine's test runs on release 2.2's patched copy, and the configuration reset test and a second
+# tracking run on release 3.0's.
+unit-test: r22-source r30-source
 	@mkdir -p build/unit
 	@failed=""; for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$test .sh); echo "== $$name"; \
-	  BUILD_DIR=$(abspath build/unit/$$name) bash $$test > build/unit/$$name.log 2>&1 || failed="$$failed $$name"; \
+	  BUILD_DIR=$(abspath build/unit/$$name) R30_SRC=$(abspath $(R30_SRC)) bash $$test > build/unit/$$name.log 2>&1 \
+	    || failed="$$failed $$name"; \
 	  tail -n 1 build/unit/$$name.log; done; \
 	[ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
 
