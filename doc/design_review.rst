@@ -914,3 +914,82 @@ are from the runs named in the run record of the power work.
        configuration queue's storage stays ungated: in two trials it moved the
        mean 0.135 and 0.138 ns late, with either target
      - the clock-tree check's port-register means against release 1.2's
+
+133.3 MHz grade review (release 3.0)
+------------------------------------
+
+Release 3.0 is release 2.2's function implemented anew with clk_core at 7.5 ns
+on release 1.2's outline, pins and pin order. We worked the cases below through
+timing reports of release 2.2's routed database with the functional constraints
+at 8.0, 7.5 and 7.0 ns and through sign-off's rules, before the first layout
+at 7.5 ns. Figures are from the runs named in the run record of the speed
+work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 47 15 25
+
+   * - id
+     - severity
+     - case worked, with its analysis
+     - status
+     - covered by
+   * - S1
+     - high
+     - The SRAM clock pins join clk_core's tree two levels above the leaves
+       through three ``buf_4`` pads (B_CLK up to 2.46 ns, slow). Without the
+       pads B_CLK would be about 1.93 ns, one level higher about 1.68 ns,
+       against a latest sink of 2.637 ns: skew 0.71 or 0.96 ns, over the
+       0.6 ns limit that the clock-tree check applies to macro clock pins.
+     - fixed in the trees. Every clk_core SRAM clock pin gets one
+       ``buf_16`` pad beside it and is padded to 0.2 ns short of the
+       domain's target. B_CLK is 2.16 to 2.26 ns and the grid's A_CLK 2.13
+       to 2.17 ns (release 2.2: 2.39 to 2.46 and 2.31 to 2.50), 0.418 ns
+       before clk_core's latest sink. In shift, clk_scan's skew is 0.531 ns
+       once hclk's shift pads stop 0.15 ns short
+     - the clock-tree check in func and shift at both corners, sign-off's
+       setup (+0.052 ns, an SRAM read) and the SRAM hold check (+0.054 ns
+       fast) on the release's layout
+   * - S2
+     - medium
+     - The workload is fixed in real time and a burst in cycles, so only the
+       running clock's part of the power grows. A goal scaled whole (44.1 mW)
+       is loose, and release 2.2's 40.0 mW and 4.6 mW rows cannot both stay
+       as targets.
+     - covered. The goal is 42.5 mW, from release 2.2's instance power by
+       clock source (running 18.65, per burst 14.26, other domains 5.96 mW,
+       41.4 mW at 7.5 ns). The release measures 41.54 mW: running 21.50
+       (21.16 projected), per burst 14.05, other domains 5.98. The 4.6 mW
+       bound stays in the power report with its miss listed
+     - sign-off's power goal, ``scripts/power_split.py`` on both releases,
+       and the power report
+   * - S3
+     - medium
+     - A clk_core frequency check in the power report would copy sign-off's
+       power check, which runs the workload at the constraints' period.
+     - dropped. Sign-off's workload takes 847,571 ns at 7.5 ns against
+       847,591 ns at 8.51 ns, as a workload fixed in real time should
+     - sign-off's power check (``workload_ns``)
+   * - S4
+     - medium
+     - Sign-off adds the first clock's period to every bench run and wants
+       some run at each clock's period, so an extra ``+period_ns=7.5`` with
+       ``period_ns`` left at 8.51 would run everything at 7.5 ns and fail the
+       bench check.
+     - covered. The release's design description sets ``period_ns`` and
+       ``target_ns`` of clk_core to 7.5, and the bench arguments carry no
+       period
+     - sign-off's bench check at 7.5 ns, and ``make bench-851`` (the locked
+       testbench on the release's sources at 8.51 ns) in ``make signoff``
+   * - S5
+     - medium
+     - A register stage added to the configuration copy and reset by the
+       core or soft reset would lose a write that the bus has completed when
+       the reset falls in the cycle after a pop.
+     - not arising. The first layout at 7.5 ns left the configuration copy
+       0.4 ns or more clear, so no stage was added. The rule (the copy and
+       the queue's read side reset by ``hresetn`` alone) stands
+     - the locked testbench's reset runs, and the directed unit test
+       ``tests/unit/run_config_reset.sh`` (a core reset and a soft reset in
+       the cycle after a pop, and one cycle later), which fails on a copy
+       reset by the core's synchronized reset

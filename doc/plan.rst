@@ -639,6 +639,113 @@ branch buffers ``buf_8``                          -         1.58 in the upper le
 total, mW                                         about 37  38.87
 ================================================  ========  ==========================
 
+The 133.3 MHz grade (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is release 2.2's function with clk_core at 7.5 ns (133.3 MHz), on
+release 1.2's outline, pins and pin order, so that the hub chip can take it in
+release 2.2's place in a faster grade. Release 2.2 stays the 117.5 MHz part.
+The other clocks, the modes, the port delays (4.4, 9 and 4.3 ns), the drive,
+the load, the derates and the hold uncertainty are those of release 2.2. The
+setup uncertainty stays at the limits' floor of 0.2553 ns, 30 ps more than 3%
+of 7.5 ns. The grade's functional constraints derive every bound that release
+2.2 takes from clk_core's period again from 7.5 ns: the raw resets' bound and
+the crossings into and out of clk_core. Shift and capture keep release 2.2's
+constraints.
+
+No RTL change
+^^^^^^^^^^^^^
+
+On release 2.2's routed database with clk_core at 7.5 ns, four path classes
+fail: the SRAM reads into the capture registers (197 endpoints, -0.209 ns),
+the configuration copy (27, -0.489 ns), the burst sequencer's state into the
+header request (2, -0.197 ns) and ``rotate_first`` into the accumulators (1,
+-0.026 ns). Synthesized and laid out anew at 7.5 ns, release 2.2's sources
+fail in one class only. The first layout's report gives the SRAM reads at
+-0.086 ns (29 endpoints, all in the sample ring), and every other path at
++0.357 ns or better, the nearest being ``dec_ready`` into the decoder link
+(+0.357 and +0.359 ns). Synthesis at the shorter target restructured the
+configuration copy's decode, the header request and the carrier loop's
+frequency update, and buffered ``rotate_first``. So release 3.0 has no RTL
+change. Its sources are release 2.2's patched sources, the model and the
+locked testbench are unchanged, and no latency is added anywhere. The
+configuration copy keeps its multiplexers, as in release 2.2, and the register
+stage that would have given its gate a timed enable was not needed.
+
+The SRAM clock
+^^^^^^^^^^^^^^
+
+An SRAM read is launched at B_CLK (A_CLK for the search grid) and captured in
+a scan flop one cycle later, so with the capture register's clock at ``t_c``::
+
+    B_CLK + t_cq(B_DOUT) <= 7.5 + t_c - 0.2553 - t_setup + crpr
+
+with ``t_cq`` about 6.96 to 7.11 ns at the slow corner (more with a slow edge
+at the pin), ``t_setup`` 0.32 ns and a pessimism credit of about 0.17 ns. On
+release 2.2's tree, B_CLK is 2.39 to 2.46 ns (late, slow) and the capture
+registers about 2.32 ns, which leaves -0.209 ns at 7.5 ns. The SRAM clock must
+therefore come at least 0.21 ns earlier, with some margin. It can come at most
+0.6 ns before the domain's latest sink, since the clock-tree check counts every
+macro clock pin in its domain's skew. With release 2.2's latest sink at
+2.637 ns, that is B_CLK no earlier than about 2.04 ns, or about 0.41 ns earlier
+than today. Removing all three pads of release 2.2 (B_CLK about 1.93 ns) or
+joining one level higher (about 1.68 ns) breaks the skew limit (review S1).
+
+The first layout at 7.5 ns showed a second effect. Without its pads, an SRAM
+clock pin hangs at the end of a long wire from a level-two buffer, and B_CLK
+arrives late with a 0.35 ns edge (2.33 ns at bank 4 of the ring), which also
+slows the SRAM's clock to output. So release 3.0 gives every clk_core SRAM
+clock pin one ``sg13g2_buf_16`` pad beside the pin, and pads it up to 0.2 ns
+short of the domain's balancing target (2.15 ns instead of 2.35 ns). On the
+release's layout B_CLK is 2.16 to 2.26 ns and A_CLK of the grid 2.13 to
+2.17 ns, 0.19 to 0.33 ns earlier than in release 2.2. The worst read is then
+the release's worst setup path.
+
+In shift, clk_core's tree runs without its two root pads, so the SRAM pins
+stand about 0.2 ns earlier again and become clk_scan's earliest sinks. hclk's
+gated handshake registers are its latest, and with the domains' means balanced
+in shift they stood 0.67 ns after the SRAMs. hclk's pads ahead of its mux in
+shift therefore stop 0.15 ns short of the other domains' mean. Shift runs at
+40 ns, and the chains' hold across domains is repaired as before.
+
+clk_fe's port registers came 0.137 to 0.145 ns late of release 1.2's in the
+first layouts, with ``sg13g2_buf_8`` one level above the leaves and with
+``sg13g2_buf_16`` there alike. Their four gates now join clk_fe's tree one
+level higher, which takes a level-one buffer (about 0.2 ns) out of their path.
+
+Power goal
+^^^^^^^^^^
+
+The workload is fixed in real time (bursts on network-clock ticks, samples at
+20 Msps) and a burst is fixed in cycles, so at 7.5 ns the bursts do the same
+work in fewer nanoseconds and the per-burst energy stays. Only the part of the
+power that clk_core's running clock sets grows with the clock: the trees above
+the gates, the gates and the clock pins of the ungated registers. Release 2.2's
+instance power on the workload, classed by each instance's clock source
+(``scripts/power_split.py`` on release 2.2's final netlist and sign-off power
+list), is:
+
+=======================  ===================================  =====
+clock source             class                                mW
+=======================  ===================================  =====
+clk_core, running        ungated registers                    10.02
+clk_core, running        trees above the gates                7.82
+clk_core, running        gates                                0.81
+clk_core, per burst      registers behind gates               7.20
+clk_core, per burst      trees behind the gates               2.59
+clk_core, per burst      logic, ties and fill                 3.45
+clk_core, per burst      SRAMs (all eight)                    1.02
+clk_fe, hclk, clk_ncr    registers, trees and gates           5.96
+total                                                         38.87
+=======================  ===================================  =====
+
+At 7.5 ns that gives ``14.26 + 5.96 + 18.65 x 8.51 / 7.5 = 41.4`` mW. The goal
+of 42.5 mW leaves 1.1 mW (about 3%) for the sizing and buffers that closure
+adds. A goal scaled whole (44.1 mW) would be loose (review S2). Release 2.2's
+40.0 mW goal stays with release 2.2. The power report keeps its bounds of
+release 2.2: the accumulator and rotation power is set per burst, so its miss
+is expected again.
+
 Crossings
 ~~~~~~~~~
 
