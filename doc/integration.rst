@@ -163,6 +163,19 @@ clk_core 2.341 ns, clk_fe 1.376 ns and hclk 1.394 ns at the slow corner, and
 0.996, 0.591 and 0.604 ns at the fast one. Its insertion is at most 2.64 ns
 (clk_core) and 2.55 ns (clk_scan in shift).
 
+Release 3.0 holds them too: its sign-off run gives clk_core 2.350 ns, clk_fe
+1.436 ns and hclk 1.441 ns at the slow corner, and 1.000, 0.622 and 0.633 ns at
+the fast one. Its insertion is at most 2.55 ns (clk_core) and 2.46 ns
+(clk_scan in shift).
+
+The chip takes release 2.2 when clk_core runs at 117.5 MHz (8.51 ns) and
+release 3.0 when it runs at 133.3 MHz (7.5 ns). Both have release 1.2's
+outline, pins, pin order and port-register means, so either drops into the
+same place, and the port budgets of the next section are the same for both.
+Release 3.0 bounds its raw resets and its crossings into and out of clk_core at
+7.5 ns instead of 8.51 ns. Its power at 8.51 ns was not measured, so the
+117.5 MHz grade stays release 2.2.
+
 Port timing
 -----------
 

@@ -74,3 +74,10 @@ signoff_2_1_r22,425bf1b,make signoff-2.1: release 2.1's configuration with relea
 signoff_2_0_r22,6d667e5,make signoff-2.0: release 2.0's configuration with release 2.2's Makefile (SIGNOFF PASS; 31 passed; record 16/16; own checks and check tests pass; two-step proof passes),0.810,0.000,0.084,,0,2025878,50422
 signoff_1_0_r22,7b61cd8,make signoff-1.0: release 1.0's configuration with release 2.2's Makefile (SIGNOFF PASS; 30 passed; record 16/16; own checks pass),0.386,0.000,0.089,,0,2055382,52297
 ci_r22_b,7b61cd8,CI in a fresh clone (make ci): passed in 17 min 21 s beside make signoff-1.0,,,,,,,
+r22_at_7_5,d090e7e,release 2.2's routed database timed with func.sdc at 7.5 ns: four failing classes (SRAM reads; configuration copy; header request; rotate_first),-0.49,-27.2,,,,,
+synthesis_r30,49fa010+,release 3.0 synthesis of release 2.2's sources at 7.5 ns: 570 gates over 2687 bits; estimate misses 7.5 ns by 0.02 ns at the carrier loop,,,,,,1761770,36410
+layout_r30_1,49fa010+,release 3.0 first layout (SRAM pins 0.33 ns short of the target): only the SRAM reads fail (29 endpoints); clock tree fails (skew 0.792; insertion 2.730; clk_fe mean +0.137),-0.086,-1.143,0.092,,,,
+layout_r30_2,49fa010+,one pad at each SRAM pin with a pad added every balancing round (bug): clk_core latest 3.42 ns,-1.073,-237.83,0.108,,,,
+layout_r30_2b,49fa010+,one buf_16 pad at each SRAM pin 0.2 ns short; clk_fe branches buf_16: clock tree fails (clk_scan skew 0.673 in shift; clk_fe mean +0.145),0.084,0.000,0.058,,,2007932,
+layout_r30_3,67575a4,clk_fe port-register gates one level higher; hclk shift pads 0.15 ns short: clock tree passes (skew 0.531; insertion 2.551; means +0.025 / -0.016 / +0.080 ns),0.080,0.000,0.054,,,2006384,
+signoff_r30_first,67575a4,make signoff on layout 3 without --record: 30 passed; record failed (no row yet); own checks pass but bench-851 (script not yet complete) and the power report's accumulator bound (4.941 mW); power 41.536 mW,0.052,0.000,0.060,,0,2006384,47480
