@@ -869,8 +869,8 @@ are from the runs named in the run record of the power work.
        cycles are met (16,602.5 per search, open in 0.680 of the gate's
        clock). The power is not: 4.885 mW, since the accumulators' own data
        toggles keep about 2.8 mW that no clock gate removes
-     - ``make power-report`` in ``make signoff`` (a listed miss on the power
-       bound), and its test on bad copies (``make power-report-test``)
+     - ``make power-report`` in ``make signoff-2.2`` (a listed miss on the
+       power bound), and its test on bad copies (``make power-report-test``)
    * - W2
      - high
      - One gate over the rotation and accumulate stages makes a pass's

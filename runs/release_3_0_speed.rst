@@ -117,14 +117,45 @@ cycles of the datapath gate a search against 16,988.
 Sign-off
 --------
 
-``make signoff`` on the third layout gave 30 passed with the record check failing (no row for ``merak_demod_133``
-yet): setup +0.052 ns (func, slow, an SRAM read of ring bank 1), hold +0.060 ns (fast, clk_fe into the ring's
-A_DIN), recovery +0.296 ns (the soft reset into ``u_core_reset_sync``), removal +0.098 ns (capture, fast), power
-41.536 mW, 47,480 placed cells, DRC and LVS clean. Every own check passed: scan shift, scan capture (1,004
-patterns, 8,677,580 bits, 0 differ), four-state on the RTL and the routed netlist, the clock-tree check, SRAM hold
-(+0.252 ns slow, +0.054 ns fast), gate closures, floorplan, the check tests and the two-step proof (EQUIVALENT
-both steps). The power report missed its accumulator bound as listed. Sign-off's mutant draw left survivors 0, 14
-and 109, the three that earlier releases list; no new logic was drawn on, since release 3.0 has none.
+``make signoff`` on the third layout in the project's build gave 30 passed with the record check failing (no row
+for ``merak_demod_133`` yet), every own check passing but the power report's listed bound, and ``make bench-851``
+failing on a script that was still being written.
+
+From a clean clone of dc720e3 (build on ``/var/cache``), ``make signoff SIGNOFF_ARGS=--record`` built every result
+and ran sign-off and the own checks. The first such run gave SIGNOFF PASS and every own check through the bench at
+8.51 ns, then ran out of disk in the check tests and the proof, beside scratch builds of this machine; those were
+removed and the whole ``make signoff SIGNOFF_ARGS=--record`` ran again on the same build::
+
+    SIGNOFF PASS merak_demod_133: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: bench_burst_cycles=21331 synth_cells=36402 power_mw=41.536 period_ns=7.5 setup_slack_ns=0.051795
+             hold_slack_ns=0.059915 timed_endpoints=73409 exceptions=36
+
+=================================  ==================================================================================
+check                              result on release 3.0's layout
+=================================  ==================================================================================
+setup, func, slow                  +0.052 ns, ``u_sample_ring.u_bank[1]`` B_DOUT[7] into ``capture[1][7]``
+hold, all modes, fast              +0.060 ns, clk_fe's ``ring_wr_data[7]`` into the ring's A_DIN[7]
+recovery, func, slow               +0.296 ns, the soft reset into ``u_core_reset_sync.meta``
+removal, capture, fast             +0.098 ns, hresetn into ``u_time_source_reset_sync``
+goals                              period_clk_core_ns 7.5 (at most 7.5), power_mw 41.536 (at most 42.5)
+scan shift                         PASS, 8 chains of 419 to 1,474 flops, 576 gate enables held low
+scan capture                       PASS, 1,004 patterns, 8,677,580 bits and 1,504 strobes, 0 differ
+four-state, RTL and netlist        PASS
+clock tree                         PASS, skew 0.531 ns, insertion 2.551 ns, behind the datapath gate 2.497 ns
+SRAM hold                          PASS, +0.252 ns slow, +0.054 ns fast, 476 pins
+gate closures                      PASS, 4 closures in 4 gaps, 81,336 core cycles
+floorplan                          PASS
+locked bench at 8.51 ns            12 passed, 0 failed (``make bench-851``)
+power report                       accumulator and rotation 4.941 mW over 4.6 mW (listed); open cycles 16,603.3
+check tests                        PASS
+two-step proof                     EQUIVALENT, both steps
+=================================  ==================================================================================
+
+Sign-off's mutant draw left survivors 0, 14 and 109, the three that earlier releases list; no new logic was drawn
+on, since release 3.0 has none. Coverage is 99.4% of lines and 99.2% of branches. In the same clone the final DEF and
+netlist of releases 1.0, 1.1 and 1.2 (the ECO), 2.0 and 2.2 are byte for byte those of the project's build.
+``signoff run signoff/merak_demod_133.toml --release`` on the same build gave SIGNOFF PASS, 31 passed, the record
+16 of 16 (its note: the kit's extra DRC rules are left out at this size; ``make signoff`` ran them).
 
 Not run or not checked
 ----------------------

@@ -81,3 +81,7 @@ layout_r30_2,49fa010+,one pad at each SRAM pin with a pad added every balancing 
 layout_r30_2b,49fa010+,one buf_16 pad at each SRAM pin 0.2 ns short; clk_fe branches buf_16: clock tree fails (clk_scan skew 0.673 in shift; clk_fe mean +0.145),0.084,0.000,0.058,,,2007932,
 layout_r30_3,67575a4,clk_fe port-register gates one level higher; hclk shift pads 0.15 ns short: clock tree passes (skew 0.531; insertion 2.551; means +0.025 / -0.016 / +0.080 ns),0.080,0.000,0.054,,,2006384,
 signoff_r30_first,67575a4,make signoff on layout 3 without --record: 30 passed; record failed (no row yet); own checks pass but bench-851 (script not yet complete) and the power report's accumulator bound (4.941 mW); power 41.536 mW,0.052,0.000,0.060,,0,2006384,47480
+ci_r30,dc720e3,CI in a fresh clone (make ci): passed in 18 min 46 s beside make signoff --record in another clone,,,,,,,
+signoff_r30_clean_diskfull,dc720e3,make signoff --record in a clean clone: SIGNOFF PASS (30 passed); own checks and bench-851 pass; check tests and proof stopped on a full disk,0.052,0.000,0.060,,0,2006384,47480
+signoff_r30_clean,dc720e3,make signoff --record in a clean clone (again on the same build): SIGNOFF PASS (30 passed); every own check passes but the power report's listed accumulator bound (4.941 mW); power 41.536 mW; check tests and two-step proof pass,0.052,0.000,0.060,,0,2006384,47480
+release_r30_clean,dc720e3,signoff run --release on that build: SIGNOFF PASS (31 passed; record 16/16),0.052,0.000,0.060,,0,2006384,47480

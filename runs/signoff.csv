@@ -83,3 +83,17 @@ merak_demod_scan_resets,setup_slack_ns,0.809503
 merak_demod_scan_resets,synth_cells,38756
 merak_demod_scan_resets,timed_endpoints,72482
 merak_demod_scan_resets,wire_length_um,3.72999e+06
+merak_demod_133,bench_burst_cycles,21331
+merak_demod_133,cell_area_um2,943043
+merak_demod_133,core_area_um2,4.65606e+06
+merak_demod_133,die_area_um2,4.7512e+06
+merak_demod_133,excepted_endpoints,10628
+merak_demod_133,exceptions,36
+merak_demod_133,hold_slack_ns,0.059915
+merak_demod_133,max_delays_ns,80
+merak_demod_133,period_ns,7.5
+merak_demod_133,power_mw,41.5364
+merak_demod_133,setup_slack_ns,0.051795
+merak_demod_133,synth_cells,36402
+merak_demod_133,timed_endpoints,73409
+merak_demod_133,wire_length_um,3.6289e+06
