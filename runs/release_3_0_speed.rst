@@ -157,6 +157,14 @@ netlist of releases 1.0, 1.1 and 1.2 (the ECO), 2.0 and 2.2 are byte for byte th
 ``signoff run signoff/merak_demod_133.toml --release`` on the same build gave SIGNOFF PASS, 31 passed, the record
 16 of 16 (its note: the kit's extra DRC rules are left out at this size; ``make signoff`` ran them).
 
+Release 2.2 with this Makefile
+------------------------------
+
+``make signoff-2.2``, which takes over release 2.2's old ``make signoff`` recipe, gave SIGNOFF PASS for
+``merak_demod_power`` (31 passed, the record 16 of 16) on release 2.2's layout in the project's build, with every
+own check, the check tests and the two-step proof passing, and the power report missing its accumulator bound as
+listed (4.885 mW). ``make power-split-test`` then passed 18 cases on that run.
+
 Not run or not checked
 ----------------------
 

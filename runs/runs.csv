@@ -85,3 +85,5 @@ ci_r30,dc720e3,CI in a fresh clone (make ci): passed in 18 min 46 s beside make 
 signoff_r30_clean_diskfull,dc720e3,make signoff --record in a clean clone: SIGNOFF PASS (30 passed); own checks and bench-851 pass; check tests and proof stopped on a full disk,0.052,0.000,0.060,,0,2006384,47480
 signoff_r30_clean,dc720e3,make signoff --record in a clean clone (again on the same build): SIGNOFF PASS (30 passed); every own check passes but the power report's listed accumulator bound (4.941 mW); power 41.536 mW; check tests and two-step proof pass,0.052,0.000,0.060,,0,2006384,47480
 release_r30_clean,dc720e3,signoff run --release on that build: SIGNOFF PASS (31 passed; record 16/16),0.052,0.000,0.060,,0,2006384,47480
+signoff_2_2_r30,d4f4e9f,make signoff-2.2: release 2.2's configuration with release 3.0's Makefile (SIGNOFF PASS; 31 passed; record 16/16; every own check but the listed accumulator bound 4.885 mW; check tests and two-step proof pass),0.543,0.000,0.105,,0,,47824
+power_split_test,d4f4e9f,make power-split-test on release 2.2's layout and that run: 18 passed (five bad inputs fail),,,,,,,
