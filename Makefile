@@ -66,7 +66,8 @@ endef
         eco-views eco-equivalence r12-source capture-timing r12-views signoff-1.1 signoff-1.2 r20-capture r20-routed-picture \
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
-        r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test
+        r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
+        r32-routed-picture
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -143,6 +144,39 @@ $(eval $(call stage,groute,flow/global_route.tcl,$(BUILD)/repair/repair.odb flow
 $(eval $(call stage,route,flow/detail_route.tcl,$(BUILD)/groute/groute.odb $(SCENE_INPUTS)))
 $(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/route/route.odb flow/scale_spef.py $(SCENE_INPUTS) $(RCX_RULES)))
 $(eval $(call stage,fill,flow/fill.tcl,$(BUILD)/eco/eco.odb))
+
+# Spare cells on a routed database, for a later metal-only change: the sites come from the start's DEF by query, and
+# the final stage then takes this stage's database (FINAL_SOURCE on make's command line).
+SPARE_DISTANCE ?= 200
+ifdef SPARES_START
+$(BUILD)/spares/sites.tsv: $(SPARES_START)/final.odb scripts/spare_sites.py flow/settings.tcl
+	mkdir -p $(dir $@)
+	python3 scripts/spare_sites.py --def $(SPARES_START)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --distance $(SPARE_DISTANCE) --halo $$(sed -n 's/^set macro_halo //p' flow/settings.tcl) --out $@.part \
+	  --report $(BUILD)/spares/sites.rpt
+	mv $@.part $@
+SPARES_INPUTS := $(SPARES_START)/final.odb $(BUILD)/spares/sites.tsv flow/spares.tcl flow/changes.tcl \
+  $(wildcard $(HOOK_DIR)/spares*.tcl) $(SCENE_INPUTS) $(FLOW_SCRIPTS) $(KIT_FILES)
+$(BUILD)/spares/inputs.sha: $(SPARES_INPUTS) FORCE
+	$(call stamp,$(SPARES_INPUTS),$(PNR_TOOL) $(FUNC_SDC))
+$(BUILD)/spares/spares.odb: $(BUILD)/spares/inputs.sha
+	$(call pnr_run,flow/spares.tcl,$(BUILD)/spares,stage,SPARES_START_DB=$(SPARES_START)/final.odb \
+	  SPARES_TABLE=$(BUILD)/spares/sites.tsv)
+spares: $(BUILD)/spares/spares.odb
+endif
+
+# Metal-only ECO on a routed database with spares (release 3.2): METAL_START names the start's final folder and
+# METAL_CHAINS its chain report, and the final stage then takes this stage's database (FINAL_SOURCE).
+ifdef METAL_START
+METAL_INPUTS := $(METAL_START)/final.odb $(METAL_CHAINS) flow/metal_eco.tcl flow/changes.tcl \
+  $(wildcard $(HOOK_DIR)/metal*.tcl) $(SCENE_INPUTS) $(FLOW_SCRIPTS) $(KIT_FILES)
+$(BUILD)/metal/inputs.sha: $(METAL_INPUTS) FORCE
+	$(call stamp,$(METAL_INPUTS),$(PNR_TOOL) $(FUNC_SDC))
+$(BUILD)/metal/metal.odb: $(BUILD)/metal/inputs.sha
+	$(call pnr_run,flow/metal_eco.tcl,$(BUILD)/metal,stage,METAL_START_DB=$(METAL_START)/final.odb \
+	  METAL_CHAINS=$(METAL_CHAINS) SPARE_DISTANCE=$(SPARE_DISTANCE))
+metal: $(BUILD)/metal/metal.odb
+endif
 
 # Final database, netlist, DEF, SPEF and SDC of each mode
 FINAL_SOURCE := $(BUILD)/fill/fill.odb
@@ -517,6 +551,73 @@ doc/routed_r30.png: $(R30_FLOW)/final/final.odb flow/routed_picture.tcl
 	PICTURE_DEF=$(R30_FLOW)/final/$(DESIGN).def PICTURE_PNG=$(R30_FLOW)/final/routed.png \
 	  $(call gui_run,flow/routed_picture.tcl,$(R30_FLOW)/final/picture.log)
 	convert $(R30_FLOW)/final/routed.png -colors 32 -strip $@
+
+# Release 3.1: release 3.0's routed database with spare cells (flow/spares.tcl), then release 3.0's final stage,
+# views and capture timing on it. The sources, constraints and trees are release 3.0's.
+R31 := build/r31
+R31_FLOW := $(R31)/flow
+R31_MAKE = $(R30_MAKE) BUILD=$(R31_FLOW) SPARES_START=$(R30_FLOW)/final FINAL_SOURCE=$(R31_FLOW)/spares/spares.odb \
+  EARLY_CONFIG=signoff/$(DESIGN)_spares.toml
+r31-%: $(R30_DESIGN)
+	$(R30_MAKE) final
+	$(R31_MAKE) $*
+R31_CAPTURE := CAPTURE=$(R31)/capture CAPTURE_FINAL=$(R31_FLOW)/final CAPTURE_SDC=constraints/capture_resets.sdc
+r31-capture: $(R30_DESIGN)
+	$(R30_MAKE) final
+	$(R31_MAKE) $(R31_CAPTURE) capture-timing reset-paths $(R31)/capture/$(DESIGN)_capture.sdc
+r31-all-views: r31-views r31-capture
+
+# Release 3.2: release 3.0's sources with release 3.2's patches (eco/release_3_2/: the start-event mark in fe_ingest,
+# the model's rule and the testbench's expectations), in a copy of their own at release 3.0's clocks
+R32 := build/r32
+R32_SRC := $(R32)/src
+R32_DESIGN := $(R32)/design.json
+R32_PATCHES := $(sort $(wildcard eco/release_3_2/*.patch))
+R32_SOURCE_INPUTS := $(R30_SOURCE_INPUTS) $(R32_PATCHES)
+$(R32)/src.sha: $(R32_SOURCE_INPUTS) FORCE
+	$(call stamp,$(R32_SOURCE_INPUTS),$(R32_SRC))
+$(R32_DESIGN): $(R32)/src.sha
+	rm -rf $(R32_SRC) && mkdir -p $(R32_SRC)
+	cp -r rtl tb model design.json $(R32_SRC)/
+	for patch in $(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES) $(R30_PATCHES) $(R32_PATCHES); do \
+	  patch -s -p1 -d $(R32_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(R32_SRC)/design.json --prefix $(R32_SRC) --out $@ \
+	  --period clk_core=7.5 --flow-sdc $(R30_FUNC_SDC)
+r32-source: $(R32_DESIGN)
+
+# The patched sources are synthesized as release 3.0's were, for sign-off's and the project's proofs, and the ECO
+# itself runs on release 3.1's routed database (flow/metal_eco.tcl), followed by release 3.0's final stage.
+R32_FLOW := $(R32)/flow
+R32_MAKE = $(MAKE) --no-print-directory BUILD=$(R32_FLOW) DESIGN_JSON=$(R32_DESIGN) SYNTH_VARIANT=gated \
+  FLOW_DIR=$(R30_FLOW_DIR) FLOW_SCRIPTS="$(R30_FLOW_SCRIPTS)" PINS_TABLE=flow/gated/release_1_2_pins.tsv \
+  GATING_EXCEPT=$(R30_GATING_EXCEPT) GATING_VIEW_ARGS="$(R22_GATING_VIEW_ARGS)" FUNC_SDC=$(R30_FUNC_SDC) \
+  EARLY_CONFIG=signoff/$(DESIGN)_metal.toml METAL_START=$(R31_FLOW)/final \
+  METAL_CHAINS=$(R30_FLOW)/stitch/reports/chains.rpt FINAL_SOURCE=$(R32_FLOW)/metal/metal.odb
+r32-%: $(R32_DESIGN)
+	$(R31_MAKE) final
+	$(R32_MAKE) $*
+R32_CAPTURE := CAPTURE=$(R32)/capture CAPTURE_FINAL=$(R32_FLOW)/final CAPTURE_SDC=constraints/capture_resets.sdc
+r32-capture: $(R32_DESIGN)
+	$(R31_MAKE) final
+	$(R32_MAKE) $(R32_CAPTURE) capture-timing reset-paths $(R32)/capture/$(DESIGN)_capture.sdc
+r32-all-views: r32-views r32-capture r32-synth
+
+# The ECO's proofs, as release 3.0's two steps: the patched synthesis view against its RTL with the hints, then the
+# routed netlist against the netlist that the restoring step made of the first
+r32-equivalence: $(R32_DESIGN)
+	$(R32_MAKE) synth final
+	$(R32_MAKE) metal-equivalence
+metal-equivalence:
+	$(call equivalence_run,$(BUILD)/equivalence_view,$(BUILD)/synth/view/$(DESIGN).v,scan_out,scan_en,\
+	  $(BUILD)/synth/view/hints,$$(cat $(GATING_VIEW)/files.txt))
+	$(call equivalence_run,$(BUILD)/equivalence,$(BUILD)/final/$(DESIGN).v,scan_out,scan_en,none,$(BUILD)/synth/$(DESIGN).v)
+
+# Picture of release 3.2's routed layout
+r32-routed-picture: doc/routed_r32.png
+doc/routed_r32.png: $(R32_FLOW)/final/final.odb flow/routed_picture.tcl
+	PICTURE_DEF=$(R32_FLOW)/final/$(DESIGN).def PICTURE_PNG=$(R32_FLOW)/final/routed.png \
+	  $(call gui_run,flow/routed_picture.tcl,$(R32_FLOW)/final/picture.log)
+	convert $(R32_FLOW)/final/routed.png -colors 32 -strip $@
 
 # The search engine's accumulator and rotation power and its datapath gate's open cycles per search, from sign-off's
 # power and activity on the workload, with the power by kind and by unit against release 2.0's run where it exists.
