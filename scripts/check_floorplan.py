@@ -3,9 +3,14 @@
 
 import argparse
 import fnmatch
+import math
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks"))
+import spares  # noqa: E402
 
 
 def read_settings(path):
@@ -60,6 +65,7 @@ class Def:
         self.nets = defaultdict(list)
         self.special = []
         self.blockages = []
+        self.regions = {}
         text = open(path).read()
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA (.*?);", text).group(1)
@@ -73,6 +79,7 @@ class Def:
         self._pins(self._section(text, "PINS"))
         self._nets(self._section(text, "NETS"))
         self._special(self._section(text, "SPECIALNETS"))
+        self._regions(self._section(text, "REGIONS"))
 
     @staticmethod
     def _section(text, name):
@@ -91,6 +98,16 @@ class Def:
                 status, x, y, orient = place.groups()
                 location = (status, float(x) / self.units, float(y) / self.units, orient)
             self.components[unescape(name)] = {"master": master, "place": location}
+
+    def _regions(self, text):
+        for item in text.split(";"):
+            match = re.match(r"\s*-\s+(\S+)(.*)", item, re.S)
+            if not match:
+                continue
+            points = [float(value) / self.units for value in re.findall(r"-?\d+", match.group(2).split("+")[0])]
+            boxes = [tuple(points[k:k + 4]) for k in range(0, len(points) - 3, 4)]
+            self.regions[unescape(match.group(1))] = [(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+                                                      for x1, y1, x2, y2 in boxes]
 
     def _pins(self, text):
         for item in text.split(";"):
@@ -274,7 +291,12 @@ def check(args):
     if any(shape[0] == "TopMetal2" for shape in design.special):
         problems.append("supply shapes on TopMetal2")
 
-    problems += check_chains(design, lef, settings, lines)
+    connections = None
+    if args.spares or any(spares.parse(name) for name in design.components):
+        connections = def_connections(design, lef)
+    problems += check_chains(design, lef, settings, lines, connections)
+    if args.spares:
+        problems += check_spares(design, lef, settings, args, connections, lines)
 
     report = "\n".join(lines + ["FAIL: " + problem for problem in problems])
     print(report)
@@ -284,7 +306,169 @@ def check(args):
     return 1 if problems else 0
 
 
-def check_chains(design, lef, settings, lines):
+def def_connections(design, lef):
+    pins = defaultdict(dict)
+    port_nets = set()
+    for net, members in design.nets.items():
+        for inst, pin in members:
+            if inst == "PIN":
+                port_nets.add(net)
+            else:
+                pins[inst][pin] = net
+    cells = {name: component["master"] for name, component in design.components.items()}
+
+    def is_output(master, pin):
+        return lef.get(master, {"pins": {}})["pins"].get(pin) == "OUTPUT"
+
+    return spares.Connections(cells, pins, is_output, port_nets)
+
+
+def box_of(component, lef):
+    _, x, y, orient = component["place"]
+    w, h = lef[component["master"]]["size"]
+    if orient in ("W", "E", "FW", "FE"):
+        w, h = h, w
+    return (x, y, x + w, y + h)
+
+
+def spare_zones(design, lef, settings):
+    """Where no spare may stand: each macro with its halo, and each channel beside a macro, which is its capture
+    region's box drawn out to the macro's edge. The two bands of a shared channel meet, so together they cover it."""
+    halo = float(settings["macro_halo"])
+    zones = []
+    problems = []
+    macros = {}
+    for name, component in design.components.items():
+        master = lef.get(component["master"])
+        if master and master["class"] == "BLOCK" and component["place"]:
+            macros[name] = box_of(component, lef)
+            x1, y1, x2, y2 = macros[name]
+            zones.append(("the halo of %s" % name, (x1 - halo, y1 - halo, x2 + halo, y2 + halo)))
+    for region, boxes in sorted(design.regions.items()):
+        if not region.endswith("_capture"):
+            continue
+        macro = macros.get(region[:-len("_capture")])
+        if macro is None or len(boxes) != 1:
+            problems.append("region %s has %d boxes and %s macro" % (region, len(boxes), "a" if macro else "no"))
+            continue
+        x1, y1, x2, y2 = boxes[0]
+        if y2 <= macro[1]:
+            y2 = macro[1]
+        elif y1 >= macro[3]:
+            y1 = macro[3]
+        elif x2 <= macro[0]:
+            x2 = macro[0]
+        elif x1 >= macro[2]:
+            x1 = macro[2]
+        zones.append(("the channel of %s" % region[:-len("_capture")], (x1, y1, x2, y2)))
+    return zones, problems
+
+
+def check_spares(design, lef, settings, args, connections, lines):
+    problems = []
+    names = sorted(name for name in design.components if matches(name, [args.spares]))
+    used = set()
+    if args.used_spares:
+        used = set(spares.read_names(args.used_spares))
+        problems += ["used spare %s is no spare of the DEF" % name for name in sorted(used - set(names))]
+    if not names:
+        return problems + ["no component matches %s" % args.spares]
+
+    # Names, masters and clusters
+    clusters = defaultdict(list)
+    for name in names:
+        parsed = spares.parse(name)
+        if parsed is None:
+            problems.append("%s matches %s but is not named spare_c<NN>_<kind>_<i>" % (name, args.spares))
+            continue
+        cluster, kind, _ = parsed
+        master = spares.TIE_MASTER if kind == spares.TIE_KIND else spares.KINDS[kind][0]
+        if design.components[name]["master"] != master:
+            problems.append("spare %s is a %s, not a %s" % (name, design.components[name]["master"], master))
+            continue
+        if design.components[name]["place"] is None or design.components[name]["master"] not in lef:
+            problems.append("spare %s is not placed" % name)
+            continue
+        clusters[cluster].append(name)
+
+    # Clusters: centre of the cells' boxes and count by kind
+    kinds = list(spares.KINDS) + [spares.TIE_KIND]
+    centres = {}
+    lines.append("spares %d in %d clusters, %d of them used" % (len(names), len(clusters), len(used)))
+    for cluster, members in sorted(clusters.items()):
+        boxes = [box_of(design.components[name], lef) for name in members]
+        centres[cluster] = (sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
+                            sum(box[1] + box[3] for box in boxes) / 2 / len(boxes))
+        counts = defaultdict(int)
+        for name in members:
+            counts[spares.parse(name)[1]] += 1
+        short = [kind for kind, entry in spares.KINDS.items() if counts[kind] < entry[3]]
+        lines.append("cluster c%s: centre (%.1f, %.1f), %d cells: %s%s"
+                     % (cluster, centres[cluster][0], centres[cluster][1], len(members),
+                        ", ".join("%s %d" % (kind, counts[kind]) for kind in kinds if counts[kind]),
+                        "; short of %s" % " ".join(short) if short else ""))
+
+    # Placement: outside the halos and the channels beside the macros (the notch is the keep-out rule's)
+    zones, zone_problems = spare_zones(design, lef, settings)
+    problems += zone_problems
+    for cluster, members in sorted(clusters.items()):
+        for name in members:
+            box = box_of(design.components[name], lef)
+            for label, zone in zones:
+                if overlap(box, zone):
+                    problems.append("spare %s at (%.2f, %.2f) lies in %s" % (name, box[0], box[1], label))
+
+    # Tie-offs: every input of an unused spare on its cluster's tie net, and no output driving anything
+    for cluster, members in sorted(clusters.items()):
+        for name in members:
+            if name in used:
+                continue
+            for pin, net in connections.untied(name):
+                problems.append("spare %s input %s is %s" % (name, pin, "open" if net is None else
+                                                              "on %s, not a tie net of its cluster" % net))
+            for pin, net, reached in connections.used_outputs(name):
+                problems.append("spare %s output %s reaches %s on %s" % (name, pin, reached, net))
+
+    # Reach: every register but the capture registers within the distance of a cluster centre. Clock gates are only
+    # reported, since no spare stands in for one and a fix to a gate's enable is made in the logic ahead of it.
+    bands = [box for region, boxes in design.regions.items() if region.endswith("_capture") for box in boxes]
+    farthest = {"register": (0.0, None, None), "clock gate": (0.0, None, None)}
+    counted = {"register": 0, "clock gate": 0}
+    exempt = 0
+    beyond = []
+    for name, component in design.components.items():
+        master = component["master"]
+        kind = ("register" if spares.REGISTER.fullmatch(master) else
+                "clock gate" if spares.CLOCK_GATE.fullmatch(master) else None)
+        if kind is None or matches(name, [args.spares]) or component["place"] is None:
+            continue
+        _, x, y, _ = component["place"]
+        if kind == "register" and any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in bands):
+            exempt += 1
+            continue
+        counted[kind] += 1
+        if not centres:
+            continue
+        cluster = min(centres, key=lambda key: math.hypot(x - centres[key][0], y - centres[key][1]))
+        distance = math.hypot(x - centres[cluster][0], y - centres[cluster][1])
+        if distance > farthest[kind][0]:
+            farthest[kind] = (distance, name, cluster)
+        if kind == "register" and distance > args.spare_distance:
+            beyond.append((distance, name, cluster))
+    lines.append("registers judged for reach %d, capture registers exempt %d" % (counted["register"], exempt))
+    for kind, (distance, name, cluster) in farthest.items():
+        if name:
+            lines.append("largest %s distance %.1f um (limit %s), %s to cluster c%s%s"
+                         % (kind, distance, "%.1f" % args.spare_distance if kind == "register" else "none", name,
+                            cluster, "" if kind == "register" else ", %d gates" % counted[kind]))
+    if beyond:
+        distance, name, cluster = max(beyond)
+        problems.append("%d registers farther than %.1f um from every spare cluster, worst %s at %.1f um from c%s"
+                        % (len(beyond), args.spare_distance, name, distance, cluster))
+    return problems
+
+
+def check_chains(design, lef, settings, lines, connections=None):
     problems = []
     drivers = {}
     loads = defaultdict(list)
@@ -399,9 +583,15 @@ def check_chains(design, lef, settings, lines):
         if first_stage(chain[-1], domain):
             problems.append("chain %d ends on the synchronizer first stage %s" % (index, chain[-1]))
         lines.append("chain %d: %s, %d flops, last %s" % (index, domain, len(chain), chain[-1]))
-    missing = scan_flops - seen
+    registers = {name for name, component in design.components.items()
+                 if spares.REGISTER.fullmatch(component["master"])}
+    missing = registers - seen
+    if connections is not None:
+        idle = {name for name in missing if connections.is_spare_flop(name)}
+        lines.append("spare flops in no chain %d" % len(idle))
+        missing -= idle
     if missing:
-        problems.append("%d scan flops in no chain, such as %s" % (len(missing), sorted(missing)[0]))
+        problems.append("%d registers in no chain, such as %s" % (len(missing), sorted(missing)[0]))
     return problems
 
 
@@ -411,7 +601,17 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report")
-    sys.exit(check(parser.parse_args()))
+    parser.add_argument("--spares", metavar="PATTERN", help="judge the spare cells whose names match PATTERN")
+    parser.add_argument("--spare-distance", type=float, default=200.0, metavar="UM",
+                        help="largest distance from a register to the nearest spare cluster's centre")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spares that an ECO has taken into use, one a line or as the last column")
+    args = parser.parse_args()
+    for path in [args.def_file, args.settings, args.used_spares] + args.lef:
+        if path and not os.path.isfile(path):
+            print("floorplan check: FAIL cannot run: missing input %s" % path)
+            sys.exit(2)
+    sys.exit(check(args))
 
 
 if __name__ == "__main__":

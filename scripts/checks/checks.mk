@@ -28,9 +28,11 @@ CHECK_DESIGN_JSON ?= design.json
 # Scan capture against the RTL of CHECK_DESIGN_JSON, which must be the RTL that the netlist was built from. The
 # synthesis register record tells which RTL registers were merged into another flop or removed as constant.
 CHECK_REGISTERS ?= $(CHECK_FLOW)/synth/view/registers.tsv
+# An ECO that takes spare flops into use lists their RTL registers in CHECK_RENAME (RTL register, a tab, instance).
+CHECK_RENAME ?=
 check-scan-capture_command = python3 scripts/checks/scan_capture.py --stitched $(CHECK_STITCHED) \
   --netlist $(CHECK_NETLIST) --chains-report $(dir $(CHECK_STITCHED))reports/chains.rpt --design $(CHECK_DESIGN_JSON) \
-  --registers $(CHECK_REGISTERS) --out $(CHECK_OUT)/scan_capture
+  --registers $(CHECK_REGISTERS) $(if $(CHECK_RENAME),--rename $(CHECK_RENAME)) --out $(CHECK_OUT)/scan_capture
 
 check-four-state_command = python3 scripts/checks/four_state.py --design $(CHECK_DESIGN_JSON) --out $(CHECK_OUT)/four_state
 
@@ -69,10 +71,17 @@ check-sram-hold_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/sram_hold.p
 CHECK_BENCH_LOG ?= build/signoff/$(CHECK_DESIGN)/bench/run.test=stop_restart.log
 check-gate-closures_command = python3 scripts/checks/gate_closures.py --log "$(CHECK_BENCH_LOG)"
 
+# Spare rules, off unless CHECK_SPARES names the spares: placement, tie-offs and every register's distance to a
+# cluster. CHECK_USED_SPARES lists the spares that an ECO has connected.
+CHECK_SPARES ?=
+CHECK_SPARE_DISTANCE ?= 200
+CHECK_USED_SPARES ?=
+spare_options = $(if $(CHECK_SPARES),--spares '$(CHECK_SPARES)' --spare-distance $(CHECK_SPARE_DISTANCE) \
+  $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES)))
 check-floorplan-final_command = { test -f "$(CHECK_DEF)" || \
   { echo "floorplan check: FAIL cannot run: missing input $(CHECK_DEF)"; exit 2; }; } && \
   python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --settings flow/settings.tcl \
-  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(CHECK_OUT)/floorplan_check.rpt
+  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(spare_options) --report $(CHECK_OUT)/floorplan_check.rpt
 
 .PHONY: checks checks-test port-arrival-reference $(CHECKS) check-scan-capture
 

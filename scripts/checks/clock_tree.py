@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit  # noqa: E402
+import spares  # noqa: E402
 
 NAME = "clock tree"
 
@@ -49,6 +50,7 @@ def read_table(path):
     reset_pins = {}
     ports = {}
     gates = {}
+    unclocked = []
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         try:
@@ -72,6 +74,10 @@ def read_table(path):
             elif fields[0] == "gate_load":
                 _, gate, pin = fields
                 gates.setdefault(gate, {"sinks": [], "other": []})["other"].append(pin)
+            elif fields[0] == "unclocked":
+                unclocked.append((fields[1], fields[2], [tuple(field.split("=")) for field in fields[4:]]))
+                if not all(len(entry) == 3 for entry in unclocked[-1][2]):
+                    raise ValueError(fields[1])
             elif fields[0] == "gate" and fields[2:] == ["missing"]:
                 gates.setdefault(fields[1], {"sinks": [], "other": []})["cell"] = None
             elif fields[0] == "gate":
@@ -84,7 +90,34 @@ def read_table(path):
             raise kit.CannotRun(f"{path}:{number}: unparsed line")
     if not sinks:
         raise kit.CannotRun(f"{path}: no clock sinks")
-    return sinks, resets, reset_pins, ports, gates
+    return sinks, resets, reset_pins, ports, gates, unclocked
+
+
+def without_clock(corner, mode, data):
+    """Registers that no clock of the mode reaches: spare flops, whose inputs are all on their cluster's tie net, and
+    any other, which is a miss."""
+    cells = {}
+    pins = {}
+    port_nets = set()
+    for name, master, inputs in data[5]:
+        cells[name] = master
+        pins[name] = {pin: net for pin, net, _ in inputs if net}
+        for _, net, drivers in inputs:
+            for driver in filter(None, drivers.split(",")):
+                if driver == "port":
+                    port_nets.add(net)
+                    continue
+                instance, pin, master = driver.rsplit("/", 2)
+                cells.setdefault(instance, master)
+                pins.setdefault(instance, {})[pin] = net
+    connections = spares.Connections(cells, pins, lambda _, pin: pin in spares.OUTPUT_PINS, port_nets)
+    idle = sorted(name for name, _, _ in data[5] if connections.is_spare_flop(name))
+    stray = sorted(name for name, _, _ in data[5] if name not in idle)
+    misses = []
+    if stray:
+        misses.append(f"{corner} {mode}: {len(stray)} registers without a clock that are no spare flop, first "
+                      f"{stray[0]}")
+    return {"mode": mode, "corner": corner, "spares": len(idle), "stray": stray}, misses
 
 
 def judge(args, corner, data, judge_resets=True):
@@ -283,7 +316,7 @@ def compare(args, rows, reference):
     return lines, misses
 
 
-def write_report(path, args, results, port_rows, gate_rows, comparison, misses):
+def write_report(path, args, results, port_rows, gate_rows, unclocked_rows, comparison, misses):
     with open(path, "w") as report:
         report.write(f"database {args.db}\nconstraints {args.sdc}, and {args.shift_sdc} for {args.shift_clock}\n")
         report.write(f"targets: skew {args.skew} ns, insertion {args.insertion} ns, reset spread {args.reset_spread} ns\n")
@@ -316,6 +349,11 @@ def write_report(path, args, results, port_rows, gate_rows, comparison, misses):
                          f"{'latest':>8}  latest sink\n")
             lines = [gate_line(row) for row in gate_rows if row["gate"] == gate]
             report.write("\n".join(lines or ["not measured"]) + "\n")
+        if any(row["spares"] or row["stray"] for row in unclocked_rows):
+            report.write("\nregisters without a clock\n")
+            for row in unclocked_rows:
+                report.write(f"{row['mode']:5} {row['corner']:6} spare flops {row['spares']}, others {len(row['stray'])}"
+                             f"{', first ' + row['stray'][0] if row['stray'] else ''}\n")
         if comparison:
             report.write(f"\nport-register means against {args.reference}, limit {args.mean_shift} ns\n")
             report.write("\n".join(comparison) + "\n")
@@ -359,6 +397,7 @@ def main():
         results = {}
         port_rows = {}
         gate_rows = []
+        unclocked_rows = []
         misses = []
         for corner in args.corners:
             data, parasitics = measure(args, corner, args.sdc, "", args.interfaces)
@@ -367,14 +406,20 @@ def main():
             corner_misses += port_misses
             func_gates, gate_misses = behind_gates(args, corner, "func", data)
             corner_misses += gate_misses
+            unclocked_row, unclocked_misses = without_clock(corner, "func", data)
+            unclocked_rows.append(unclocked_row)
+            corner_misses += unclocked_misses
             every = measure(args, corner, args.shift_sdc, "_shift")[0]
             sinks = every[0]
             if args.shift_clock not in sinks:
                 raise kit.CannotRun(f"{args.shift_sdc}: no sinks of {args.shift_clock}")
-            shift_data = ({args.shift_clock: sinks[args.shift_clock]}, {}, {}, {}, every[4])
+            shift_data = ({args.shift_clock: sinks[args.shift_clock]}, {}, {}, {}, every[4], every[5])
             shift_rows, shift_misses = judge(args, corner, shift_data, judge_resets=False)
             shift_gates, gate_misses = behind_gates(args, corner, "shift", shift_data)
             shift_misses += gate_misses
+            unclocked_row, unclocked_misses = without_clock(corner, "shift", shift_data)
+            unclocked_rows.append(unclocked_row)
+            shift_misses += unclocked_misses
             gate_rows += func_gates + shift_gates
             results[corner] = (parasitics, rows + shift_rows)
             misses += corner_misses + shift_misses
@@ -391,7 +436,7 @@ def main():
         kit.cannot_run(NAME, reason)
 
     report = os.path.join(args.out, "clock_tree.rpt")
-    write_report(report, args, results, port_rows, gate_rows, comparison, misses)
+    write_report(report, args, results, port_rows, gate_rows, unclocked_rows, comparison, misses)
     for row in every_port_row:
         print(f"port registers {row['clock']} {row['corner']}: {row['registers']}, mean late arrival "
               f"{row['mean']:.3f} ns")
@@ -410,6 +455,9 @@ def main():
         figures = ", ".join(f"{row['mode']} {row['clock']} {row['corner']} {row['latest']:.3f}" for row in rows)
         text += f"; behind {gate} " + (f"{max(row['sinks'] for row in rows)} sinks, latest {figures} ns"
                                        if rows else "not measured")
+    idle = max((row["spares"] for row in unclocked_rows), default=0)
+    if idle:
+        text += f"; {idle} spare flops without a clock"
     if reference is not None:
         text += f"; port-register means against {args.reference}"
     if args.write_reference:

@@ -14,6 +14,28 @@ foreach clock [all_clocks] {
     }
 }
 
+# Registers that no clock reaches, with each input's net and the net's drivers
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]]} continue
+    set inst [get_cells -of_objects $pin]
+    set fields [list unclocked [get_full_name $inst] [get_property $inst ref_name] [get_property $pin name]]
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        set drivers {}
+        set net_name ""
+        if {$net ne ""} {
+            set net_name [get_full_name $net]
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                lappend drivers "[get_full_name $cell]/[get_property $driver name]/[get_property $cell ref_name]"
+            }
+            if {[llength [get_ports -quiet -of_objects $net]]} { lappend drivers port }
+        }
+        lappend fields "[get_property $input name]=$net_name=[join $drivers ,]"
+    }
+    puts $out [join $fields \t]
+}
+
 # Reset release: the rising edge at every reset pin of the clock's registers, with the path's start
 set reset_ports {RESET_B SET_B}
 foreach clock [all_clocks] {

@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit  # noqa: E402
+import spares  # noqa: E402
 from scan_chains import Netlist  # noqa: E402
 
 VERDICT = re.compile(r"^FOUR STATE (PASS|FAIL)(.*)$", re.M)
@@ -90,6 +91,13 @@ class Cone:
             self.macro_inputs[name] = inputs
         self.index = {name: number for number, name in enumerate(self.elements)}
         self.gates = [name for name, pins in self.pins.items() if name not in self.index and ({"X", "Y"} & set(pins))]
+
+        # Registers whose clock is constant never leave their reset or unknown state; only a spare flop may be one.
+        connections = spares.netlist_connections(netlist)
+        constant = [name for name, cell in self.cells.items()
+                    if spares.REGISTER.fullmatch(cell) and connections.constant_clock(name)]
+        self.idle_spares = sorted(name for name in constant if connections.is_spare_flop(name))
+        self.unclocked = sorted(name for name in constant if name not in self.idle_spares)
 
     def port_nets(self, port):
         names = [port] + [f"{port}[{bit}]" for bit in range(64)]
@@ -357,6 +365,7 @@ def main():
     name = "four-state netlist" if args.netlist else "four-state"
 
     results = []
+    unclocked = []
     try:
         kit.require(args.simulator, *kit.simulation_models())
         top = "four_state_tb"
@@ -364,6 +373,7 @@ def main():
         if args.netlist:
             kit.require(args.netlist)
             cone = Cone(args.netlist)
+            unclocked = cone.unclocked
             os.makedirs(args.out, exist_ok=True)
             probe = os.path.join(os.path.abspath(args.out), "four_state_probe.sv")
             cone.probe(probe)
@@ -411,6 +421,10 @@ def main():
     with open(report, "w") as output:
         if args.netlist:
             output.write(f"netlist {args.netlist}\n")
+            if cone.idle_spares or cone.unclocked:
+                output.write(f"registers with a constant clock: spare flops {len(cone.idle_spares)}, others "
+                             f"{len(cone.unclocked)}\n")
+                output.write("".join(f"  CONSTANT CLOCK {register}\n" for register in cone.unclocked))
         if args.integration_rules:
             rules = "; ".join(f"{rule}, {text}" for rule, text in RULES.items())
             output.write(f"judged: the runs that meet the integration rules ({rules}); LISTED: the others\n")
@@ -447,7 +461,11 @@ def main():
         first += [lines[0] for _, passed, _, lines, _ in judged if not passed and lines] + ["no detail"]
         scope = "judged runs " if args.integration_rules else ""
         text += f"; misses in {scope}{'; '.join(failed)}, first: {first[0].strip()}"
-    kit.finish(name, not failed, text)
+    if args.netlist and cone.idle_spares:
+        text += f"; {len(cone.idle_spares)} spare flops with a constant clock"
+    if unclocked:
+        text += f"; {len(unclocked)} registers with a constant clock that are no spare flop, first {unclocked[0]}"
+    kit.finish(name, not failed and not unclocked, text)
 
 
 if __name__ == "__main__":

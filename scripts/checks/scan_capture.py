@@ -12,12 +12,12 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit  # noqa: E402
+import spares  # noqa: E402
 from scan_chains import Netlist  # noqa: E402
 from scan_shift import read_report  # noqa: E402
 
 NAME = "scan capture"
 GATE_CELL = "sg13g2_slgcp_1"
-SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 MACRO_INSTANCE = re.compile(r"^\s*RM_IHPSG13_(1P|2P)_\w+\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
 MACRO_PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
@@ -397,6 +397,20 @@ def read_record(path, flops):
     return fates, inverted
 
 
+def read_rename(path):
+    """Instance names of RTL registers that do not follow synthesis's names (spares taken into use by an ECO), as
+    lines of RTL register and instance separated by a tab."""
+    names = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.rstrip("\n").split("\t")
+        if len(words) != 2 or not all(words) or words[1] in names:
+            raise kit.CannotRun(f"{path}:{number}: unparsed line '{line.strip()}'")
+        names[words[1].replace("\\", "")] = words[0]
+    return names
+
+
 def rtl_domains(results, flops):
     """The reset state at Q of each flop that a reset clears or sets in the RTL, by reset, from the probe patterns,
     and the flops that neither keep their load nor take one state."""
@@ -494,6 +508,8 @@ def main():
     parser.add_argument("--design", required=True, help="design.json whose file list is the RTL of the netlist")
     parser.add_argument("--registers", help="the synthesis register record: which RTL registers were merged into "
                                             "which flop, or removed as constant")
+    parser.add_argument("--rename", help="RTL register and instance, a tab between, for flops that synthesis did not "
+                                         "name (an ECO's used spares)")
     parser.add_argument("--patterns", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--chains", type=int, default=8)
@@ -541,8 +557,11 @@ def main():
                     raise kit.CannotRun(f"chain {index} of {netlist_path} differs from the stitched one")
             chains = final
         flops = [name for index in sorted(chains) for name in chains[index][0]]
-        scan_flops = sorted(name for name, cell in simulated.cells.items() if SCAN_FLOP.fullmatch(cell))
-        off_chain = sorted(set(scan_flops) - set(flops))
+        # Registers off the chains: spare flops, whose every input is tied, and any other, which is a miss
+        connections = spares.netlist_connections(simulated)
+        registers = sorted(name for name, cell in simulated.cells.items() if spares.REGISTER.fullmatch(cell))
+        idle_spares = {name for name in set(registers) - set(flops) if connections.is_spare_flop(name)}
+        off_chain = sorted(set(registers) - set(flops) - idle_spares)
         shift_cycles = max(len(chains[index][0]) for index in chains)
 
         # Gates and macros of the simulated netlist
@@ -611,9 +630,19 @@ def main():
                 rtl_bits[f"{path}[0]"] = path
 
         # Flops by name: u_unit.name[3]$_DFFE_PN0P_ is the RTL's u_unit.name[3]
+        # and a renamed flop is its RTL register.
+        rename = {}
+        if args.rename:
+            kit.require(args.rename)
+            rename = read_rename(args.rename)
+            for instance, register in rename.items():
+                if instance not in flops:
+                    raise kit.CannotRun(f"{args.rename}: {instance} is on no chain")
+                if register not in rtl_bits:
+                    raise kit.CannotRun(f"{args.rename}: {register} is no RTL register bit")
         mapped = {}
         for flop in flops:
-            name = FLOP_SUFFIX.sub("", flop)
+            name = rename.get(flop, FLOP_SUFFIX.sub("", flop))
             if name in rtl_bits:
                 mapped[flop] = rtl_bits[name]
         netlist_only = [flop for flop in flops if flop not in mapped]
@@ -651,7 +680,9 @@ def main():
         domains, irregular = rtl_domains(results, flops)
 
         # Each reset's asynchronous pins in the netlist, in test mode
-        reset_pins = sorted((name, pin) for name, pins in simulated.pins.items() for pin in ASYNC_PINS if pin in pins)
+        # A spare flop is held in reset by its tie cell, so its pin is left out.
+        reset_pins = sorted((name, pin) for name, pins in simulated.pins.items() for pin in ASYNC_PINS
+                            if pin in pins and name not in idle_spares)
         with_pins = {name for name, _ in reset_pins}
         pin_cells = {simulated.cells[name] for name in with_pins}
         unparsed = sorted(name for name in flops if simulated.cells[name] in pin_cells and name not in with_pins)
@@ -890,6 +921,8 @@ def main():
     if irregular:
         misses.append(f"{len(irregular)} flops whose state after a reset pulse in the RTL depends on the load, first "
                       f"{irregular[0][1]} ({irregular[0][0]})")
+    if off_chain:
+        misses.append(f"{len(off_chain)} registers on no chain that are no spare flop, first {off_chain[0]}")
     reset_patterns = [sum(1 for pattern in patterns if pattern["resets"] >> bit & 1 and not pattern["pulse"])
                       for bit in range(len(RESETS))]
 
@@ -915,6 +948,10 @@ def main():
                      f"depends on an RTL register without a flop and a partner)\n")
         output.write(f"  RTL registers without a flop given a partner's value {len(partners)} of {len(rtl_only)}\n")
         output.write(f"  flops off the chains         {len(off_chain)}\n")
+        if idle_spares:
+            output.write(f"  spare flops off the chains   {len(idle_spares)} (reset pins tied, left out)\n")
+        if rename:
+            output.write(f"  flops renamed to their RTL register {len(rename)} ({args.rename})\n")
         output.write(f"  RTL register bits with no netlist flop {len(rtl_only)}\n")
         output.write("  SRAM read data: A_DOUT or B_DOUT of each macro forced to the pattern's value in both "
                      "simulations from the last load edge to the strobe after the capture edge\n")
@@ -963,6 +1000,9 @@ def main():
         output.write(f"\nNetlist flops with no RTL register ({len(netlist_only)})\n")
         for flop in netlist_only:
             output.write(f"  {flop}\n")
+        if off_chain:
+            output.write(f"\nRegisters on no chain that are no spare flop ({len(off_chain)})\n")
+            output.write("".join(f"  OFF CHAIN {name}\n" for name in off_chain))
         output.write(f"\nRTL register bits with no netlist flop ({len(rtl_only)}), and the value each is given\n")
         for name in rtl_only:
             partner, invert = partners.get(name, (None, None))

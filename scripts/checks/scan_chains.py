@@ -15,6 +15,7 @@ class Netlist:
         self.pins = {}
         self.loads = {}
         self.assigns = {}
+        self.ports = set()
         for statement in _statements(open(path).read()):
             self._statement(statement)
         for name, pins in self.pins.items():
@@ -22,7 +23,10 @@ class Netlist:
                 self.loads.setdefault(net, []).append((name, pin))
 
     def _statement(self, words):
-        if not words or words[0] in ("module", "endmodule", "input", "output", "inout", "wire"):
+        if words and words[0] in ("input", "output", "inout"):
+            self.ports.update(word for word in words[1:] if re.fullmatch(r"[A-Za-z_]\w*", word) and word != "wire")
+            return
+        if not words or words[0] in ("module", "endmodule", "wire"):
             return
         if words[0] == "assign":
             # assign LEFT = RIGHT

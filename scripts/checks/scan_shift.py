@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit  # noqa: E402
+import spares  # noqa: E402
 from scan_chains import Netlist  # noqa: E402
 
 NAME = "scan shift"
@@ -39,6 +40,18 @@ def trace(netlist, count):
         else:
             chains[index] = (flops, parity)
     return chains, problems
+
+
+def off_chains(netlist, chains):
+    """Registers on no chain: the spare flops, and the others."""
+    on = {name for flops, _ in chains.values() for name in flops}
+    connections = spares.netlist_connections(netlist)
+    idle = []
+    stray = []
+    for name, cell in netlist.cells.items():
+        if spares.REGISTER.fullmatch(cell) and name not in on:
+            (idle if connections.is_spare_flop(name) else stray).append(name)
+    return sorted(idle), sorted(stray)
 
 
 def write_gate_holds(netlist, path, source):
@@ -107,6 +120,11 @@ def main():
         if len(chains) != args.chains:
             kit.finish(NAME, False, f"{len(chains)} of {args.chains} chains run through; {'; '.join(misses)}")
 
+        # Only spare flops may stay off the chains.
+        idle, stray = off_chains(simulated, final if simulated is not stitched else chains)
+        if stray:
+            misses.append(f"{len(stray)} registers on no chain that are no spare flop, first {stray[0]}")
+
         # Only the test pins may open the clock gates in shift.
         holds = os.path.join(os.path.abspath(args.out), "gate_holds.sv")
         gates = write_gate_holds(simulated, holds, netlist_path)
@@ -132,7 +150,11 @@ def main():
 
     report = os.path.join(args.out, "scan_shift.rpt")
     with open(report, "w") as output:
-        output.write(f"stitched {args.stitched}\nsimulated {netlist_path}\ngate enables held low {gates}\n\n")
+        output.write(f"stitched {args.stitched}\nsimulated {netlist_path}\ngate enables held low {gates}\n")
+        if idle or stray:
+            output.write(f"registers on no chain: spare flops {len(idle)}, others {len(stray)}\n")
+            output.write("".join(f"  OFF CHAIN {name}\n" for name in stray))
+        output.write("\n")
         output.write(f"{'chain':>5} {'flops':>6} {'inverts':>7} {'bits':>6} {'wrong':>6} {'unknown':>7} {'first miss':>10}"
                      f"  first flop\n")
         for index in range(args.chains):
@@ -148,6 +170,8 @@ def main():
     lengths = [len(flops) for flops, _ in chains.values()]
     text = (f"{args.chains} chains of {min(lengths)} to {max(lengths)} flops ({sum(lengths)} in all) shifted through "
             f"{netlist_path} at 40 ns with {gates} gate enables held low")
+    if idle:
+        text += f", {len(idle)} spare flops off the chains"
     if misses:
         text += f"; {len(misses)} misses, first: {misses[0]}"
     kit.finish(NAME, not misses, text)

@@ -175,4 +175,57 @@ else
     echo "skip clock-tree gate cases: CHECK_R20_FINAL is not set"
 fi
 
+# Spare cells, on copies of a layout with spares (CHECK_SPARE_FINAL: its final folder). Each check accepts a spare
+# flop off the chains and without a clock, and no other register: a functional flop taken off its chain and a spare
+# flop on a clock leaf fail the scan shift, and a functional flop on a spare tie net fails the four-state and clock
+# tree checks. The scan capture check takes the RTL name of a used spare from a mapping, and fails on a wrong one.
+# CHECK_SPARE_DESIGN and CHECK_SPARE_REGISTERS give the layout's RTL and synthesis register record, and
+# CHECK_SPARE_SDC its functional constraints.
+if [ -n "${CHECK_SPARE_FINAL:-}" ]; then
+    spare_fault() {
+        local fault=$1
+        shift
+        mkdir -p $work/spare_$fault
+        if python3 tests/checks/spare_faults.py --netlist $CHECK_SPARE_FINAL/merak_demod.v --fault $fault \
+            --out $work/spare_$fault "$@" > $work/spare_$fault/copy.log 2>&1; then
+            return 0
+        fi
+        echo "MISS spare_$fault: $(tail -1 $work/spare_$fault/copy.log)"
+        failures=$((failures + 1))
+        return 1
+    }
+    off_chain="1 registers on no chain that are no spare flop, first"
+    expect spare_shift_pass 0 "scan shift: PASS .* spare flops off the chains" \
+        python3 scripts/checks/scan_shift.py --stitched $CHECK_SPARE_FINAL/merak_demod.v --out $work/spare_shift_pass
+    spare_fault off-chain && expect spare_off_chain 1 "scan shift: FAIL .*first: $off_chain u_" \
+        python3 scripts/checks/scan_shift.py --stitched $work/spare_off-chain/merak_demod.v --out $work/spare_off-chain
+    spare_fault clocked-spare && expect spare_clocked 1 "scan shift: FAIL .*first: $off_chain spare_c" \
+        python3 scripts/checks/scan_shift.py --stitched $work/spare_clocked-spare/merak_demod.v \
+        --out $work/spare_clocked-spare
+    if spare_fault unclocked --def $CHECK_SPARE_FINAL/merak_demod.def; then
+        expect spare_unclocked_four_state 1 "four-state netlist: FAIL .*registers with a constant clock that are no" \
+            python3 scripts/checks/four_state.py --netlist $work/spare_unclocked/merak_demod.v --orders together \
+            --hready fabric --integration-rules --out $work/spare_unclocked/four_state
+        spef=$CHECK_SPARE_FINAL/merak_demod_slow.spef
+        expect spare_unclocked_clock_tree 1 "clock tree: FAIL .*registers without a clock that are no spare flop" \
+            python3 scripts/checks/clock_tree.py --db $work/spare_unclocked/merak_demod.def --corners slow \
+            $( [ -f $spef ] && echo --spef-slow $spef ) --sdc ${CHECK_SPARE_SDC:-constraints/func.sdc} \
+            --out $work/spare_unclocked/clock_tree
+    fi
+    if spare_fault used-spare; then
+        used_capture() {
+            python3 scripts/checks/scan_capture.py --stitched $work/spare_used-spare/merak_demod.v \
+                --design "${CHECK_SPARE_DESIGN:-design.json}" \
+                --registers "${CHECK_SPARE_REGISTERS:-$(dirname "$CHECK_SPARE_FINAL")/synth/view/registers.tsv}" \
+                --patterns 32 "$@"
+        }
+        expect spare_capture_used 0 "scan capture: PASS .* (0 flops without an RTL register" \
+            used_capture --rename $work/spare_used-spare/used.tsv --out $work/spare_used-spare/capture_used
+        expect spare_capture_wrong 1 "scan capture: FAIL .*captured bits differ from the RTL" \
+            used_capture --rename $work/spare_used-spare/wrong.tsv --out $work/spare_used-spare/capture_wrong
+    fi
+else
+    echo "skip spare cases: CHECK_SPARE_FINAL is not set"
+fi
+
 [ $failures -eq 0 ] && echo "check tests: PASS" || { echo "check tests: FAIL"; exit 1; }
