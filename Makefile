@@ -67,7 +67,7 @@ endef
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
         r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
-        r32-routed-picture
+        r32-routed-picture signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -612,6 +612,15 @@ metal-equivalence:
 	  $(BUILD)/synth/view/hints,$$(cat $(GATING_VIEW)/files.txt))
 	$(call equivalence_run,$(BUILD)/equivalence,$(BUILD)/final/$(DESIGN).v,scan_out,scan_en,none,$(BUILD)/synth/$(DESIGN).v)
 
+# Release 3.1's proof: its routed netlist against release 3.0's restored synthesis netlist, since the spare stage
+# leaves release 3.0's netlist as it is but for the spares
+r31-equivalence: $(R30_DESIGN)
+	$(R31_MAKE) final
+	$(R30_MAKE) metal-equivalence-final EQUIVALENCE_FINAL=$(R31_FLOW)/final/$(DESIGN).v \
+	  EQUIVALENCE_OUT=$(R31_FLOW)/equivalence
+metal-equivalence-final:
+	$(call equivalence_run,$(EQUIVALENCE_OUT),$(EQUIVALENCE_FINAL),scan_out,scan_en,none,$(BUILD)/synth/$(DESIGN).v)
+
 # Picture of release 3.2's routed layout
 r32-routed-picture: doc/routed_r32.png
 doc/routed_r32.png: $(R32_FLOW)/final/final.odb flow/routed_picture.tcl
@@ -661,6 +670,8 @@ SIGNOFF_OUT_2_0 ?= build/signoff/$(DESIGN)_gated
 SIGNOFF_OUT_2_1 ?= build/signoff/$(DESIGN)_scan_resets
 SIGNOFF_OUT_2_2 ?= build/signoff/$(DESIGN)_power
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)_133
+SIGNOFF_OUT_3_1 ?= build/signoff/$(DESIGN)_spares
+SIGNOFF_OUT_3_2 ?= build/signoff/$(DESIGN)_metal
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R20_CHECKS := CHECK_FLOW=$(R20_FLOW) CHECK_OUT=build/checks_r20 CHECK_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v \
@@ -683,6 +694,22 @@ R30_CHECKS := CHECK_FLOW=$(R30_FLOW) CHECK_OUT=build/checks_r30 CHECK_STITCHED=$
 R30_FAULT := CHECK_GATED_NETLIST=$(R30_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R30_FLOW)/stitch/$(DESIGN).v \
   CHECK_CAPTURE_NETLIST=$(R30_FLOW)/final/$(DESIGN).v CHECK_CAPTURE_DESIGN=$(R30_DESIGN) \
   CHECK_R20_FINAL=$(R20_FLOW)/final CHECK_TEST_OUT=build/checks_r30/tests
+# Release 3.1 is release 3.0's netlist and chains with the spares. Release 3.2's chains are the ECO's, so its scan
+# checks read the ECO stage's netlist and chain report as the stitched ones, and its capture check takes the used
+# spare flop for its RTL register.
+R31_CHECKS := CHECK_FLOW=$(R31_FLOW) CHECK_OUT=build/checks_r31 CHECK_STITCHED=$(R30_FLOW)/stitch/$(DESIGN).v \
+  CHECK_DESIGN_JSON=$(R30_DESIGN) CHECK_REGISTERS=$(R30_FLOW)/synth/view/registers.tsv \
+  CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv CHECK_BEHIND_GATES=u_search_engine.u_datapath_gate.u_cell \
+  CHECK_FUNC_SDC=$(R30_FUNC_SDC) CHECK_SPARES='spare_*' CHECK_SPARE_DISTANCE=$(SPARE_DISTANCE)
+R32_CHECKS := CHECK_FLOW=$(R32_FLOW) CHECK_OUT=build/checks_r32 CHECK_STITCHED=$(R32_FLOW)/metal/$(DESIGN).v \
+  CHECK_DESIGN_JSON=$(R32_DESIGN) CHECK_REGISTERS=$(R32_FLOW)/synth/view/registers.tsv \
+  CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv CHECK_BEHIND_GATES=u_search_engine.u_datapath_gate.u_cell \
+  CHECK_FUNC_SDC=$(R30_FUNC_SDC) CHECK_SPARES='spare_*' CHECK_SPARE_DISTANCE=$(SPARE_DISTANCE) \
+  CHECK_RENAME=$(R32_FLOW)/metal/reports/registers.tsv CHECK_USED_SPARES=$(R32_FLOW)/metal/reports/spares_used.tsv
+R31_FAULT := $(subst checks_r30,checks_r31,$(R30_FAULT)) CHECK_SPARE_FINAL=$(R31_FLOW)/final \
+  CHECK_SPARE_DESIGN=$(R30_DESIGN) CHECK_SPARE_REGISTERS=$(R30_FLOW)/synth/view/registers.tsv \
+  CHECK_SPARE_SDC=$(R30_FUNC_SDC)
+R32_FAULT := $(subst checks_r31,checks_r32,$(R31_FAULT))
 r21-views: r20-views r21-capture
 r22-all-views: r22-views r22-capture
 r30-all-views: r30-views r30-capture
@@ -692,7 +719,32 @@ R30_BENCH_851 ?= $(R30)/bench_851
 bench-851: r30-source
 	bash tests/bench/run_patched.sh $(R30_SRC) $(R30_BENCH_851)
 
-signoff: r30-all-views r20-final r12-source eco-final
+signoff: r32-all-views r31-final r20-final r12-source eco-final
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_metal.toml --out $(SIGNOFF_OUT_3_2) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R32_CHECKS) \
+	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_3_2)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_3_2) POWER_COMPARE=$(SIGNOFF_OUT) \
+	    POWER_REPORT=$(R32)/power_report.rst || status=1; \
+	  bash tests/bench/run_faults.sh $(R32_SRC) $(R32)/bench_faults || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R32_FAULT) || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-test SPARE_FINAL=$(R31_FLOW)/final \
+	    FLOORPLAN_TEST_OUT=build/checks_r32/flow_tests || status=1; \
+	  $(MAKE) --no-print-directory r32-equivalence || status=1; exit $$status
+
+signoff-3.1: r31-all-views r20-final r12-source eco-final
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_spares.toml --out $(SIGNOFF_OUT_3_1) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R31_CHECKS) \
+	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_3_1)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_3_1) POWER_COMPARE=$(SIGNOFF_OUT) \
+	    POWER_REPORT=$(R31)/power_report.rst || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R31_FAULT) || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-test SPARE_FINAL=$(R31_FLOW)/final \
+	    FLOORPLAN_TEST_OUT=build/checks_r31/flow_tests || status=1; \
+	  $(MAKE) --no-print-directory r31-equivalence || status=1; exit $$status
+
+signoff-3.0: r30-all-views r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
 	signoff run signoff/$(DESIGN)_133.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks check-scan-capture $(R30_CHECKS) \
@@ -702,6 +754,23 @@ signoff: r30-all-views r20-final r12-source eco-final
 	  $(MAKE) --no-print-directory power-split || status=1; \
 	  $(MAKE) --no-print-directory checks-test $(R30_FAULT) || status=1; \
 	  $(R30_MAKE) equivalence EQUIVALENCE_NETLIST=$(R30_FLOW)/final/$(DESIGN).v || status=1; exit $$status
+
+# Release 3.0's routed database timed at one corner a session under release 2.2's functional constraints, to show
+# whether the 133.3 MHz grade also meets 117.5 MHz; sign-off's own parasitics when its run is there
+TIME_851 := $(R30)/time_851
+TIME_851_SPEF = $(if $(wildcard $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef),$(SIGNOFF_OUT)/parasitics/$(1).spef,\
+  $(R30_FLOW)/final/$(DESIGN)_$(2).spef)
+time-851: r30-final
+	mkdir -p $(TIME_851)
+	TIME_DB=$(R30_FLOW)/final/final.odb TIME_LIBS="$(SLOW_LIBS)" TIME_SDC=constraints/func.sdc \
+	  TIME_SPEF=$(call TIME_851_SPEF,slow_1p08V_125C,slow) TIME_REPORT=$(TIME_851)/func_slow.rpt \
+	  $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(TIME_851)/func_slow.log flow/time_at.tcl \
+	  > $(TIME_851)/func_slow.stdout 2>&1
+	TIME_DB=$(R30_FLOW)/final/final.odb TIME_LIBS="$(FAST_LIBS)" TIME_SDC=constraints/func.sdc \
+	  TIME_SPEF=$(call TIME_851_SPEF,fast_1p32V_m40C,fast) TIME_REPORT=$(TIME_851)/func_fast.rpt \
+	  $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS) -log $(TIME_851)/func_fast.log flow/time_at.tcl \
+	  > $(TIME_851)/func_fast.stdout 2>&1
+	head -20 $(TIME_851)/func_slow.rpt $(TIME_851)/func_fast.rpt
 
 signoff-2.2: r22-all-views r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
