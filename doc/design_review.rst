@@ -934,7 +934,7 @@ work.
      - case worked, with its analysis
      - status
      - covered by
-   * - S1
+   * - K1
      - high
      - The SRAM clock pins join clk_core's tree two levels above the leaves
        through three ``buf_4`` pads (B_CLK up to 2.46 ns, slow). Without the
@@ -950,7 +950,7 @@ work.
      - the clock-tree check in func and shift at both corners, sign-off's
        setup (+0.052 ns, an SRAM read) and the SRAM hold check (+0.054 ns
        fast) on the release's layout
-   * - S2
+   * - K2
      - medium
      - The workload is fixed in real time and a burst in cycles, so only the
        running clock's part of the power grows. A goal scaled whole (44.1 mW)
@@ -963,14 +963,14 @@ work.
        bound stays in the power report with its miss listed
      - sign-off's power goal, ``scripts/power_split.py`` on both releases,
        and the power report
-   * - S3
+   * - K3
      - medium
      - A clk_core frequency check in the power report would copy sign-off's
        power check, which runs the workload at the constraints' period.
      - dropped. Sign-off's workload takes 847,571 ns at 7.5 ns against
        847,591 ns at 8.51 ns, as a workload fixed in real time should
      - sign-off's power check (``workload_ns``)
-   * - S4
+   * - K4
      - medium
      - Sign-off adds the first clock's period to every bench run and wants
        some run at each clock's period, so an extra ``+period_ns=7.5`` with
@@ -981,7 +981,7 @@ work.
        period
      - sign-off's bench check at 7.5 ns, and ``make bench-851`` (the locked
        testbench on the release's sources at 8.51 ns) in ``make signoff``
-   * - S5
+   * - K5
      - medium
      - A register stage added to the configuration copy and reset by the
        core or soft reset would lose a write that the bus has completed when

@@ -689,7 +689,7 @@ therefore come at least 0.21 ns earlier, with some margin. It can come at most
 macro clock pin in its domain's skew. With release 2.2's latest sink at
 2.637 ns, that is B_CLK no earlier than about 2.04 ns, or about 0.41 ns earlier
 than today. Removing all three pads of release 2.2 (B_CLK about 1.93 ns) or
-joining one level higher (about 1.68 ns) breaks the skew limit (review S1).
+joining one level higher (about 1.68 ns) breaks the skew limit (review K1).
 
 The first layout at 7.5 ns showed a second effect. Without its pads, an SRAM
 clock pin hangs at the end of a long wire from a level-two buffer, and B_CLK
@@ -741,7 +741,7 @@ total                                                         38.87
 
 At 7.5 ns that gives ``14.26 + 5.96 + 18.65 x 8.51 / 7.5 = 41.4`` mW. The goal
 of 42.5 mW leaves 1.1 mW (about 3%) for the sizing and buffers that closure
-adds. A goal scaled whole (44.1 mW) would be loose (review S2). Release 2.2's
+adds. A goal scaled whole (44.1 mW) would be loose (review K2). Release 2.2's
 40.0 mW goal stays with release 2.2. The power report keeps its bounds of
 release 2.2: the accumulator and rotation power is set per burst, so its miss
 is expected again.

@@ -40,7 +40,7 @@ at the carrier loop, and the routed layout gives::
 The configuration copy, the header request, ``rotate_first`` and the carrier loop are more than 0.4 ns clear, so
 no RTL class qualified for a change and release 3.0 has none: its sources are release 2.2's patched sources. The
 configuration copy therefore keeps its multiplexers (row ``release_3_0:configuration_copy``), and the register
-stage of review S5 was not added.
+stage of review K5 was not added.
 
 Layouts
 -------
