@@ -148,12 +148,18 @@ $(eval $(call stage,fill,flow/fill.tcl,$(BUILD)/eco/eco.odb))
 # Spare cells on a routed database, for a later metal-only change: the sites come from the start's DEF by query, and
 # the final stage then takes this stage's database (FINAL_SOURCE on make's command line).
 SPARE_DISTANCE ?= 200
+# The front end in the corner beside the notch gets the first cluster.
+SPARE_SEED ?= u_fe_ingest
 ifdef SPARES_START
-$(BUILD)/spares/sites.tsv: $(SPARES_START)/final.odb scripts/spare_sites.py flow/settings.tcl
+SITES_INPUTS := $(SPARES_START)/$(DESIGN).def scripts/spare_sites.py flow/settings.tcl $(TECH_LEF) $(CELL_LEF) \
+  $(MACRO_LEFS)
+$(BUILD)/spares/sites.sha: $(SITES_INPUTS) FORCE
+	$(call stamp,$(SITES_INPUTS),$(SPARE_DISTANCE) $(SPARE_SEED))
+$(BUILD)/spares/sites.tsv: $(BUILD)/spares/sites.sha
 	mkdir -p $(dir $@)
 	python3 scripts/spare_sites.py --def $(SPARES_START)/$(DESIGN).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --distance $(SPARE_DISTANCE) --halo $$(sed -n 's/^set macro_halo //p' flow/settings.tcl) --out $@.part \
-	  --report $(BUILD)/spares/sites.rpt
+	  --distance $(SPARE_DISTANCE) --halo $$(sed -n 's/^set macro_halo //p' flow/settings.tcl) --seed $(SPARE_SEED) \
+	  --out $@.part --report $(BUILD)/spares/sites.rpt
 	mv $@.part $@
 SPARES_INPUTS := $(SPARES_START)/final.odb $(BUILD)/spares/sites.tsv flow/spares.tcl flow/changes.tcl \
   $(wildcard $(HOOK_DIR)/spares*.tcl) $(SCENE_INPUTS) $(FLOW_SCRIPTS) $(KIT_FILES)

@@ -103,16 +103,26 @@ expect "desc_wr_en's D is pending and not full" {[[$write_logic getMaster] getNa
     [pin_net $write_logic B_N] eq $pending}
 set desc_full [pin_net $write_logic A]
 
-# The cluster nearest the logic, with a free flop, AOI21, NOR2 and OR2
-set logic_cells [list $pending_flop $window_logic $lost_logic $empty_and $write_logic]
-set x 0
-set y 0
-foreach inst $logic_cells {
-    lassign [centre $inst] cx cy
-    incr x $cx
-    incr y $cy
+# The cluster that adds the least wire, with a free flop, AOI21, NOR2 and OR2. Each net that the fix reads is priced
+# by its pin nearest the cluster, and each cell that it drives by its place.
+proc nearest_pin {net place} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        set gap [distance [centre [$iterm getInst]] $place]
+        if {$best eq "" || $gap < $best} { set best $gap }
+    }
+    return $best
 }
-set logic_place [list [expr {$x / [llength $logic_cells]}] [expr {$y / [llength $logic_cells]}]]
+proc wire_cost {place} {
+    set cost 0
+    foreach net [list $::pending $::desc_full $::start_empty $::event_late] {
+        set cost [expr {$cost + [nearest_pin $net $place]}]
+    }
+    foreach inst [list $::window_logic $::lost_logic] {
+        set cost [expr {$cost + [distance [centre $inst] $place]}]
+    }
+    return $cost
+}
 proc unused {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
@@ -135,15 +145,16 @@ foreach inst [$block getInsts] {
         }
     }
     if {[dict size $parts] < 4} continue
-    set far [distance [centre $inst] $logic_place]
-    if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $parts] }
+    set cost [wire_cost [centre $inst]]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $parts] }
 }
 if {$best eq ""} { error "metal ECO: no cluster has the spares that the fix needs" }
-lassign $best far spares
+lassign $best cost spares
 set flop [dict get $spares flop]
 set flop_place [centre $flop]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-puts [format "metal ECO: cluster of %s, %.1f um from the logic" [$flop getName] [expr {$far / $dbu}]]
+puts [format "metal ECO: cluster of %s, %.1f um of wire to the fix's nets and loads" [$flop getName] \
+          [expr {$cost / $dbu}]]
 
 # Tree nets are dont_touch for the router's repairs, so the mark comes off while a pin moves.
 proc rewire {inst pin net} {

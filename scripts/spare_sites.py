@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--pitch", type=float, default=20.0, help="candidate grid, um")
     parser.add_argument("--halo", type=float, required=True, help="macro halo, um")
     parser.add_argument("--fill", default="sg13g2_fill_*")
+    parser.add_argument("--seed", nargs="*", default=[], help="units whose registers get the first cluster")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -115,6 +116,7 @@ def main():
 
     # Registers to reach: every sequential cell outside the capture bands
     registers = []
+    register_names = []
     exempt = 0
     for name, master, x, y, orient in components:
         if not SEQUENTIAL.match(master) or name.startswith("spare_"):
@@ -123,6 +125,7 @@ def main():
             exempt += 1
             continue
         registers.append((x, y))
+        register_names.append(name)
     if not registers:
         sys.exit("spare sites: no registers found")
 
@@ -231,6 +234,27 @@ def main():
     uncovered = numpy.ones(len(reg), dtype=bool)
     usable = numpy.ones(len(cand), dtype=bool)
     chosen = []
+
+    # A seeded unit gets the cluster nearest the middle of its registers first, so that the logic most likely to need
+    # a fix has its spares beside it.
+    seeded = []
+    for unit in args.seed:
+        unit_registers = [i for i, name in enumerate(register_names) if name.startswith(unit + ".")]
+        if not unit_registers:
+            sys.exit(f"spare sites: no registers of {unit}")
+        middle = reg[unit_registers].mean(axis=0)
+        order = numpy.argsort((cand[:, 0] - middle[0]) ** 2 + (cand[:, 1] - middle[1]) ** 2)
+        for best in order:
+            best = int(best)
+            if usable[best] and place(*candidates[best]) is not None:
+                break
+        else:
+            sys.exit(f"spare sites: no room for a cluster near {unit}")
+        usable[best] = False
+        chosen.append(best)
+        seeded.append(best)
+        uncovered &= ~covers[best]
+
     while uncovered.any():
         counts = (covers[:, uncovered]).sum(axis=1) * usable
         best = int(counts.argmax())
@@ -242,6 +266,8 @@ def main():
         chosen.append(best)
         uncovered &= ~covers[best]
     for best in sorted(chosen, key=lambda c: int(covers[c].sum())):
+        if best in seeded:
+            continue
         others = [c for c in chosen if c != best]
         if covers[others].any(axis=0).sum() == len(reg):
             chosen = others
