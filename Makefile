@@ -67,7 +67,7 @@ endef
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
         r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
-        r32-routed-picture signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final
+        r32-routed-picture signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -627,6 +627,13 @@ r31-equivalence: $(R30_DESIGN)
 metal-equivalence-final:
 	$(call equivalence_run,$(EQUIVALENCE_OUT),$(EQUIVALENCE_FINAL),scan_out,scan_en,none,$(BUILD)/synth/$(DESIGN).v)
 
+# The routing layers and vias whose wires release 3.2 changed against release 3.1, which tell the masks that differ
+r32-layers: $(R32_DESIGN)
+	$(R31_MAKE) final
+	$(R32_MAKE) final
+	python3 scripts/def_layers.py --before $(R31_FLOW)/final/$(DESIGN).def --after $(R32_FLOW)/final/$(DESIGN).def \
+	  --out $(R32)/metal_layers.txt
+
 # Picture of release 3.2's routed layout
 r32-routed-picture: doc/routed_r32.png
 doc/routed_r32.png: $(R32_FLOW)/final/final.odb flow/routed_picture.tcl
@@ -736,7 +743,8 @@ signoff: r32-all-views r31-final r20-final r12-source eco-final
 	  $(MAKE) --no-print-directory checks-test $(R32_FAULT) || status=1; \
 	  $(MAKE) --no-print-directory floorplan-check-test SPARE_FINAL=$(R31_FLOW)/final \
 	    FLOORPLAN_TEST_OUT=build/checks_r32/flow_tests || status=1; \
-	  $(MAKE) --no-print-directory r32-equivalence || status=1; exit $$status
+	  $(MAKE) --no-print-directory r32-equivalence || status=1; \
+	  $(MAKE) --no-print-directory r32-layers || status=1; exit $$status
 
 signoff-3.1: r31-all-views r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
@@ -829,7 +837,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 UNIT_TESTS := $(sort $(wildcard tests/unit/run_*.sh))
 
 .PHONY: tools-check model-test unit-test bench ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-flow-r20 ci \
-        ci-signoff-r22 ci-flow-r22 ci-signoff-r30 ci-flow-r30
+        ci-signoff-r22 ci-flow-r22 ci-signoff-r30 ci-flow-r30 ci-signoff-r32 model-test-r32
 
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -880,9 +888,21 @@ ci-flow-r22: r22-source
 # the same sources, with the grade's constraints. Release 2.2's bench stays, since it runs those sources at 8.51 ns.
 ci-signoff-r30: r30-source
 	signoff run signoff/$(DESIGN)_133.toml --only lock,design,bench --out build/signoff/ci_r30
+
+# Release 3.2's configuration on its patched copy, and the patched model's tests beside the project's cases and the
+# copy's RTL. Release
+# 3.0's bench left CI with it: both run the same sources at 7.5 ns but for the fix.
+ci-signoff-r32: r32-source
+	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench --out build/signoff/ci_r32
+model-test-r32: r32-source
+	rm -rf $(R32)/model_test && mkdir -p $(R32)/model_test/tests
+	cp -r $(R32_SRC)/model $(R32)/model_test/model
+	ln -s $(abspath tests/cases) $(R32)/model_test/tests/cases
+	ln -s $(abspath $(R32_SRC)/rtl) $(R32)/model_test/rtl
+	python3 -m pytest -q -p no:cacheprovider $(R32)/model_test/model/test_model.py
 ci-flow-r30: r30-source
 	$(R30_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
 
 # The test command of the README
-ci: tools-check model-test unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 ci-signoff-r22 \
-  ci-signoff-r30 ci-flow equivalence early floorplan-check-test ci-flow-r30
+ci: tools-check model-test model-test-r32 unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 \
+  ci-signoff-r22 ci-signoff-r32 ci-flow equivalence early floorplan-check-test ci-flow-r30

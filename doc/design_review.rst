@@ -289,15 +289,21 @@ outcome that the interface document states.
        that holds none of its samples. It comes out as a header without the
        detected flag, neither lost nor overrun. The interface row for the next
        burst covers only a burst whose descriptor is already in the queue.
-     - Not fixed: stated as a limit in the interface document (Decoder stall
-       at the end of a burst). Release 1.0 reaches the same state when a full
-       link holds the sequencer in FINISH during a header. The smallest fix is
-       a lost flag on a start event that waited in the start queue while the
-       descriptor queue was full, in ``fe_ingest`` (clk_fe), which is more
-       than an ECO of the overrun check.
+     - Fixed in release 3.2 as a metal-only change on release 3.1's spares:
+       ``fe_ingest`` marks every start event that waits in the start queue
+       while a descriptor is pending and the descriptor queue is full, until
+       the start queue reads empty, and a marked event leaves lost (design
+       plan, Burst flow). Up to release 3.1 it stays a limit in the interface
+       document (Decoder stall at the end of a burst).
      - ``overrun`` from release 1.2's bench: a 1.33 ms stall with six bursts
        behind it; the sixth comes out as a header with no flag and no
-       symbols, stamped after its own samples
+       symbols, stamped after its own samples. From release 3.2's bench: the
+       sixth comes back lost and STAT_EVENTS counts it; a longer stall with
+       four events in the start queue and one in the timer, each lost; a
+       stall that fills the descriptor queue with no event waiting, nothing
+       lost; ``rst_ncr_n`` alone mid-stall, the next on-time burst not lost.
+       Fault copies: release 3.0's RTL, a mark of the head event only and a
+       mark kept across ``rst_ncr_n`` each fail
    * - O3
      - high
      - An end stall that lasts until the next burst's descriptor is popped
@@ -333,12 +339,16 @@ outcome that the interface document states.
        stop is therefore not granted until the held burst has ended and the
        queues have drained, although the interface row says that it is
        granted when the burst window closes.
-     - Not fixed: the deferral is stated in the interface document with the
-       other queue limits. The fix of O2 would allow the stop to leave held
-       events out of the grant condition.
+     - Up to release 3.1 the deferral is stated in the interface document with
+       the other queue limits. From release 3.2 the held events come back lost
+       and open no burst window, so the stop is granted once the queues have
+       drained after the decoder lets go, and still never during the stall.
+       The grant condition itself is unchanged.
      - ``overrun`` from release 1.2's bench: a stop requested after the sixth
        tick of the O2 stall is not granted during the stall, and is granted
-       209 us after the decoder lets go
+       209 us after the decoder lets go. From release 3.2's bench: not granted
+       during the stall, granted within 20 us of the release (0.2 us in the
+       run), the expectation that review M1 calls for
    * - O5
      - low
      - The interface document says that eight beats wait in the link queue

@@ -261,7 +261,9 @@ core clock gate's idle closure                 the gate stays open, because the 
                                                symbols are lost without ``dec_last``, and the status counters clear
 start event of the next burst                  its descriptor waits in the descriptor queue, and its search starts after the
                                                held burst ends; if the writer is 6,080 samples past its window start by then,
-                                               it ends as overrun before its header
+                                               it ends as overrun before its header; from release 3.2 on, an event that has
+                                               to wait in the start queue because the descriptor queue is full comes back
+                                               lost (see the queue limits below)
 =============================================  =============================================================================
 
 ``burst_cycles`` of the held burst includes the stall cycles and saturates at
@@ -273,18 +275,26 @@ this long in release 1.0, while it sent a header:
 
 - After about 1.2 ms with a burst in every slot, the descriptor queue (4
   entries) and ``fe_ingest``'s pending descriptor are full, and the next start
-  event waits in the start queue. When it is taken, its marker is the sample
-  count of that moment, so the burst is searched where none of its samples lie
-  and is reported as not detected, without the lost flag.
+  event waits in the start queue. From release 3.2 on, that event and every
+  event queued behind it while the descriptor queue stays full come back as for
+  an event taken during a granted stop: a header with the lost flag and no
+  symbols, and STAT_EVENTS' lost count rises. The design plan (Burst flow)
+  gives the exact rule. Up to release 3.1 such an event is stamped with the
+  sample count of the moment it is taken, so the burst is searched where none
+  of its samples lie and is reported as not detected, without the lost flag.
 - A burst whose descriptor is popped 131,072 samples (6.55 ms) or more after
   its window start can be missed as overrun, because the 17-bit distance wraps,
   and it is then searched in later samples without a flag. Release 1.0 missed
   it from 65,536 samples (3.28 ms) on; release 1.1 takes the distance unsigned.
 - While start events wait behind a full descriptor queue, a stop request is
-  granted only once the queues have drained and the window of the last
-  late-stamped burst has closed, as for any stop (section Front end): in the
-  testbench's case about 4,180 samples (209 us) after that burst's stamp.
+  not granted. From release 3.2 on, the held events come back lost and open no
+  burst window, so the stop is granted once the queues have drained after the
+  decoder lets go, in the testbench's case within a microsecond of the release.
+  Up to release 3.1 it waits until the window of the last late-stamped burst
+  has closed, as for any stop (section Front end), in the testbench's case
+  about 4,180 samples (209 us) after that burst's stamp.
 
 A decoder that must never meet these limits keeps its stalls below about
-1 ms. The first two limits are the same as in release 1.0, and the second
-moves from 3.28 to 6.55 ms.
+1 ms. The second limit is the same as in release 1.0 but moves from 3.28 to
+6.55 ms. The first was release 1.0's until release 3.2, which loses the held
+bursts instead of searching them in the wrong samples.

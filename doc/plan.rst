@@ -277,6 +277,37 @@ queue in ``ncr_timer`` are not dropped silently: their start event leaves at
 once with the late flag, and their header carries the lost flag. The same
 happens to a start event that ``fe_ingest`` takes while a stop is granted.
 
+From release 3.2 on, a start event that waited behind a full descriptor queue
+is lost too, because its marker would be the sample count at the end of the
+wait and its burst would be searched where none of its samples lie (design
+review O2). The rule, as the testbench checks it, is:
+
+    A start event is taken as lost if, at a clk_fe edge after the last edge at
+    which ``fe_ingest`` saw the start queue empty and before its take, the start
+    queue held an event while ``fe_ingest`` had a descriptor pending and the
+    descriptor queue was full.
+
+``fe_ingest`` keeps this as one register, ``start_held``. It is set in any
+cycle in which the start queue holds an event behind a pending descriptor and a
+full descriptor queue, it is cleared when the start queue reads empty or by the
+front-end reset, and every event taken while it is set leaves with the lost
+flag. Every event queued during the wait is therefore marked, not only the one
+at the head when the queue filled. A reset of the network clock alone empties
+the start queue, which clears the mark, so the next on-time event is not lost.
+An event that joins the start queue only in the few clk_fe cycles in which
+marked events drain after the wait is marked as well, since ``fe_ingest`` sees
+the start queue only as empty or not. In ordinary traffic the descriptor queue
+never fills, so no burst changes. A lost event opens no burst window, so a stop
+requested during such a wait is granted once the queues have drained after the
+decoder lets go (review O4).
+
+The model carries the rule itself, as a function of a per-edge trace of the
+start queue's empty flag, the pending descriptor, the descriptor queue's full
+flag and the takes. The testbench's expectations carry what depends on the
+queues: which events wait, with four descriptor entries, one pending descriptor
+and four start-queue entries, which bursts end as overrun, the stop grant, and
+what a reset of the network clock does to the start queue.
+
 Core sequencing
 ~~~~~~~~~~~~~~~
 
@@ -933,6 +964,73 @@ ports on the south edge.
 Signals route on Metal1 to Metal5. The power grid is horizontal Metal5 straps
 and vertical TopMetal1 straps, with the block's supply pins on TopMetal1. Metal5
 straps cross the macros' Metal4 supply pins. TopMetal2 belongs to the chip.
+
+Spare cells (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is release 3.0's routed layout with spare cells in the space that
+fill took, so that a later fix can be made in metal alone. No cell of release
+3.0 moves or goes, so its placement, clock trees, power grid and timing carry
+over. The spares come in clusters, and each cluster holds what a small fix in
+this block takes: two scan flops with reset (``sg13g2_sdfrbpq_1``, the design's
+own scan flop, for a state bit and one more), two each of NAND2, NOR2 and
+inverters, one each of AND2, OR2, MUX2, XOR2, AOI21 and OAI21, and two buffers,
+``sg13g2_buf_4`` to split a clock, reset or scan-enable leaf (the leaves' own
+size) and ``sg13g2_buf_1`` for hold. That is 16 cells, with 37 inputs, which
+five ``sg13g2_tielo`` cells of the cluster's own tie low, each within the
+library's fanout of 8. A spare flop's clock, data, scan inputs and reset are
+tied low too, so it sits in reset with Q low and toggles nothing. Outputs are
+left open. Delay cells and plain flops are on the flow's dont-use list, and the
+spares keep to it.
+
+Every register outside the SRAM capture bands lies within 200 um of a
+cluster's centre. A spare 200 um from the logic that it joins adds a net of
+about 200 um in each direction, about 35 fF at 0.17 fF/um. Driven by a
+one-unit gate at the slow corner (about 7 kohm), that is about 0.25 ns a
+connection, or 0.5 ns for a spare gate in and out of a path. In release 3.1's
+layout at the slow corner, 263 of clk_core's 14,953 timed endpoints have less
+than 0.5 ns of setup slack, and 256 of those are the SRAM capture registers.
+No endpoint of clk_fe, hclk or clk_ncr has less, and the fix planned next lies
+in clk_fe. The capture bands lie in the channels in front of the macros, up to
+about 450 um from a channel's mouth, and their reads have no slack for a spare
+(release 3.0's worst setup is an SRAM read at +0.052 ns), so their 256
+registers are left out of the rule and no cluster stands in a channel, a macro
+halo or the notch.
+
+Clusters are placed by query from release 3.0's final DEF
+(``scripts/spare_sites.py``). The front end's registers get the first cluster
+at their middle, in the corner beside the notch. A greedy cover of the other
+registers follows on candidate centres 20 um apart that have room for two
+clusters within 30 um, and then every centre that the others make redundant is
+dropped. Each cell takes the free site nearest its centre, where fill stood.
+Release 3.1 has 36 clusters (576 spares and 180 tie cells, about 1.2% of the
+placed cells), and the farthest register is 193.5 um from a centre. Spares are
+named ``spare_cNN_KIND_I`` (tie cells ``spare_cNN_tielo_I`` and their nets
+``spare_cNN_low_I``), so that a query finds them, and they are on no scan chain
+and no clock tree. Only the tie nets are routed, in the router's incremental
+mode (``flow/spares.tcl``).
+
+Metal-only fix (release 3.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 makes the fix of O2 on release 3.1's routed database with the
+spares of one cluster, metal and vias (``flow/metal_eco.tcl``). ``start_held``
+is one spare flop, its next state one AOI21 and one NOR2
+(``~start_empty & (start_held | descriptor_pending & desc_full)``), and one
+OR2 puts it beside the start queue's late bit into both loads of that bit, so
+the lost flag and ``window_load`` take it. The stage takes the cluster that
+adds the least wire to the nets that the fix reads and the cells that it
+drives. The flop's clock comes from the nearest ungated clk_fe leaf with at
+most seven loads that clocks no port register, its reset from a leaf of the
+front end's reset tree and its scan enable from a ``scan_en`` leaf, each with
+at most seven loads, because the library's fanout limit of 8 binds on those
+nets too and the flow fills their leaves to eight. A leaf farther than the
+spare distance is split instead: the cluster's spare buffer hangs on the
+nearest leaf and takes over its load nearest the flop and the flop. The flop
+joins clk_fe's chain between the two neighbours that give the shortest detour.
+No cell is added, removed, resized or moved, fill included, and only the nets
+whose pins change are routed again. The run record of the spares and the ECO
+gives the cells, leaves and nets that the run chose.
 
 Test
 ----
