@@ -1003,3 +1003,78 @@ work.
        ``tests/unit/run_config_reset.sh`` (a core reset and a soft reset in
        the cycle after a pop, and one cycle later), which fails on a copy
        reset by the core's synchronized reset
+
+Spare cells and metal-only fix review (releases 3.1 and 3.2)
+------------------------------------------------------------
+
+Release 3.1 adds spare cells to release 3.0's routed layout, and release 3.2
+fixes O2 on it with those spares, metal and vias. We worked the cases below
+through the plan of both releases (design plan, Spare cells and Metal-only
+fix), release 3.0's clock, reset and scan-enable trees and sign-off's frozen
+check, before the spare stage was written. The run record of the spares and
+the ECO gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 22 25
+
+   * - id
+     - severity
+     - case worked
+     - fix or reason
+     - covered by
+   * - M1
+     - high
+     - A held event marked lost opens no burst window, so once the queues
+       drain after the stall ``fe_ingest`` is quiet and a stop is granted
+       within a few clk_fe cycles. The locked ``overrun`` run expects the
+       grant 4,175 to 4,239 samples past the late marker, and the interface
+       document's 209 us and row O4 would be wrong.
+     - release 3.2's testbench patch expects the grant once the queues have
+       drained after the decoder lets go and never during the stall, and the
+       interface document's third queue limit and row O4 say so
+     - ``overrun`` from release 3.2's bench (grant 0.2 us after the release,
+       none during the stall)
+   * - M2
+     - high
+     - The flow fills clock, reset and scan-enable leaves to eight loads,
+       IHP's fanout limit on clocks too, so the nearest leaf takes no ninth
+       pin. Most clk_fe sinks near ``fe_ingest`` are behind clock gates, which
+       would clock the new flop only while another enable is high, and a
+       spare flop's scan enable is tied.
+     - the ECO takes each leaf by query: an ungated clk_fe leaf with at most
+       seven loads that clocks no port register, a front-end reset leaf and a
+       ``scan_en`` leaf with at most seven loads, or splits the nearest leaf
+       with the cluster's spare buffer when none lies within 200 um
+     - sign-off's electrical, clocks and equiv checks on release 3.2, the scan
+       shift check with the new chain order, and the clock-tree check's
+       port-register means
+   * - M3
+     - medium
+     - The SRAM capture registers lie in the channels in front of the macros,
+       up to about 450 um from a channel's mouth, so a 200 um rule with no
+       cluster in the channels fails for about 120 of the 256 capture
+       registers.
+     - the rule leaves the capture registers out, with the reason that their
+       reads have no slack for a spare, and no cluster stands in a channel
+     - the floorplan check's spare rules on releases 3.1 and 3.2 (distance,
+       keep-outs) and their bad copies
+   * - M4
+     - medium
+     - The frozen check counts an added flop against the clock trees, so
+       release 3.1's spare flops fail a clock-tree freeze that excepts only
+       fill.
+     - release 3.1's frozen table excepts the spares by the name that their
+       query uses (``spare_*``), with the reason; fill is not compared there
+     - sign-off's frozen check on release 3.1 (placement and clock trees
+       against release 3.0)
+   * - M5
+     - medium
+     - Rerouting beside the front-end clusters can take the 60 ps of hold on
+       ``ring_wr_data`` into the ring's A_DIN (SRAM input hold +0.054 ns
+       fast), and a plan that allows neither a resized nor an added cell has
+       no repair.
+     - release 3.1 may repair by sizing, rerouting or added buffers, each
+       counted in the record. None was needed: the spare stage moved the
+       worst SRAM input hold by less than 1 ps
+     - the SRAM hold check and sign-off's slack check on releases 3.1 and 3.2
