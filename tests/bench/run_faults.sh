@@ -10,15 +10,19 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 source_dir=$(realpath -m "$1")
 out=$(realpath -m "$2")
 fault_dir=$root/tests/faults/release_3_2
+mkdir -p "$out"
 
 # Each fault patch and the first failure that the overrun run must give on its copy. H0's nsym field tells the
 # part: the unfixed RTL fails at the sixth workload burst of O2 (28 symbols), and the head-only mark at the second
 # event that waited in the start queue of the first gaps stall (2 symbols). The mark kept across rst_ncr_n fails
-# at the first burst after that reset.
+# at the first burst after that reset. A mark set by a pending descriptor alone, or by a full descriptor queue
+# alone, fails at the events that follow a take met by rst_core_n, the last stall of the run.
 faults=(
   "unfixed_rtl.patch|: lost flag missing, H0 0x[0-9a-f]{2}1c"
   "head_only_mark.patch|: lost flag missing, H0 0x[0-9a-f]{2}02"
   "mark_kept_across_ncr_reset.patch|first burst after rst_ncr_n in a long stall came back lost"
+  "mark_without_full_queue.patch|burst 0 \\(tick [0-9]+\\): lost flag set"
+  "mark_without_pending.patch|burst 0 \\(tick [0-9]+\\): lost flag set"
 )
 
 summary() {
@@ -62,7 +66,7 @@ run_copy() {
   ln -s "$copy/src/tb" "$copy/work/tb"
   ln -s "$root/tests/cases" "$copy/work/tests/cases"
   env BENCH_BUILD="$copy" BENCH_ARGS="+period_ns=$period" bash "$copy/work/tb/run.sh" overrun > "$copy/table.txt" 2>&1
-  log=$copy/logs/test_overrun.log
+  local log=$copy/logs/test_overrun.log
   if [[ ! -f $log ]]; then
     echo "$name: no log of the overrun run"
     tail -5 "$copy/table.txt"
@@ -74,10 +78,21 @@ run_copy() {
   fi
 }
 
+# The copies build and run side by side, and are judged once all have ended.
 start=$(date +%s)
+run_copy clean "" > "$out/clean.status" 2>&1 &
+for entry in "${faults[@]}"; do
+  name=${entry%%|*}
+  name=${name%.patch}
+  run_copy "$name" "$fault_dir/${entry%%|*}" > "$out/$name.status" 2>&1 &
+done
+wait
+
 expected=0
 clean=0
-if run_copy clean ""; then
+log=$out/clean/logs/test_overrun.log
+cat "$out/clean.status"
+if [[ -f $log ]] && ! grep -q . "$out/clean.status"; then
   if [[ $(grep -v '^- ' "$log" | tail -n 1) == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
     clean=1
     echo "clean copy: overrun passes"
@@ -90,7 +105,11 @@ for entry in "${faults[@]}"; do
   name=${entry%%|*}
   name=${name%.patch}
   message=${entry#*|}
-  run_copy "$name" "$fault_dir/${entry%%|*}" || continue
+  log=$out/$name/logs/test_overrun.log
+  cat "$out/$name.status"
+  if grep -q . "$out/$name.status" || [[ ! -f $log ]]; then
+    continue
+  fi
   first=$(grep -m1 "BENCH FAIL" "$log")
   if [[ -z $first ]]; then
     echo "$name: the overrun run did not fail"
