@@ -174,7 +174,24 @@ outline, pins, pin order and port-register means, so either drops into the
 same place, and the port budgets of the next section are the same for both.
 Release 3.0 bounds its raw resets and its crossings into and out of clk_core at
 7.5 ns instead of 8.51 ns. Its power at 8.51 ns was not measured, so the
-117.5 MHz grade stays release 2.2.
+117.5 MHz grade stays release 2.2. Timed under release 2.2's functional
+constraints (``make time-851``), release 3.0's layout has no violating endpoint
+at 8.51 ns: setup +1.061 ns at the slow corner and hold +0.060 ns at the fast
+one on sign-off's parasitics.
+
+Releases 3.1 and 3.2 are the 133.3 MHz grade from now on, with release 3.0's
+outline, pins, pin order, clock trees and port-register means (their sign-off
+runs give the same means as release 3.0's within 1 ps). Release 3.1 is
+release 3.0's layout with 576 spare cells in 36 clusters, a full mask set.
+Release 3.2 fixes design review O2 on release 3.1 with six of those spares,
+metal and vias: its cells and places, fill included, are release 3.1's, so
+every base layer is the same and only the masks of Metal1 to Metal5 and Via1
+to Via4 differ (``make r32-layers``: 18 nets with other wires). TopMetal1,
+TopMetal2 and their vias are release 3.1's. The chip takes release 3.2 at
+133.3 MHz, and a chip already taped out on release 3.1's base layers takes it
+with new Metal1 to Metal5 and Via1 to Via4 masks. Release 3.0 stays signed off
+but has no spares. At 117.5 MHz the chip takes release 2.2, which lacks the fix
+of O2.
 
 Port timing
 -----------
