@@ -209,7 +209,28 @@
  Mutants that no run can catch
  -----------------------------
  
-@@ -525,10 +635,16 @@
+@@ -503,6 +613,20 @@
+ The hand-made copy of the mutant fails there as shown under Status. Survivors 0, 14 and 109 (108 in release 1.0's
+ draw) remain, for the reasons above.
+ 
++The draw of release 3.2's RTL brings these three back and one more:
++
++======  =========================================================================================================
++number  mutant
++======  =========================================================================================================
++27      ``burst_sequencer.header_closes_burst`` never reset (``rtl/burst_sequencer.sv`` line 261)
++======  =========================================================================================================
++
++Mutant 27. The sequencer writes ``header_closes_burst`` whenever it pops a descriptor, when tracking's preamble is
++done and when an overrun starts a header, and reads it only for ``hdr_last`` in the beats of a header that one of
++those writes started. After a core reset ``hdr_valid`` is low until the first header, so the unknown value from
++before the first pop never reaches a port. No mutant fell in release 3.2's new logic, whose own hand-made mutants are
++the fault copies under Status.
++
+ What the bench does not cover
+ -----------------------------
+ 
+@@ -525,10 +649,16 @@
  - ``rst_fe_n`` at the end of a stall is released at three points only. The sweep that placed the edge of the fault
    (released in the cycle in which ``dec_ready`` rises, or later) was made once on a scratch copy of the unfixed RTL
    and is not part of the run.
