@@ -183,7 +183,7 @@ Releases 3.1 and 3.2 are the 133.3 MHz grade from now on, with release 3.0's
 outline, pins, pin order, clock trees and port-register means (their sign-off
 runs give the same means as release 3.0's within 1 ps). Release 3.1 is
 release 3.0's layout with 576 spare cells in 36 clusters, a full mask set.
-Release 3.2 fixes design review O2 on release 3.1 with six of those spares,
+Release 3.2 fixes design review O2 on release 3.1 with five of those spares,
 metal and vias: its cells and places, fill included, are release 3.1's, so
 every base layer is the same and only the masks of Metal1 to Metal5 and Via1
 to Via4 differ (``make r32-layers``: 18 nets with other wires). TopMetal1,

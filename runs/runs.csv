@@ -87,3 +87,10 @@ signoff_r30_clean,dc720e3,make signoff --record in a clean clone (again on the s
 release_r30_clean,dc720e3,signoff run --release on that build: SIGNOFF PASS (31 passed; record 16/16),0.052,0.000,0.060,,0,2006384,47480
 signoff_2_2_r30,d4f4e9f,make signoff-2.2: release 2.2's configuration with release 3.0's Makefile (SIGNOFF PASS; 31 passed; record 16/16; every own check but the listed accumulator bound 4.885 mW; check tests and two-step proof pass),0.543,0.000,0.105,,0,,47824
 power_split_test,d4f4e9f,make power-split-test on release 2.2's layout and that run: 18 passed (five bad inputs fail),,,,,,,
+spares_r31,b904aea,spare stage on release 3.0's final database (36 clusters; 756 cells added; 0 moved/resized/removed; flow's final report),0.080,0.000,0.054,5 edges,0,,48236
+metal_eco_r32,5b181d5,metal-only ECO on release 3.1 (first: cluster c17 by nearness; 0 cells added/moved; 25 pins rewired; flow's stage report),0.049,0.000,0.064,0,0,,48236
+metal_eco_r32_seeded,db592dd,metal-only ECO on release 3.1 with the front end's cluster c22 (22 pins rewired; 217 nets rewritten; 18 with other wires; flow's final report),0.080,0.000,0.054,0,0,,48236
+signoff_3_1_clean,db592dd,make signoff-3.1 --record from a clean checkout (SIGNOFF PASS; 30 passed; own checks pass but the listed accumulator bound 4.941 mW),0.050,0.000,0.060,,0,,48236
+ci_r32,2c30d0d,bash .ci/run in a fresh clone with an empty HOME (passed in 17 min 35 s beside a sign-off run),,,,,,,
+faults_r32,2c30d0d,tests/bench/run_faults.sh on release 3.2's copy (5 of 5 fault copies fail as expected; clean copy passes; 439 s),,,,,,,
+time_851_r30,2c30d0d,make time-851: release 3.0's final database at 8.51 ns on sign-off's parasitics (0 violating endpoints),1.061,0.000,0.060,,,,47480

@@ -13,6 +13,20 @@ merak_demod,setup_slack_ns,0.385504
 merak_demod,synth_cells,41594
 merak_demod,timed_endpoints,42003
 merak_demod,wire_length_um,3.69888e+06
+merak_demod_133,bench_burst_cycles,21331
+merak_demod_133,cell_area_um2,943043
+merak_demod_133,core_area_um2,4.65606e+06
+merak_demod_133,die_area_um2,4.7512e+06
+merak_demod_133,excepted_endpoints,10628
+merak_demod_133,exceptions,36
+merak_demod_133,hold_slack_ns,0.059915
+merak_demod_133,max_delays_ns,80
+merak_demod_133,period_ns,7.5
+merak_demod_133,power_mw,41.5364
+merak_demod_133,setup_slack_ns,0.051795
+merak_demod_133,synth_cells,36402
+merak_demod_133,timed_endpoints,73409
+merak_demod_133,wire_length_um,3.6289e+06
 merak_demod_capture,bench_burst_cycles,21361
 merak_demod_capture,cell_area_um2,992138
 merak_demod_capture,core_area_um2,4.65606e+06
@@ -55,6 +69,20 @@ merak_demod_gated,setup_slack_ns,0.809503
 merak_demod_gated,synth_cells,38756
 merak_demod_gated,timed_endpoints,71272
 merak_demod_gated,wire_length_um,3.72999e+06
+merak_demod_metal,bench_burst_cycles,21331
+merak_demod_metal,cell_area_um2,953625
+merak_demod_metal,core_area_um2,4.65606e+06
+merak_demod_metal,die_area_um2,4.7512e+06
+merak_demod_metal,excepted_endpoints,10630
+merak_demod_metal,exceptions,36
+merak_demod_metal,hold_slack_ns,0.059959
+merak_demod_metal,max_delays_ns,80
+merak_demod_metal,period_ns,7.5
+merak_demod_metal,power_mw,41.5459
+merak_demod_metal,setup_slack_ns,0.050261
+merak_demod_metal,synth_cells,36398
+merak_demod_metal,timed_endpoints,73419
+merak_demod_metal,wire_length_um,3.63831e+06
 merak_demod_power,bench_burst_cycles,21361
 merak_demod_power,cell_area_um2,943907
 merak_demod_power,core_area_um2,4.65606e+06
@@ -83,17 +111,17 @@ merak_demod_scan_resets,setup_slack_ns,0.809503
 merak_demod_scan_resets,synth_cells,38756
 merak_demod_scan_resets,timed_endpoints,72482
 merak_demod_scan_resets,wire_length_um,3.72999e+06
-merak_demod_133,bench_burst_cycles,21331
-merak_demod_133,cell_area_um2,943043
-merak_demod_133,core_area_um2,4.65606e+06
-merak_demod_133,die_area_um2,4.7512e+06
-merak_demod_133,excepted_endpoints,10628
-merak_demod_133,exceptions,36
-merak_demod_133,hold_slack_ns,0.059915
-merak_demod_133,max_delays_ns,80
-merak_demod_133,period_ns,7.5
-merak_demod_133,power_mw,41.5364
-merak_demod_133,setup_slack_ns,0.051795
-merak_demod_133,synth_cells,36402
-merak_demod_133,timed_endpoints,73409
-merak_demod_133,wire_length_um,3.6289e+06
+merak_demod_spares,bench_burst_cycles,21331
+merak_demod_spares,cell_area_um2,953625
+merak_demod_spares,core_area_um2,4.65606e+06
+merak_demod_spares,die_area_um2,4.7512e+06
+merak_demod_spares,excepted_endpoints,10628
+merak_demod_spares,exceptions,36
+merak_demod_spares,hold_slack_ns,0.05993
+merak_demod_spares,max_delays_ns,80
+merak_demod_spares,period_ns,7.5
+merak_demod_spares,power_mw,41.5415
+merak_demod_spares,setup_slack_ns,0.050258
+merak_demod_spares,synth_cells,36402
+merak_demod_spares,timed_endpoints,73409
+merak_demod_spares,wire_length_um,3.63756e+06
