@@ -19,7 +19,10 @@ Spare insertion (release 3.1)
     tie cells           180
     largest distance    193.5 um (bound 200.0)
 
-The 8,965 registers include the 576 clock gates. The first cluster, ``c22``, stands at the middle of the front end's
+Each cluster holds two ``sg13g2_sdfrbpq_1`` (the design's scan flop with reset), two each of ``nand2_1``, ``nor2_1``
+and ``inv_1``, one each of ``and2_1``, ``or2_1``, ``mux2_1``, ``xor2_1``, ``a21oi_1`` and ``o21ai_1``, a ``buf_4`` and a
+``buf_1``, and five ``tielo`` cells for its 37 inputs (design plan, Spare cells). The 8,965 registers include the 576
+clock gates. The first cluster, ``c22``, stands at the middle of the front end's
 registers (1330.9, 754.5 um), about 115 um from the logic that O2's fix touches. A first cover without that seed
 also gave 36 clusters but none in the front-end corner, and the ECO then took a cluster 230 um from the fix's logic,
 with 600 um of new wire on the pending descriptor and the descriptor queue's full flag (below). The floorplan check
