@@ -29,6 +29,9 @@ with 600 um of new wire on the pending descriptor and the descriptor queue's ful
 measures from the cells' box centres and reads 195.3 um at most (``u_search_engine.sum_high_i[1]`` to ``c09``), over
 8,389 registers with the 256 capture registers exempt and the clock gates reported (189.8 um at most).
 
+The script stops when it cannot keep its bound: with a seed unit that has no registers, and with the centres' reach
+cut to 10 um (``--spread 190``), where 2,249 registers lie out of every usable centre's reach.
+
 ``flow/spares.tcl`` then added the cells in the router's incremental session and routed the tie nets. Its change
 report (``reports/spare_changes.rpt``) and sign-off's frozen figures:
 
@@ -127,7 +130,8 @@ sites, so that no cell differs. Of the 217 nets whose wires the router rewrote, 
     vias      Via3       22
     vias      Via4       12
 
-The masks that differ from release 3.1 are therefore Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopMetal2, their
+``scripts/def_layers.py`` stops on a DEF without a NETS section (tried with an empty file). The masks that differ
+from release 3.1 are therefore Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopMetal2, their
 vias and every base layer are release 3.1's, which sign-off's frozen check (``base_layers``) confirms.
 
 The first ECO, before the front end had its own cluster, took ``c17`` (1549, 588 um) by nearness to the middle of the
