@@ -92,7 +92,8 @@ with ``cells_added=756``, ``cells_moved=0``, ``nets_rerouted=510``, ``power_mw=4
 - proof of the routed netlist against release 3.0's restored netlist: EQUIVALENT;
 - power report: FAIL on the listed accumulator bound (4.941 mW against 4.6 mW), as in release 3.0.
 
-``signoff run --release`` on that build: @R31REL@.
+``signoff run --release`` on that build (``--out build/signoff/spares_release``): SIGNOFF PASS, 31 passed, record
+16 of 16.
 
 Metal-only ECO (release 3.2)
 ----------------------------
@@ -231,7 +232,8 @@ The own checks that followed:
 - layers that the ECO changed: 18 nets, Metal1 to Metal5 and Via1 to Via4 (above);
 - power report: FAIL on the listed accumulator bound (4.941 mW), as in releases 3.0 and 3.1.
 
-``signoff run --release`` on that build: @R32REL@.
+``signoff run --release`` on that build (``--out build/signoff/metal_release``): SIGNOFF PASS, 31 passed, record
+16 of 16.
 
 What failed or was not run
 --------------------------

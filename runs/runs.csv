@@ -94,3 +94,6 @@ signoff_3_1_clean,db592dd,make signoff-3.1 --record from a clean checkout (SIGNO
 ci_r32,2c30d0d,bash .ci/run in a fresh clone with an empty HOME (passed in 17 min 35 s beside a sign-off run),,,,,,,
 faults_r32,2c30d0d,tests/bench/run_faults.sh on release 3.2's copy (5 of 5 fault copies fail as expected; clean copy passes; 439 s),,,,,,,
 time_851_r30,2c30d0d,make time-851: release 3.0's final database at 8.51 ns on sign-off's parasitics (0 violating endpoints),1.061,0.000,0.060,,,,47480
+signoff_3_2_clean,1653d64,make signoff --record from a clean checkout (SIGNOFF PASS; 30 passed; own checks pass but the listed accumulator bound 4.941 mW; fault copies 5 of 5; proof in two steps),0.050,0.000,0.060,,0,,48236
+release_r31_clean,1653d64,signoff run --release for merak_demod_spares on the clean build (SIGNOFF PASS; 31 passed; record 16/16),0.050,0.000,0.060,,0,,48236
+release_r32_clean,1653d64,signoff run --release for merak_demod_metal on the clean build (SIGNOFF PASS; 31 passed; record 16/16),0.050,0.000,0.060,,0,,48236
