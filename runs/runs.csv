@@ -97,3 +97,4 @@ time_851_r30,2c30d0d,make time-851: release 3.0's final database at 8.51 ns on s
 signoff_3_2_clean,1653d64,make signoff --record from a clean checkout (SIGNOFF PASS; 30 passed; own checks pass but the listed accumulator bound 4.941 mW; fault copies 5 of 5; proof in two steps),0.050,0.000,0.060,,0,,48236
 release_r31_clean,1653d64,signoff run --release for merak_demod_spares on the clean build (SIGNOFF PASS; 31 passed; record 16/16),0.050,0.000,0.060,,0,,48236
 release_r32_clean,1653d64,signoff run --release for merak_demod_metal on the clean build (SIGNOFF PASS; 31 passed; record 16/16),0.050,0.000,0.060,,0,,48236
+ci_r32_final,310089a,bash .ci/run in a fresh clone with an empty HOME (passed in 18 min 13 s),,,,,,,
