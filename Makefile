@@ -67,7 +67,7 @@ endef
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
         r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
-        r32-routed-picture signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
+        r32-routed-picture signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -599,18 +599,22 @@ R32_MAKE = $(MAKE) --no-print-directory BUILD=$(R32_FLOW) DESIGN_JSON=$(R32_DESI
   GATING_EXCEPT=$(R30_GATING_EXCEPT) GATING_VIEW_ARGS="$(R22_GATING_VIEW_ARGS)" FUNC_SDC=$(R30_FUNC_SDC) \
   EARLY_CONFIG=signoff/$(DESIGN)_metal.toml METAL_START=$(R31_FLOW)/final \
   METAL_CHAINS=$(R30_FLOW)/stitch/reports/chains.rpt FINAL_SOURCE=$(R32_FLOW)/metal/metal.odb
+# Release 3.2's stages take release 3.1's final database, which takes release 3.0's: each is built first, so that
+# any of these targets runs from an empty build folder.
+R32_BASE = $(R30_MAKE) final && $(R31_MAKE) final
 r32-%: $(R32_DESIGN)
-	$(R31_MAKE) final
+	$(R32_BASE)
 	$(R32_MAKE) $*
 R32_CAPTURE := CAPTURE=$(R32)/capture CAPTURE_FINAL=$(R32_FLOW)/final CAPTURE_SDC=constraints/capture_resets.sdc
 r32-capture: $(R32_DESIGN)
-	$(R31_MAKE) final
+	$(R32_BASE)
 	$(R32_MAKE) $(R32_CAPTURE) capture-timing reset-paths $(R32)/capture/$(DESIGN)_capture.sdc
 r32-all-views: r32-views r32-capture r32-synth
 
 # The ECO's proofs, as release 3.0's two steps: the patched synthesis view against its RTL with the hints, then the
 # routed netlist against the netlist that the restoring step made of the first
 r32-equivalence: $(R32_DESIGN)
+	$(R32_BASE)
 	$(R32_MAKE) synth final
 	$(R32_MAKE) metal-equivalence
 metal-equivalence:
@@ -621,6 +625,7 @@ metal-equivalence:
 # Release 3.1's proof: its routed netlist against release 3.0's restored synthesis netlist, since the spare stage
 # leaves release 3.0's netlist as it is but for the spares
 r31-equivalence: $(R30_DESIGN)
+	$(R30_MAKE) final
 	$(R31_MAKE) final
 	$(R30_MAKE) metal-equivalence-final EQUIVALENCE_FINAL=$(R31_FLOW)/final/$(DESIGN).v \
 	  EQUIVALENCE_OUT=$(R31_FLOW)/equivalence
@@ -629,7 +634,7 @@ metal-equivalence-final:
 
 # The routing layers and vias whose wires release 3.2 changed against release 3.1, which tell the masks that differ
 r32-layers: $(R32_DESIGN)
-	$(R31_MAKE) final
+	$(R32_BASE)
 	$(R32_MAKE) final
 	python3 scripts/def_layers.py --before $(R31_FLOW)/final/$(DESIGN).def --after $(R32_FLOW)/final/$(DESIGN).def \
 	  --out $(R32)/metal_layers.txt
@@ -732,7 +737,9 @@ R30_BENCH_851 ?= $(R30)/bench_851
 bench-851: r30-source
 	bash tests/bench/run_patched.sh $(R30_SRC) $(R30_BENCH_851)
 
-signoff: r32-all-views r31-final r20-final r12-source eco-final
+signoff: signoff-3.2
+
+signoff-3.2: r32-all-views r31-final r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
 	signoff run signoff/$(DESIGN)_metal.toml --out $(SIGNOFF_OUT_3_2) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks check-scan-capture $(R32_CHECKS) \
