@@ -602,18 +602,18 @@ R32_MAKE = $(MAKE) --no-print-directory BUILD=$(R32_FLOW) DESIGN_JSON=$(R32_DESI
 # Release 3.2's stages take release 3.1's final database, which takes release 3.0's: each is built first, so that
 # any of these targets runs from an empty build folder.
 R32_BASE = $(R30_MAKE) final && $(R31_MAKE) final
-r32-%: $(R32_DESIGN)
+r32-%: $(R30_DESIGN) $(R32_DESIGN)
 	$(R32_BASE)
 	$(R32_MAKE) $*
 R32_CAPTURE := CAPTURE=$(R32)/capture CAPTURE_FINAL=$(R32_FLOW)/final CAPTURE_SDC=constraints/capture_resets.sdc
-r32-capture: $(R32_DESIGN)
+r32-capture: $(R30_DESIGN) $(R32_DESIGN)
 	$(R32_BASE)
 	$(R32_MAKE) $(R32_CAPTURE) capture-timing reset-paths $(R32)/capture/$(DESIGN)_capture.sdc
 r32-all-views: r32-views r32-capture r32-synth
 
 # The ECO's proofs, as release 3.0's two steps: the patched synthesis view against its RTL with the hints, then the
 # routed netlist against the netlist that the restoring step made of the first
-r32-equivalence: $(R32_DESIGN)
+r32-equivalence: $(R30_DESIGN) $(R32_DESIGN)
 	$(R32_BASE)
 	$(R32_MAKE) synth final
 	$(R32_MAKE) metal-equivalence
@@ -633,7 +633,7 @@ metal-equivalence-final:
 	$(call equivalence_run,$(EQUIVALENCE_OUT),$(EQUIVALENCE_FINAL),scan_out,scan_en,none,$(BUILD)/synth/$(DESIGN).v)
 
 # The routing layers and vias whose wires release 3.2 changed against release 3.1, which tell the masks that differ
-r32-layers: $(R32_DESIGN)
+r32-layers: $(R30_DESIGN) $(R32_DESIGN)
 	$(R32_BASE)
 	$(R32_MAKE) final
 	python3 scripts/def_layers.py --before $(R31_FLOW)/final/$(DESIGN).def --after $(R32_FLOW)/final/$(DESIGN).def \
