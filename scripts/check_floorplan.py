@@ -13,9 +13,27 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "che
 import spares  # noqa: E402
 
 
-def read_settings(path):
-    settings = {}
-    for line in open(path):
+# A release's settings source the settings they build on, named from their own folder.
+SOURCE = re.compile(r"\s*source\s+\[file join \[file dirname \[file normalize \[info script\]\]\]"
+                    r"((?:\s+[\w.-]+)+)\]\s*$")
+
+
+class CannotRun(Exception):
+    pass
+
+
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
+    for number, line in enumerate(open(path), 1):
+        source = SOURCE.match(line)
+        if source:
+            base = os.path.join(os.path.dirname(os.path.realpath(path)), *source.group(1).split())
+            if not os.path.isfile(base):
+                raise CannotRun("%s:%d sources %s, which is missing" % (path, number, base))
+            read_settings(base, settings)
+            continue
+        if re.match(r"\s*source\b", line):
+            raise CannotRun("%s:%d: unparsed source line" % (path, number))
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
         if not match:
             continue
@@ -260,13 +278,16 @@ def check(args):
         elif pin["net"] not in ("VDD", "VSS"):
             problems.append("pin %s has no edge in the settings" % name)
 
-    # Macros: R0 or MX only, fixed in the core
+    # Macros by query: every BLOCK master of the LEFs given, R0 or MX only, fixed in the core. Where the settings name
+    # the ring and grid masters, each must be placed and no other may be.
     macros = 0
+    masters = defaultdict(int)
     for name, component in design.components.items():
         master = lef.get(component["master"])
         if master is None or master["class"] != "BLOCK":
             continue
         macros += 1
+        masters[component["master"]] += 1
         if component["place"] is None:
             problems.append("macro %s is not placed" % name)
             continue
@@ -276,7 +297,17 @@ def check(args):
         w, h = master["size"]
         if x < core_x - 0.01 or y < core_y - 0.01 or x + w > width - core_x + 0.01 or y + h > height - core_y + 0.01:
             problems.append("macro %s leaves the core" % name)
-    lines.append("macros %d" % macros)
+    roles = {settings[key]: key[:-len("_macro")] for key in ("ring_macro", "grid_macro") if key in settings}
+    order = sorted(masters, key=lambda master: (["ring", "grid", None].index(roles.get(master)), master))
+    lines.append("macros %d: %s" % (macros, ", ".join(
+        "%d %s (%s%.2f x %.2f um)" % (masters[master], master, roles[master] + ", " if master in roles else "",
+                                     lef[master]["size"][0], lef[master]["size"][1]) for master in order)))
+    for master, role in sorted(roles.items(), key=lambda item: item[1], reverse=True):
+        if master not in masters:
+            problems.append("no %s macro: the settings' %s_macro %s is not placed" % (role, role, master))
+    if roles:
+        for master in sorted(set(masters) - set(roles)):
+            problems.append("macro master %s is neither the settings' ring_macro nor grid_macro" % master)
 
     # Routing layers
     layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -611,7 +642,11 @@ def main():
         if path and not os.path.isfile(path):
             print("floorplan check: FAIL cannot run: missing input %s" % path)
             sys.exit(2)
-    sys.exit(check(args))
+    try:
+        sys.exit(check(args))
+    except CannotRun as reason:
+        print("floorplan check: FAIL cannot run: %s" % reason)
+        sys.exit(2)
 
 
 if __name__ == "__main__":

@@ -39,12 +39,14 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO":
-                macro = {"size": (0.0, 0.0), "inputs": []}
+                macro = {"size": (0.0, 0.0), "inputs": [], "class": ""}
                 cells[words[1]] = macro
             elif macro is None:
                 continue
             elif words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and pin is None:
+                macro["class"] = words[1]
             elif words[0] == "PIN":
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin and words[1] == "INPUT":
@@ -103,14 +105,26 @@ def main():
     if not rows or not regions:
         sys.exit("spare sites: the DEF has no rows or no capture regions")
 
-    # Keep-outs: each SRAM with its halo, and each capture band grown by the halo, which covers its channel
+    # Every master must be in the LEFs given, or a macro would stand without its keep-out.
+    unknown = sorted({master for _, master, _, _, _ in components if master not in cells})
+    if unknown:
+        sys.exit(f"spare sites: masters not in the LEFs given: {' '.join(unknown)}")
+
+    # Keep-outs: each macro (a LEF master of class BLOCK) with its halo, and each capture band grown by the halo, which
+    # covers its channel
     halo = dbu(args.halo)
     keep_out = []
+    macros = defaultdict(int)
     for name, master, x, y, orient in components:
-        if master not in cells or master.startswith("sg13g2_"):
+        if cells[master]["class"] != "BLOCK":
             continue
+        macros[master] += 1
         width, height = cells[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
         keep_out.append((x - halo, y - halo, x + dbu(width) + halo, y + dbu(height) + halo))
+    if not macros:
+        sys.exit("spare sites: the DEF has no macros")
     bands = list(regions.values())
     keep_out += [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in bands]
 
@@ -135,7 +149,7 @@ def main():
         rows_at[row[0]].append(index)
     taken = defaultdict(list)
     for name, master, x, y, orient in components:
-        if fill.match(master) or master not in cells or not master.startswith("sg13g2_"):
+        if fill.match(master) or cells[master]["class"] == "BLOCK":
             continue
         for index in rows_at.get(y, ()):
             taken[index].append((x, x + dbu(cells[master]["size"][0])))
@@ -308,6 +322,9 @@ def main():
         for name, master, x, y, orient in placements:
             out.write(f"{name}\t{master}\t{x}\t{y}\t{ORIENT[orient]}\n")
     with open(args.report, "w") as report:
+        report.write(f"macros              {sum(macros.values())}: " + ", ".join(
+            f"{count} {master} ({cells[master]['size'][0]:.2f} x {cells[master]['size'][1]:.2f} um)"
+            for master, count in sorted(macros.items())) + "\n")
         report.write(f"registers reached   {len(registers)}\n")
         report.write(f"capture-band registers left out  {exempt}\n")
         report.write(f"clusters            {len(clusters)}\n")

@@ -4,6 +4,12 @@
 CHECK_OUT ?= build/checks
 CHECK_FLOW ?= build/flow
 CHECK_DESIGN ?= merak_demod
+
+# The release's SRAM masters, which the checks take their Liberty, LEF and simulation views from. A plain assignment,
+# because a release's sub-make must not take the list that its parent make exported.
+CHECK_MACROS = $(MACROS)
+export CHECK_MACROS
+
 CHECK_STITCHED ?= $(CHECK_FLOW)/stitch/$(CHECK_DESIGN).v
 
 # The latest routed stage, or what stands in for it until routing exists
@@ -48,8 +54,11 @@ CHECK_PORT_REFERENCE ?=
 CHECK_BEHIND_GATES ?=
 # The functional constraints of the release under check (a speed grade has its own)
 CHECK_FUNC_SDC ?= constraints/func.sdc
+# CHECK_MACRO_SINKS gives the macro clock pins that each clock must reach (clk_core=8 clk_fe=6, say); without it each
+# clock's macro sinks are held to the layout's macro clock pins alone.
+CHECK_MACRO_SINKS ?=
 check-clock-tree_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/clock_tree.py --db "$(CHECK_DB)" $(spef_options) \
-  --sdc $(CHECK_FUNC_SDC) \
+  --sdc $(CHECK_FUNC_SDC) $(if $(CHECK_MACRO_SINKS),--macro-sinks $(CHECK_MACRO_SINKS)) \
   $(if $(CHECK_PORT_REFERENCE),--reference $(CHECK_PORT_REFERENCE)) \
   $(foreach gate,$(CHECK_BEHIND_GATES),--behind-gate '$(gate)') --out $(CHECK_OUT)/clock_tree
 
@@ -78,9 +87,11 @@ CHECK_SPARE_DISTANCE ?= 200
 CHECK_USED_SPARES ?=
 spare_options = $(if $(CHECK_SPARES),--spares '$(CHECK_SPARES)' --spare-distance $(CHECK_SPARE_DISTANCE) \
   $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES)))
+# The layout settings of the release under check, which name its ring and grid masters
+CHECK_SETTINGS ?= $(FLOW_DIR)/settings.tcl
 check-floorplan-final_command = { test -f "$(CHECK_DEF)" || \
   { echo "floorplan check: FAIL cannot run: missing input $(CHECK_DEF)"; exit 2; }; } && \
-  python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --settings flow/settings.tcl \
+  python3 scripts/check_floorplan.py --def "$(CHECK_DEF)" --settings $(CHECK_SETTINGS) \
   --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(spare_options) --report $(CHECK_OUT)/floorplan_check.rpt
 
 .PHONY: checks checks-test port-arrival-reference $(CHECKS) check-scan-capture

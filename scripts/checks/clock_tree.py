@@ -51,6 +51,7 @@ def read_table(path):
     ports = {}
     gates = {}
     unclocked = []
+    macros = {"instances": {}, "pins": {}}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         try:
@@ -78,6 +79,16 @@ def read_table(path):
                 unclocked.append((fields[1], fields[2], [tuple(field.split("=")) for field in fields[4:]]))
                 if not all(len(entry) == 3 for entry in unclocked[-1][2]):
                     raise ValueError(fields[1])
+            elif fields[0] == "macro":
+                _, name, master, liberty = fields
+                if liberty == "missing":
+                    raise kit.CannotRun(f"{path}: the timer has no instance {name} of the layout's {master}")
+                if liberty not in ("liberty", "none"):
+                    raise ValueError(liberty)
+                macros["instances"][name] = (master, liberty == "liberty")
+            elif fields[0] == "macro_pin":
+                _, pin, register_clock, clocks = fields
+                macros["pins"][pin] = (register_clock == "1", [clock for clock in clocks.split(",") if clock])
             elif fields[0] == "gate" and fields[2:] == ["missing"]:
                 gates.setdefault(fields[1], {"sinks": [], "other": []})["cell"] = None
             elif fields[0] == "gate":
@@ -90,7 +101,53 @@ def read_table(path):
             raise kit.CannotRun(f"{path}:{number}: unparsed line")
     if not sinks:
         raise kit.CannotRun(f"{path}: no clock sinks")
-    return sinks, resets, reset_pins, ports, gates, unclocked
+    return sinks, resets, reset_pins, ports, gates, unclocked, macros
+
+
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0]
+
+
+def macro_pins(args, corner, mode, data, clocks):
+    """Each clock's macro sinks against the macro clock pins that the query of the layout's block instances finds.
+    A macro clock pin is one that its Liberty cell gives a clock-to-output arc (the BIST clocks have none and are tied
+    off by design), or any macro input that a clock reaches."""
+    sinks, macros = data[0], data[6]
+    instances = macros["instances"]
+    misses = []
+    for name, (master, liberty) in sorted(instances.items()):
+        if not liberty:
+            reached = [f"{pin.rsplit('/', 1)[1]} on {'/'.join(found)}"
+                       for pin, (_, found) in sorted(macros["pins"].items()) if instance_of(pin) == name and found]
+            misses.append(f"{corner} {mode}: macro {name} ({master}) has no Liberty cell in the macro list, so its "
+                          f"clock pins go untimed ({', '.join(reached) or 'no clock reaches it'})")
+    layout = {clock: set() for clock in clocks}
+    for pin, (register_clock, found) in sorted(macros["pins"].items()):
+        found = [clock for clock in found if clock in clocks]
+        if register_clock and not found:
+            misses.append(f"{corner} {mode}: macro clock pin {pin} is reached by no clock of the mode")
+        elif register_clock and len(found) > 1:
+            misses.append(f"{corner} {mode}: macro clock pin {pin} is reached by {len(found)} clocks "
+                          f"({', '.join(found)})")
+        for clock in found:
+            layout[clock].add(pin)
+    rows = []
+    for clock in clocks:
+        timed = {pin for pin, _, arrival in sinks.get(clock, []) if instance_of(pin) in instances
+                 and math.isfinite(arrival)}
+        rows.append({"mode": mode, "clock": clock, "layout": len(layout[clock]), "sinks": len(timed),
+                     "instances": len({instance_of(pin) for pin in layout[clock]})})
+        if timed != layout[clock]:
+            missing = sorted(layout[clock] - timed)
+            extra = sorted(timed - layout[clock])
+            misses.append(f"{corner} {mode} {clock}: {len(timed)} macro sinks against {len(layout[clock])} macro clock "
+                          f"pins in the layout, " + (f"first untimed {missing[0]}" if missing else
+                                                      f"first not found by query {extra[0]}"))
+        expected = args.macro_sinks.get(clock)
+        if expected is not None and len(layout[clock]) != expected:
+            misses.append(f"{corner} {mode} {clock}: {len(layout[clock])} macro clock pins in the layout, not "
+                          f"{expected}")
+    return rows, misses
 
 
 def without_clock(corner, mode, data):
@@ -135,7 +192,7 @@ def judge(args, corner, data, judge_resets=True):
         latest = max(timed, key=lambda item: item[2])
         earliest = min(timed, key=lambda item: item[2])
         skew = latest[2] - earliest[2]
-        macros = sum(1 for _, cell, _ in timed if cell.startswith("RM_"))
+        macros = sum(1 for pin, _, _ in timed if instance_of(pin) in data[6]["instances"])
 
         # Release is timed from the domain's own synchronizers. Paths from other clocks or from the raw reset ports
         # end at the synchronizers' own clears, which the release does not pass through.
@@ -316,7 +373,7 @@ def compare(args, rows, reference):
     return lines, misses
 
 
-def write_report(path, args, results, port_rows, gate_rows, unclocked_rows, comparison, misses):
+def write_report(path, args, results, port_rows, gate_rows, unclocked_rows, macro_rows, comparison, misses):
     with open(path, "w") as report:
         report.write(f"database {args.db}\nconstraints {args.sdc}, and {args.shift_sdc} for {args.shift_clock}\n")
         report.write(f"targets: skew {args.skew} ns, insertion {args.insertion} ns, reset spread {args.reset_spread} ns\n")
@@ -336,6 +393,11 @@ def write_report(path, args, results, port_rows, gate_rows, unclocked_rows, comp
                 if row["tied"]:
                     report.write(f"  {row['clock']}: {row['tied']} reset pins without a timed release "
                                  f"(tied, or cleared from a port)\n")
+            report.write(f"\n{corner} corner, macro clock pins by query of the layout's block instances\n")
+            report.write(f"{'mode':5} {'clock':10} {'macros':>6} {'pins':>6} {'sinks':>6}\n")
+            for row in macro_rows.get(corner, []):
+                report.write(f"{row['mode']:5} {row['clock']:10} {row['instances']:6d} {row['layout']:6d} "
+                             f"{row['sinks']:6d}\n")
             report.write(f"\n{corner} corner, port registers, late clock arrival in ns\n")
             report.write(f"{'clock':10} {'ports':10} {'count':>6} {'inputs':>6} {'outputs':>7} {'other':>5} "
                          f"{'mean':>8} {'earliest':>8} {'latest':>8}\n")
@@ -383,11 +445,17 @@ def main():
     parser.add_argument("--mean-shift", type=float, default=0.1)
     parser.add_argument("--behind-gate", action="append", default=[], metavar="INSTANCE",
                         help="clock gate cell whose sinks are reported and held to the insertion limit in both modes")
+    parser.add_argument("--macro-sinks", nargs="*", default=[], metavar="CLOCK=COUNT",
+                        help="macro clock pins that each named clock must reach in the layout")
     parser.add_argument("--out", default="build/checks/clock_tree")
     args = parser.parse_args()
     if not all(interface.count("=") == 1 for interface in args.interfaces):
         parser.error("--interfaces takes CLOCK=PATTERN")
     args.interfaces = [tuple(interface.split("=")) for interface in args.interfaces]
+    try:
+        args.macro_sinks = {clock: int(count) for clock, count in (item.split("=") for item in args.macro_sinks)}
+    except ValueError:
+        parser.error("--macro-sinks takes CLOCK=COUNT")
     args.behind_gate = list(dict.fromkeys(args.behind_gate))
 
     try:
@@ -398,6 +466,7 @@ def main():
         port_rows = {}
         gate_rows = []
         unclocked_rows = []
+        macro_rows = {}
         misses = []
         for corner in args.corners:
             data, parasitics = measure(args, corner, args.sdc, "", args.interfaces)
@@ -409,21 +478,30 @@ def main():
             unclocked_row, unclocked_misses = without_clock(corner, "func", data)
             unclocked_rows.append(unclocked_row)
             corner_misses += unclocked_misses
+            func_clocks = sorted(set(data[0]) | {clock for _, found in data[6]["pins"].values() for clock in found})
+            func_macros, macro_misses = macro_pins(args, corner, "func", data, func_clocks)
+            corner_misses += macro_misses
             every = measure(args, corner, args.shift_sdc, "_shift")[0]
             sinks = every[0]
             if args.shift_clock not in sinks:
                 raise kit.CannotRun(f"{args.shift_sdc}: no sinks of {args.shift_clock}")
-            shift_data = ({args.shift_clock: sinks[args.shift_clock]}, {}, {}, {}, every[4], every[5])
+            shift_data = ({args.shift_clock: sinks[args.shift_clock]}, {}, {}, {}, every[4], every[5], every[6])
             shift_rows, shift_misses = judge(args, corner, shift_data, judge_resets=False)
             shift_gates, gate_misses = behind_gates(args, corner, "shift", shift_data)
             shift_misses += gate_misses
             unclocked_row, unclocked_misses = without_clock(corner, "shift", shift_data)
             unclocked_rows.append(unclocked_row)
             shift_misses += unclocked_misses
+            shift_macros, macro_misses = macro_pins(args, corner, "shift", shift_data, [args.shift_clock])
+            shift_misses += macro_misses
+            macro_rows[corner] = func_macros + shift_macros
             gate_rows += func_gates + shift_gates
             results[corner] = (parasitics, rows + shift_rows)
             misses += corner_misses + shift_misses
         every_port_row = [row for corner in args.corners for row in port_rows[corner]]
+        counted = {row["clock"] for rows in macro_rows.values() for row in rows}
+        misses += [f"{clock}: no such clock in either mode, for its macro clock pin count"
+                   for clock in sorted(set(args.macro_sinks) - counted)]
         gate_rows.sort(key=lambda row: (args.behind_gate.index(row["gate"]), row["mode"] != "func",
                                         args.corners.index(row["corner"]), row["clock"]))
         if args.write_reference:
@@ -436,7 +514,7 @@ def main():
         kit.cannot_run(NAME, reason)
 
     report = os.path.join(args.out, "clock_tree.rpt")
-    write_report(report, args, results, port_rows, gate_rows, unclocked_rows, comparison, misses)
+    write_report(report, args, results, port_rows, gate_rows, unclocked_rows, macro_rows, comparison, misses)
     for row in every_port_row:
         print(f"port registers {row['clock']} {row['corner']}: {row['registers']}, mean late arrival "
               f"{row['mean']:.3f} ns")
@@ -455,6 +533,13 @@ def main():
         figures = ", ".join(f"{row['mode']} {row['clock']} {row['corner']} {row['latest']:.3f}" for row in rows)
         text += f"; behind {gate} " + (f"{max(row['sinks'] for row in rows)} sinks, latest {figures} ns"
                                        if rows else "not measured")
+    counts = []
+    for mode in ("func", "shift"):
+        found = [f"{row['clock']} {row['layout']}" for row in macro_rows[args.corners[0]]
+                 if row["mode"] == mode and row["layout"]]
+        if found:
+            counts.append(f"{', '.join(found)} in {mode}")
+    text += f"; macro clock pins {' and '.join(counts)}" if counts else "; no macro clock pins"
     idle = max((row["spares"] for row in unclocked_rows), default=0)
     if idle:
         text += f"; {idle} spare flops without a clock"

@@ -14,16 +14,38 @@ foreach clock [all_clocks] {
     }
 }
 
+# Macros by query of the layout's block instances, with the input pins that the Liberty cell gives a clock-to-output
+# arc or that a clock reaches. A master without a Liberty cell is still listed, so that its clock pins cannot drop
+# out of the sinks unnoticed.
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1} {
+        puts $out [join [list macro [$inst getName] [$master getName] missing] \t]
+        continue
+    }
+    set liberty [expr {[get_property $cell liberty_cell] in {"" NULL} ? "none" : "liberty"}]
+    puts $out [join [list macro [get_full_name $cell] [$master getName] $liberty] \t]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+        set register_clock [get_property $pin is_register_clock]
+        if {!$register_clock && ![llength $clocks]} continue
+        puts $out [join [list macro_pin [get_full_name $pin] $register_clock [join $clocks ,]] \t]
+    }
+}
+
 # Registers that no clock reaches, with each input's net and the net's drivers
 foreach pin [all_registers -clock_pins] {
     if {[llength [get_property $pin clocks]]} continue
     set inst [get_cells -of_objects $pin]
     set fields [list unclocked [get_full_name $inst] [get_property $inst ref_name] [get_property $pin name]]
     foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+        # An open input gives NULL for its net.
         set net [get_nets -quiet -of_objects $input]
         set drivers {}
         set net_name ""
-        if {$net ne ""} {
+        if {$net ni {"" NULL}} {
             set net_name [get_full_name $net]
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 set cell [get_cells -of_objects $driver]

@@ -1,11 +1,11 @@
 """Kit views, corners and tool calls shared by the project's own checks."""
 
+import glob
 import os
+import re
 import shlex
 import subprocess
 import sys
-
-MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 
 # The standard cells come from the platform copies that the layout flow and sign-off read.
 CORNERS = {
@@ -29,28 +29,50 @@ def sram():
     return os.path.join(environment("PDK_ROOT"), "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 
 
+def macros():
+    """The release's SRAM masters, from CHECK_MACROS (space-separated), which make sets from the Makefile's MACROS."""
+    names = environment("CHECK_MACROS").split()
+    if len(set(names)) != len(names):
+        raise CannotRun(f"CHECK_MACROS names a master twice: {' '.join(names)}")
+    return names
+
+
+def view(*parts):
+    path = os.path.join(*parts)
+    if not os.path.isfile(path):
+        raise CannotRun(f"missing kit view {path}")
+    return path
+
+
 def libraries(corner):
     views = CORNERS[corner]
-    paths = [os.path.join(platform(), "lib", f"sg13g2_stdcell_{views['cells']}.lib")]
-    paths += [os.path.join(sram(), "lib", f"{macro}_{views['macros']}.lib") for macro in MACROS]
-    return paths
+    paths = [view(platform(), "lib", f"sg13g2_stdcell_{views['cells']}.lib")]
+    return paths + [view(sram(), "lib", f"{macro}_{views['macros']}.lib") for macro in macros()]
 
 
 def lefs():
-    paths = [os.path.join(platform(), "lef", "sg13g2_tech.lef"), os.path.join(platform(), "lef", "sg13g2_stdcell.lef")]
-    return paths + [os.path.join(sram(), "lef", f"{macro}.lef") for macro in MACROS]
+    paths = [view(platform(), "lef", "sg13g2_tech.lef"), view(platform(), "lef", "sg13g2_stdcell.lef")]
+    return paths + [view(sram(), "lef", f"{macro}.lef") for macro in macros()]
 
 
 def simulation_models():
-    kit = os.path.join(environment("PDK_ROOT"), "ihp-sg13g2", "libs.ref")
-    return [
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-        f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-        f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    ]
+    """Each macro's model and the behavioural core that it instantiates, then the standard cells."""
+    models = os.path.join(sram(), "verilog")
+    cores = {}
+    for path in sorted(glob.glob(os.path.join(models, "*_core_*.v"))):
+        for module in re.findall(r"^\s*module\s+(\w+)", open(path, errors="replace").read(), re.M):
+            cores.setdefault(module, path)
+    paths = []
+    for macro in macros():
+        model = view(models, f"{macro}.v")
+        text = open(model, errors="replace").read()
+        used = sorted({cores[module] for module in re.findall(r"^\s*(\w+)\s*(?:#\s*\(|\w+\s*\()", text, re.M)
+                       if module in cores})
+        if not used:
+            raise CannotRun(f"{model}: no behavioural core of {models} is instantiated")
+        paths += [model] + [path for path in used if path not in paths]
+    cells = os.path.join(environment("PDK_ROOT"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+    return paths + [view(cells, "sg13g2_stdcell.v"), view(cells, "sg13g2_udp.v")]
 
 
 class CannotRun(Exception):

@@ -40,8 +40,15 @@ def measure(args, corner):
 
 def read_table(path):
     pins = {}
+    macros = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
+        if fields[0] == "macro" and len(fields) == 4:
+            _, name, master, liberty = fields
+            if liberty == "missing":
+                raise kit.CannotRun(f"{path}: the timer has no instance {name} of the layout's {master}")
+            macros[name] = (master, liberty == "liberty")
+            continue
         try:
             kind, macro, port, pin_x, pin_y = fields[:5]
             entry = {"kind": kind, "at": (float(pin_x), float(pin_y))}
@@ -58,10 +65,12 @@ def read_table(path):
                 raise ValueError(kind)
         except ValueError:
             raise kit.CannotRun(f"{path}:{number}: unparsed line")
+        if macro not in macros:
+            raise kit.CannotRun(f"{path}:{number}: pin of an unlisted macro")
         pins[(macro, port)] = entry
     if not pins:
         raise kit.CannotRun(f"{path}: no SRAM pins")
-    return pins
+    return pins, macros
 
 
 def distance(a, b):
@@ -91,8 +100,13 @@ def main():
     except kit.CannotRun as reason:
         kit.cannot_run(NAME, reason)
 
-    slow, fast = corners["slow"], corners["fast"]
+    (slow, macros), (fast, _) = corners["slow"], corners["fast"]
     misses = []
+    for name, (master, liberty) in sorted(macros.items()):
+        if not liberty:
+            live = sum(1 for macro, _ in slow if macro == name)
+            misses.append(f"{name} ({master}) has no Liberty cell in the macro list, so its {live} live inputs go "
+                          f"untimed")
     rows = []
     tied = 0
     path_buffers = delay_cells = near_macro = 0
@@ -131,9 +145,19 @@ def main():
         rows.append((macro, port, slow_entry["slack"], fast_entry["slack"], slow_entry["start"], launch,
                      len(slow_entry["cells"]), ", ".join(placed) or "-"))
 
+    # Every live input must have a hold path or a tie cell.
+    live = len(set(slow) | set(fast))
+    if len(rows) + tied < live:
+        misses.append(f"{len(rows)} hold paths and {tied} tied pins for {live} live macro input pins")
+
+    masters = {}
+    for master, _ in macros.values():
+        masters[master] = masters.get(master, 0) + 1
+    found = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
     report = os.path.join(args.out, "sram_hold.rpt")
     with open(report, "w") as output:
         output.write(f"database {args.db}\nconstraints {args.sdc}\n")
+        output.write(f"macros {len(macros)}: {found}; {live} live input pins\n")
         output.write("hold slack in ns; distances in um (Manhattan): launch is register to macro pin, and each "
                      "buffer, inverter or delay cell on the path is given as from register / from macro pin\n\n")
         output.write(f"{'macro pin':52} {'slow':>7} {'fast':>7} {'launch':>7} {'cells':>5}  "
@@ -148,7 +172,8 @@ def main():
 
     worst = {corner: min((row[2 if corner == 'slow' else 3] for row in rows), default=float("nan"))
              for corner in ("slow", "fast")}
-    text = (f"{len(rows)} pins, worst hold {worst['slow']:.3f} ns slow and {worst['fast']:.3f} ns fast, "
+    text = (f"{len(rows)} pins timed and {tied} tied of {live} live inputs on {len(macros)} macros, worst hold "
+            f"{worst['slow']:.3f} ns slow and {worst['fast']:.3f} ns fast, "
             f"{path_buffers} path buffers of which {delay_cells} delay cells, {near_macro} nearer the macro, on {args.db}; "
             f"table in {report}")
     if misses:

@@ -13,23 +13,32 @@ proc centre {inst_name} {
 # Address, data, mask and enables of both ports; the delay and BIST pins are tied off by design.
 set live {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN B_ADDR* B_DIN* B_BM* B_MEN B_WEN B_REN}
 
-foreach inst [get_cells *] {
-    if {![string match RM_* [get_property $inst ref_name]]} continue
-    set macro [get_full_name $inst]
-    foreach pin [get_pins -of_objects $inst] {
+# Macros by query of the layout's block instances, each listed with whether a Liberty cell times it
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set cell [get_cells -quiet [$inst getName]]
+    if {[llength $cell] != 1} {
+        puts $out [join [list macro [$inst getName] [$master getName] missing] \t]
+        continue
+    }
+    set macro [get_full_name $cell]
+    set liberty [expr {[get_property $cell liberty_cell] in {"" NULL} ? "none" : "liberty"}]
+    puts $out [join [list macro $macro [$master getName] $liberty] \t]
+    foreach pin [get_pins -of_objects $cell] {
         set port [get_property $pin name]
         if {[get_property $pin direction] ne "input"} continue
         set keep 0
         foreach pattern $live { if {[string match $pattern $port]} { set keep 1 } }
         if {!$keep} continue
 
-        lassign [[[$block findInst $macro] findITerm $port] getAvgXY] found pin_x pin_y
+        lassign [[$inst findITerm $port] getAvgXY] found pin_x pin_y
         set location [format "%.1f\t%.1f" [expr {$pin_x / $micron}] [expr {$pin_y / $micron}]]
         set ends [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
         if {![llength $ends]} {
             set kind untimed
             set net [get_nets -quiet -of_objects $pin]
-            if {$net ne ""} {
+            if {$net ni {"" NULL}} {
                 foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
                     if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} { set kind tied }
                 }

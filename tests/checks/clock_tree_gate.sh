@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 work=${CHECK_TEST_OUT:-build/checks/tests}/clock_tree_gate
 final=${CHECK_R20_FINAL:-build/r20/flow/final}
 mkdir -p $work
+export CHECK_MACROS="RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 passed=0
 failed=0

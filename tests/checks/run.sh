@@ -3,6 +3,7 @@
 # The timing checks take the timer's command line from TIMER.
 set -u
 cd "$(dirname "$0")/../.."
+: "${CHECK_MACROS:?is the macro list that make exports}"
 work=${CHECK_TEST_OUT:-build/checks/tests}
 mkdir -p $work
 
@@ -173,6 +174,69 @@ if [ -n "${CHECK_R20_FINAL:-}" ]; then
     fi
 else
     echo "skip clock-tree gate cases: CHECK_R20_FINAL is not set"
+fi
+
+# The macro list: a master without kit views stops the checks.
+expect macro_view_missing 2 "cannot run: missing kit view .*RM_IHPSG13_2P_512x32_c2_bm_bist_none" \
+    env CHECK_MACROS="RM_IHPSG13_2P_512x32_c2_bm_bist_none RM_IHPSG13_1P_512x32_c2_bm_bist" \
+    python3 scripts/checks/sram_hold.py --db tests/cases/checks/skewed.def --sdc tests/cases/checks/skewed.sdc \
+    --out $work/macro_view_missing
+
+# The macro list on release 2.0's routed database (CHECK_R20_FINAL), whose six ring and two grid macros give 8 clock
+# pins on clk_core, 6 on clk_fe and 14 on clk_scan. A list without the ring master leaves the ring untimed, and a copy
+# with the first ring macro's read clock cut leaves one clock pin on no clock. Both must fail.
+if [ -n "${CHECK_R20_FINAL:-}" ]; then
+    r20_final=$CHECK_R20_FINAL
+    r20_macros="RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist"
+    grid_only="RM_IHPSG13_1P_512x32_c2_bm_bist"
+    macro_check() {
+        local macros=$1 db=$2
+        shift 2
+        CHECK_MACROS=$macros python3 scripts/checks/clock_tree.py --db $db \
+            --spef-slow $r20_final/merak_demod_slow.spef --corners slow "$@"
+    }
+    expect macro_sinks 0 "clock tree: PASS .*macro clock pins clk_core 8, clk_fe 6 in func and clk_scan 14 in shift" \
+        macro_check "$r20_macros" $r20_final/final.odb --macro-sinks clk_core=8 clk_fe=6 clk_scan=14 \
+        --out $work/macro_sinks
+    no_liberty="macro u_sample_ring.u_bank\[0\].u_ram.u_macro (RM_IHPSG13_2P_512x32_c2_bm_bist) has no Liberty cell"
+    expect macro_no_liberty 1 "clock tree: FAIL .*first: slow func: $no_liberty in the macro list" \
+        macro_check $grid_only $r20_final/final.odb --out $work/macro_no_liberty
+    found macro_no_liberty_sinks "MISS slow func clk_core: 2 macro sinks against 8 macro clock pins in the layout" \
+        $work/macro_no_liberty/clock_tree.rpt
+    expect hold_no_liberty 1 "SRAM hold: FAIL .*Liberty cell in the macro list, so its 152 live inputs go untimed" \
+        env CHECK_MACROS=$grid_only python3 scripts/checks/sram_hold.py --db $r20_final/final.odb \
+        --spef-slow $r20_final/merak_demod_slow.spef --spef-fast $r20_final/merak_demod_fast.spef \
+        --out $work/hold_no_liberty
+    found hold_no_liberty_count "MISS 152 hold paths and 588 tied pins for 1064 live macro input pins" \
+        $work/hold_no_liberty/sram_hold.rpt
+
+    mkdir -p $work/macro_clock_cut
+    cat > $work/macro_clock_cut/cut.tcl <<EOF
+read_db $r20_final/final.odb
+set macro [[ord::get_db_block] findInst {u_sample_ring.u_bank\[0\].u_ram.u_macro}]
+set pin [\$macro findITerm B_CLK]
+# The clock net is dont_touch after the tree was built.
+[\$pin getNet] setDoNotTouch false
+\$pin disconnect
+write_db $work/macro_clock_cut/cut.odb
+EOF
+    if ${TIMER:-} -exit -no_splash $work/macro_clock_cut/cut.tcl > $work/macro_clock_cut/cut.log 2>&1 &&
+        [ -f $work/macro_clock_cut/cut.odb ]; then
+        expect macro_clock_cut 1 "clock tree: FAIL .*macro clock pins clk_core 7, clk_fe 6 in func and clk_scan 13" \
+            macro_check "$r20_macros" $work/macro_clock_cut/cut.odb --macro-sinks clk_core=8 clk_fe=6 clk_scan=14 \
+            --out $work/macro_clock_cut
+        found macro_clock_cut_pin \
+            "MISS slow func: macro clock pin u_sample_ring.u_bank\[0\].u_ram.u_macro/B_CLK is reached by no clock" \
+            $work/macro_clock_cut/clock_tree.rpt
+        found macro_clock_cut_count "MISS slow func clk_core: 7 macro clock pins in the layout, not 8" \
+            $work/macro_clock_cut/clock_tree.rpt
+        rm -f $work/macro_clock_cut/cut.odb
+    else
+        echo "MISS macro_clock_cut: cutting the database failed, see $work/macro_clock_cut/cut.log"
+        failures=$((failures + 1))
+    fi
+else
+    echo "skip macro list cases: CHECK_R20_FINAL is not set"
 fi
 
 # Spare cells, on copies of a layout with spares (CHECK_SPARE_FINAL: its final folder). Each check accepts a spare
