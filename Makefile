@@ -21,7 +21,7 @@ include scripts/checks/checks.mk
 # it does not read back there. The SRAM views come from the kit.
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export MACRO_LEFS := $(foreach m,$(MACROS),$(SRAM)/lef/$(m).lef)
@@ -67,7 +67,7 @@ endef
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
         r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
-        r32-routed-picture signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
+        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -119,7 +119,9 @@ endef
 export NETLIST := $(BUILD)/synth/$(DESIGN).v
 # A new implementation of an earlier release places its pins from a table of that release's (PINS_TABLE).
 export PINS_TABLE ?=
-$(eval $(call stage,floorplan,flow/floorplan.tcl,$(NETLIST) $(FUNC_SDC) $(PINS_TABLE)))
+# A release whose macros stand otherwise has a floorplan script of its own.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+$(eval $(call stage,floorplan,$(FLOORPLAN_SCRIPT),$(NETLIST) $(FUNC_SDC) $(PINS_TABLE)))
 $(eval $(call stage,grid,flow/power_grid.tcl,$(BUILD)/floorplan/floorplan.odb))
 $(eval $(call stage,scan,flow/scan_swap.tcl,$(BUILD)/grid/grid.odb))
 $(eval $(call stage,global,flow/global_place.tcl,$(BUILD)/scan/scan.odb))
@@ -275,7 +277,7 @@ ci-flow: $(foreach m,$(MODES),$(BUILD)/stitch/reports/check_setup_$(m).rpt)
 	@! grep -E "$(PNR_UNMATCHED)" $(BUILD)/*/stage.log $(BUILD)/stitch/check_*.log || { echo "constraints that match nothing"; exit 1; }
 	@$(call unconstrained,$(foreach m,$(MODES),$(BUILD)/stitch/reports/check_setup_$(m).rpt)) > $(BUILD)/stitch/reports/unconstrained.txt
 	@! grep . $(BUILD)/stitch/reports/unconstrained.txt || { echo "endpoints that no mode constrains"; exit 1; }
-	python3 scripts/check_floorplan.py --def $(BUILD)/stitch/stitch.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(BUILD)/stitch/stitch.def --settings $(FLOW_DIR)/settings.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(BUILD)/stitch/reports/floorplan_check.rpt
 
 # Equivalence of the stitched netlist with the RTL, scan outputs removed and scan_en held low
@@ -300,7 +302,7 @@ early: $(BUILD)/detail/detail.odb
 	signoff run $(EARLY_CONFIG) --early $(BUILD)/detail/placed.def --out build/signoff/$(notdir $(basename $(EARLY_CONFIG))).early
 
 floorplan-check: $(BUILD)/detail/detail.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/detail/placed.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(BUILD)/detail/placed.def --settings $(FLOW_DIR)/settings.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --report $(BUILD)/detail/reports/floorplan_check.rpt
 
 floorplan-check-test:
@@ -646,6 +648,67 @@ doc/routed_r32.png: $(R32_FLOW)/final/final.odb flow/routed_picture.tcl
 	  $(call gui_run,flow/routed_picture.tcl,$(R32_FLOW)/final/picture.log)
 	convert $(R32_FLOW)/final/routed.png -colors 32 -strip $@
 
+# Release 4.0: the derivative whose sample ring is three two-port 1024x32 macros. Release 3.2's sources with
+# release 4.0's patches (eco/release_4_0/) in a copy of their own at release 2.2's clocks, implemented anew from
+# synthesis on release 1.2's outline and pins with release 3.0's trees, then release 3.1's spare stage on the routed
+# database and the final stage. The macro list is the release's own.
+R40 := build/r40
+R40_SRC := $(R40)/src
+R40_DESIGN := $(R40)/design.json
+R40_PATCHES := $(sort $(wildcard eco/release_4_0/*.patch))
+R40_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+R40_SOURCE_INPUTS := $(R30_SOURCE_INPUTS) $(R32_PATCHES) $(R40_PATCHES)
+$(R40)/src.sha: $(R40_SOURCE_INPUTS) FORCE
+	$(call stamp,$(R40_SOURCE_INPUTS),$(R40_SRC))
+$(R40_DESIGN): $(R40)/src.sha
+	rm -rf $(R40_SRC) && mkdir -p $(R40_SRC)
+	cp -r rtl tb model design.json $(R40_SRC)/
+	for patch in $(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES) $(R30_PATCHES) $(R32_PATCHES) $(R40_PATCHES); do \
+	  patch -s -p1 -d $(R40_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design $(R40_SRC)/design.json --prefix $(R40_SRC) --out $@
+r40-source: $(R40_DESIGN)
+
+R40_FLOW := $(R40)/flow
+R40_FLOW_DIR := flow/ring1k
+R40_FLOW_SCRIPTS = $(R30_FLOW_SCRIPTS) $(wildcard $(R40_FLOW_DIR)/*.tcl)
+R40_MAKE = $(MAKE) --no-print-directory BUILD=$(R40_FLOW) DESIGN_JSON=$(R40_DESIGN) SYNTH_VARIANT=gated \
+  FLOW_DIR=$(R40_FLOW_DIR) FLOW_SCRIPTS="$(R40_FLOW_SCRIPTS)" PINS_TABLE=flow/gated/release_1_2_pins.tsv \
+  GATING_EXCEPT=$(R30_GATING_EXCEPT) GATING_VIEW_ARGS="$(R22_GATING_VIEW_ARGS)" MACROS="$(R40_MACROS)" \
+  FLOORPLAN_SCRIPT=$(R40_FLOW_DIR)/floorplan.tcl EARLY_CONFIG=signoff/$(DESIGN)_ring1k.toml
+# The spare stage and the final stage, on the routed database of the flow above
+R40_SPARED := $(R40)/spared
+R40S_MAKE = $(R40_MAKE) BUILD=$(R40_SPARED) SPARES_START=$(R40_FLOW)/final \
+  FINAL_SOURCE=$(R40_SPARED)/spares/spares.odb
+r40-flow-%: $(R40_DESIGN)
+	$(R40_MAKE) $*
+r40-%: $(R40_DESIGN)
+	$(R40_MAKE) final
+	$(R40S_MAKE) $*
+R40_CAPTURE := CAPTURE=$(R40)/capture CAPTURE_FINAL=$(R40_SPARED)/final CAPTURE_SDC=constraints/capture_resets.sdc
+r40-capture: $(R40_DESIGN)
+	$(R40_MAKE) final
+	$(R40S_MAKE) $(R40_CAPTURE) capture-timing reset-paths $(R40)/capture/$(DESIGN)_capture.sdc
+r40-all-views: r40-views r40-capture r40-flow-synth
+
+# The proof in release 3.0's two steps: the synthesis view against its RTL with the hints, then the routed netlist
+# with the spares against the netlist that the restoring step made of the first
+r40-equivalence: $(R40_DESIGN)
+	$(R40_MAKE) final
+	$(R40S_MAKE) final
+	$(R40_MAKE) view-equivalence
+	$(R40_MAKE) metal-equivalence-final EQUIVALENCE_FINAL=$(R40_SPARED)/final/$(DESIGN).v \
+	  EQUIVALENCE_OUT=$(R40_SPARED)/equivalence
+view-equivalence:
+	$(call equivalence_run,$(BUILD)/equivalence_view,$(BUILD)/synth/view/$(DESIGN).v,scan_out,scan_en,\
+	  $(BUILD)/synth/view/hints,$$(cat $(GATING_VIEW)/files.txt))
+
+# Picture of release 4.0's routed layout
+r40-routed-picture: doc/routed_r40.png
+doc/routed_r40.png: $(R40_SPARED)/final/final.odb flow/routed_picture.tcl
+	PICTURE_DEF=$(R40_SPARED)/final/$(DESIGN).def PICTURE_PNG=$(R40_SPARED)/final/routed.png \
+	  $(call gui_run,flow/routed_picture.tcl,$(R40_SPARED)/final/picture.log)
+	convert $(R40_SPARED)/final/routed.png -colors 32 -strip $@
+
 # The search engine's accumulator and rotation power and its datapath gate's open cycles per search, from sign-off's
 # power and activity on the workload, with the power by kind and by unit against release 2.0's run where it exists.
 # A search opens the gate for its 16,384 reads, the pipeline's 92 cycles and at most one closing cycle per run of
@@ -690,6 +753,7 @@ SIGNOFF_OUT_2_2 ?= build/signoff/$(DESIGN)_power
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)_133
 SIGNOFF_OUT_3_1 ?= build/signoff/$(DESIGN)_spares
 SIGNOFF_OUT_3_2 ?= build/signoff/$(DESIGN)_metal
+SIGNOFF_OUT_4_0 ?= build/signoff/$(DESIGN)_ring1k
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R20_CHECKS := CHECK_FLOW=$(R20_FLOW) CHECK_OUT=build/checks_r20 CHECK_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v \
@@ -728,6 +792,19 @@ R31_FAULT := $(subst checks_r30,checks_r31,$(R30_FAULT)) CHECK_SPARE_FINAL=$(R31
   CHECK_SPARE_DESIGN=$(R30_DESIGN) CHECK_SPARE_REGISTERS=$(R30_FLOW)/synth/view/registers.tsv \
   CHECK_SPARE_SDC=$(R30_FUNC_SDC)
 R32_FAULT := $(subst checks_r31,checks_r32,$(R31_FAULT))
+# Release 4.0 is checked on its layout with spares, against its own macro list and settings. Its stitched netlist
+# and chains are the flow's, and the five macros' clock pins are held to their clocks.
+R40_MACRO_CHECKS := MACROS="$(R40_MACROS)" CHECK_SETTINGS=$(R40_FLOW_DIR)/settings.tcl
+R40_CHECKS := CHECK_FLOW=$(R40_SPARED) CHECK_OUT=build/checks_r40 CHECK_STITCHED=$(R40_FLOW)/stitch/$(DESIGN).v \
+  CHECK_DESIGN_JSON=$(R40_DESIGN) CHECK_REGISTERS=$(R40_FLOW)/synth/view/registers.tsv \
+  CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv CHECK_BEHIND_GATES=u_search_engine.u_datapath_gate.u_cell \
+  CHECK_FUNC_SDC=constraints/func.sdc CHECK_SPARES='spare_*' CHECK_SPARE_DISTANCE=$(SPARE_DISTANCE) \
+  CHECK_MACRO_SINKS="clk_core=5 clk_fe=3 clk_scan=8" $(R40_MACRO_CHECKS)
+R40_FAULT := CHECK_GATED_NETLIST=$(R40_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R40_FLOW)/stitch/$(DESIGN).v \
+  CHECK_CAPTURE_NETLIST=$(R40_FLOW)/final/$(DESIGN).v CHECK_CAPTURE_DESIGN=$(R40_DESIGN) \
+  CHECK_R20_FINAL=$(R20_FLOW)/final CHECK_TEST_OUT=build/checks_r40/tests CHECK_SPARE_FINAL=$(R40_SPARED)/final \
+  CHECK_SPARE_DESIGN=$(R40_DESIGN) CHECK_SPARE_REGISTERS=$(R40_FLOW)/synth/view/registers.tsv \
+  CHECK_SPARE_SDC=constraints/func.sdc $(R40_MACRO_CHECKS)
 r21-views: r20-views r21-capture
 r22-all-views: r22-views r22-capture
 r30-all-views: r30-views r30-capture
@@ -737,7 +814,35 @@ R30_BENCH_851 ?= $(R30)/bench_851
 bench-851: r30-source
 	bash tests/bench/run_patched.sh $(R30_SRC) $(R30_BENCH_851)
 
-signoff: signoff-3.2
+signoff: r40-all-views r20-final r12-source eco-final
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_ring1k.toml --out $(SIGNOFF_OUT_4_0) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R40_CHECKS) \
+	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_0)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_4_0) POWER_COMPARE=$(SIGNOFF_OUT_2_2) \
+	    POWER_REPORT=$(R40)/power_report.rst || status=1; \
+	  $(MAKE) --no-print-directory r40-unit-test || status=1; \
+	  bash tests/bench/run_faults.sh $(R40_SRC) $(R40)/bench_faults || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R40_FAULT) || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-test SPARE_FINAL=$(R40_SPARED)/final $(R40_MACRO_CHECKS) \
+	    FLOORPLAN_TEST_DEF=$(R40_FLOW)/detail/placed.def FLOORPLAN_TEST_SETTINGS=$(R40_FLOW_DIR)/settings.tcl \
+	    FLOORPLAN_TEST_OUT=build/checks_r40/flow_tests || status=1; \
+	  $(MAKE) --no-print-directory r40-equivalence || status=1; exit $$status
+
+# Release 4.0's own checks alone, on the layout as built and the last sign-off run's bench log
+r40-checks:
+	$(MAKE) --no-print-directory checks check-scan-capture $(R40_CHECKS) \
+	  CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_0)/bench/run.test=stop_restart.log
+
+# The sample ring's unit test and its failing copies, and the tracking unit test, on release 4.0's copy
+r40-unit-test: r40-source
+	@mkdir -p $(R40)/unit
+	@failed=""; for test in run_sample_ring run_sample_ring_fault; do echo "== $$test"; \
+	  BUILD_DIR=$(abspath $(R40)/unit/$$test) R40_SRC=$(abspath $(R40_SRC)) bash tests/unit/$$test.sh \
+	    > $(R40)/unit/$$test.log 2>&1 || failed="$$failed $$test"; tail -n 1 $(R40)/unit/$$test.log; done; \
+	echo "== run_tracking"; BUILD_DIR=$(abspath $(R40)/unit/run_tracking) TRACKING_SRC=$(abspath $(R40_SRC)) \
+	  bash tests/unit/run_tracking.sh > $(R40)/unit/run_tracking.log 2>&1 || failed="$$failed run_tracking"; \
+	tail -n 1 $(R40)/unit/run_tracking.log; [ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
 
 signoff-3.2: r32-all-views r31-final r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
@@ -851,12 +956,12 @@ model-test:
 
 # Every unit test runs and prints its own summary, and any failure fails the target.
 # The gated search engine's test runs on release 2.2's patched copy, and the configuration reset test and a second
-# tracking run on release 3.0's.
-unit-test: r22-source r30-source
+# tracking run on release 3.0's, and the sample ring's test on release 4.0's.
+unit-test: r22-source r30-source r40-source
 	@mkdir -p build/unit
 	@failed=""; for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$test .sh); echo "== $$name"; \
-	  BUILD_DIR=$(abspath build/unit/$$name) R30_SRC=$(abspath $(R30_SRC)) bash $$test > build/unit/$$name.log 2>&1 \
+	  BUILD_DIR=$(abspath build/unit/$$name) R30_SRC=$(abspath $(R30_SRC)) R40_SRC=$(abspath $(R40_SRC)) bash $$test > build/unit/$$name.log 2>&1 \
 	    || failed="$$failed $$name"; \
 	  tail -n 1 build/unit/$$name.log; done; \
 	[ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
@@ -910,6 +1015,14 @@ model-test-r32: r32-source
 ci-flow-r30: r30-source
 	$(R30_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
 
+# Release 4.0's configuration on its copy, and its flow through the stitched placement with the constraint checks
+# (the capture constraints and their failing copy among them), the proof of that netlist and sign-off's early checks.
+# Release 3.0's flow left CI with it: release 4.0 runs the same steps on release 3.2's sources with the new ring.
+ci-signoff-r40: r40-source
+	signoff run signoff/$(DESIGN)_ring1k.toml --only lock,design,bench --out build/signoff/ci_r40
+ci-flow-r40: r40-source
+	$(R40_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
+
 # The test command of the README
 ci: tools-check model-test model-test-r32 unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 \
-  ci-signoff-r22 ci-signoff-r32 ci-flow equivalence early floorplan-check-test ci-flow-r30
+  ci-signoff-r22 ci-signoff-r32 ci-signoff-r40 ci-flow equivalence early floorplan-check-test ci-flow-r40

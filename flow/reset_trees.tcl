@@ -43,8 +43,11 @@ proc synchronizer_of {inst depth} {
             }]
             return [list $prefix [concat $flops [list $inst]]]
         }
-        if {$depth == 0 || [[$source getMaster] isSequential]} continue
-        lassign [synchronizer_of $source [expr {$depth - 1}]] prefix cells
+        if {[[$source getMaster] isSequential]} continue
+        # Buffers that placement's repair left on a long synchronizer output do not count as gates.
+        set repeater [is_repeater $source]
+        if {$depth == 0 && !$repeater} continue
+        lassign [synchronizer_of $source [expr {$repeater ? $depth : $depth - 1}]] prefix cells
         if {$prefix ne ""} { return [list $prefix [concat $cells [list $inst]]] }
     }
     return {}
