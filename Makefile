@@ -705,7 +705,8 @@ view-equivalence:
 # Picture of release 4.0's routed layout
 r40-routed-picture: doc/routed_r40.png
 doc/routed_r40.png: $(R40_SPARED)/final/final.odb flow/routed_picture.tcl
-	PICTURE_DEF=$(R40_SPARED)/final/$(DESIGN).def PICTURE_PNG=$(R40_SPARED)/final/routed.png \
+	MACRO_LEFS="$(foreach m,$(R40_MACROS),$(SRAM)/lef/$(m).lef)" PICTURE_DEF=$(R40_SPARED)/final/$(DESIGN).def \
+	  PICTURE_PNG=$(R40_SPARED)/final/routed.png \
 	  $(call gui_run,flow/routed_picture.tcl,$(R40_SPARED)/final/picture.log)
 	convert $(R40_SPARED)/final/routed.png -colors 32 -strip $@
 
