@@ -823,7 +823,7 @@ signoff: r40-all-views r20-final r12-source eco-final
 	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_4_0) POWER_COMPARE=$(SIGNOFF_OUT_2_2) \
 	    POWER_REPORT=$(R40)/power_report.rst || status=1; \
 	  $(MAKE) --no-print-directory r40-unit-test || status=1; \
-	  bash tests/bench/run_faults.sh $(R40_SRC) $(R40)/bench_faults || status=1; \
+	  bash tests/bench/run_faults.sh $(R40_SRC) $(R40)/bench_faults release_3_2 release_4_0 || status=1; \
 	  $(MAKE) --no-print-directory checks-test $(R40_FAULT) || status=1; \
 	  $(MAKE) --no-print-directory floorplan-check-test SPARE_FINAL=$(R40_SPARED)/final $(R40_MACRO_CHECKS) \
 	    FLOORPLAN_TEST_DEF=$(R40_FLOW)/detail/placed.def FLOORPLAN_TEST_SETTINGS=$(R40_FLOW_DIR)/settings.tcl \

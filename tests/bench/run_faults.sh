@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# Fault copies of release 3.2's sources against the patched testbench: run_faults.sh SRC_DIR OUT_DIR
+# Fault copies of a release's sources against its patched testbench: run_faults.sh SRC_DIR OUT_DIR [SET ...]
+# Each set is a folder of fault patches under tests/faults (default release_3_2).
 set -uo pipefail
 
-if [[ $# -ne 2 ]]; then
-  echo "usage: $0 SRC_DIR OUT_DIR"
+if [[ $# -lt 2 ]]; then
+  echo "usage: $0 SRC_DIR OUT_DIR [SET ...]"
   exit 2
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
 source_dir=$(realpath -m "$1")
 out=$(realpath -m "$2")
-fault_dir=$root/tests/faults/release_3_2
+sets=("${@:3}")
+[[ ${#sets[@]} -gt 0 ]] || sets=(release_3_2)
 mkdir -p "$out"
 
 # Each fault patch and the first failure that the overrun run must give on its copy. H0's nsym field tells the
@@ -17,13 +19,26 @@ mkdir -p "$out"
 # event that waited in the start queue of the first gaps stall (2 symbols). The mark kept across rst_ncr_n fails
 # at the first burst after that reset. A mark set by a pending descriptor alone, or by a full descriptor queue
 # alone, fails at the events that follow a take met by rst_core_n, the last stall of the run.
-faults=(
+release_3_2=(
   "unfixed_rtl.patch|: lost flag missing, H0 0x[0-9a-f]{2}1c"
   "head_only_mark.patch|: lost flag missing, H0 0x[0-9a-f]{2}02"
   "mark_kept_across_ncr_reset.patch|first burst after rst_ncr_n in a long stall came back lost"
   "mark_without_full_queue.patch|burst 0 \\(tick [0-9]+\\): lost flag set"
   "mark_without_pending.patch|burst 0 \\(tick [0-9]+\\): lost flag set"
 )
+
+# Release 4.0: the front end's ring runs to word 4,095, past the three banks, which the top level's simulation check
+# of the ring must report at the first write past word 3,071.
+release_4_0=(
+  "ring_end.patch|sample ring: write to word 3072, past the ring's end"
+)
+
+faults=()
+for set in "${sets[@]}"; do
+  declare -n entries=$set 2>/dev/null || { echo "no fault set $set"; exit 2; }
+  [[ ${#entries[@]} -gt 0 ]] || { echo "no fault set $set"; exit 2; }
+  for entry in "${entries[@]}"; do faults+=("$set/$entry"); done
+done
 
 summary() {
   echo "faults on $1: $2"
@@ -37,8 +52,8 @@ for item in design.json rtl tb/run.sh; do
   fi
 done
 for entry in "${faults[@]}"; do
-  if [[ ! -f $fault_dir/${entry%%|*} ]]; then
-    echo "no fault patch $fault_dir/${entry%%|*}"
+  if [[ ! -f $root/tests/faults/${entry%%|*} ]]; then
+    echo "no fault patch tests/faults/${entry%%|*}"
     summary "$1" "fault patch missing"
     exit 1
   fi
@@ -83,8 +98,8 @@ start=$(date +%s)
 run_copy clean "" > "$out/clean.status" 2>&1 &
 for entry in "${faults[@]}"; do
   name=${entry%%|*}
-  name=${name%.patch}
-  run_copy "$name" "$fault_dir/${entry%%|*}" > "$out/$name.status" 2>&1 &
+  name=$(basename "${name%.patch}")
+  run_copy "$name" "$root/tests/faults/${entry%%|*}" > "$out/$name.status" 2>&1 &
 done
 wait
 
@@ -103,14 +118,15 @@ fi
 
 for entry in "${faults[@]}"; do
   name=${entry%%|*}
-  name=${name%.patch}
+  name=$(basename "${name%.patch}")
   message=${entry#*|}
   log=$out/$name/logs/test_overrun.log
   cat "$out/$name.status"
   if grep -q . "$out/$name.status" || [[ ! -f $log ]]; then
     continue
   fi
-  first=$(grep -m1 "BENCH FAIL" "$log")
+  # A simulation check in the RTL stops the run with the simulator's error line instead of the bench's own.
+  first=$(grep -m1 -E "BENCH FAIL|%Error" "$log")
   if [[ -z $first ]]; then
     echo "$name: the overrun run did not fail"
   elif grep -qE "$message" <<< "$first"; then

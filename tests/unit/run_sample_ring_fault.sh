@@ -72,11 +72,4 @@ for entry in "${faults[@]}"; do
   fi
 done
 
-# Words 1,536 to 2,047 address bank 3 on the first copy, which the ring's own simulation check must report.
-if grep -q "past the ring's end" "$build/bank_bits/run.log"; then
-  record "bank_bits: the ring's own check reports bank 3" pass
-else
-  record "bank_bits: the ring's own check reports bank 3" fail
-fi
-
 finish
