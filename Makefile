@@ -67,7 +67,7 @@ endef
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
         r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
-        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
+        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-frame r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -702,6 +702,13 @@ view-equivalence:
 	$(call equivalence_run,$(BUILD)/equivalence_view,$(BUILD)/synth/view/$(DESIGN).v,scan_out,scan_en,\
 	  $(BUILD)/synth/view/hints,$$(cat $(GATING_VIEW)/files.txt))
 
+# Release 1.2's final DEF without its six ring macros, against which sign-off's frozen check holds release 4.0's ports, pins,
+# pin order and outline: sign-off reads the start with release 4.0's macro list, which has no 512x32 two-port.
+$(R40)/release_1_2_frame.def: $(ECO)/final/final.odb scripts/frame_def.py
+	mkdir -p $(dir $@)
+	python3 scripts/frame_def.py --def $(ECO)/final/$(DESIGN).def --drop-master RM_IHPSG13_2P_512x32_c2_bm_bist --out $@
+r40-frame: $(R40)/release_1_2_frame.def
+
 # Picture of release 4.0's routed layout
 r40-routed-picture: doc/routed_r40.png
 doc/routed_r40.png: $(R40_SPARED)/final/final.odb flow/routed_picture.tcl
@@ -815,7 +822,7 @@ R30_BENCH_851 ?= $(R30)/bench_851
 bench-851: r30-source
 	bash tests/bench/run_patched.sh $(R30_SRC) $(R30_BENCH_851)
 
-signoff: r40-all-views r20-final r12-source eco-final
+signoff: r40-all-views r20-final r12-source eco-final r40-frame
 	$(MAKE) --no-print-directory port-arrival-reference
 	signoff run signoff/$(DESIGN)_ring1k.toml --out $(SIGNOFF_OUT_4_0) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks check-scan-capture $(R40_CHECKS) \

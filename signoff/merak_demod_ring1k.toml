@@ -11,10 +11,12 @@ def = "build/r40/spared/final/merak_demod.def"
 gds = "build/r40/spared/final/merak_demod.gds"
 
 # The chip takes this layout in release 2.2's place, so release 1.2's ports, pins, their order and the outline stay.
+# The start is release 1.2's final DEF without its six 512x32 ring macros (scripts/frame_def.py), since it is read
+# with release 4.0's macro list, which has no LEF for that macro.
 [frozen]
-start = "build/eco/final/merak_demod.def"
+start = "build/r40/release_1_2_frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 4.0 replaces release 2.2's abstract in place on the chip, whose outline and pins are release 1.2's"
+reason = "release 4.0 replaces release 2.2's abstract in place on the chip, whose outline and pins are release 1.2's; the start is release 1.2's final DEF without its six 512x32 ring macros, whose LEF release 4.0's macro list does not hold"
 
 # clk_core's period as sign-off reports it: release 2.2's 117.5 MHz, since the 1024x32's read alone exceeds 7.5 ns
 [[goal]]
