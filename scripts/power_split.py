@@ -2,6 +2,7 @@
 """Instance power of a routed design split by clock source: clk_core's running clock, per burst, other domains."""
 
 import argparse
+import fnmatch
 import collections
 import math
 import os
@@ -346,7 +347,7 @@ def match_lists(netlist, power):
 
 
 # Classes
-def classify(netlist, power, clock_of, behind_gate, sinks, root_gate):
+def classify(netlist, power, clock_of, behind_gate, sinks, root_gate, spares=None):
     split = collections.Counter()
     counts = collections.Counter()
     problems = []
@@ -358,6 +359,11 @@ def classify(netlist, power, clock_of, behind_gate, sinks, root_gate):
         if kind == "register":
             reached = [sinks.get(name, {}).get(pin) for pin in clock_pins(cell)]
             reached = [source for source in reached if source]
+            if not reached and spares and fnmatch.fnmatchcase(name, spares):
+                # A spare flop's clock is tied, so it counts with the logic and ties.
+                split["logic"] += milliwatts
+                counts["logic"] += 1
+                continue
             if not reached:
                 net = netlist.pins[name].get(clock_pins(cell)[0], ["(unconnected)"])
                 problems.append(f"register {name}: clock net {net[0] if net else '(unconnected)'} can't be "
@@ -471,6 +477,7 @@ def main():
     parser.add_argument("--instances", required=True, help="sign-off's power list by instance (TSV)")
     parser.add_argument("--out", required=True, help="RST table to write")
     parser.add_argument("--root-gate", default="u_clock_gate.u_cell", help="clk_core's root clock gate")
+    parser.add_argument("--spares", metavar="PATTERN", help="spare cells, whose flops have a tied clock")
     parser.add_argument("--scale-from", type=float, metavar="NS", help="clk_core period of the data (ns)")
     parser.add_argument("--scale-to", type=float, metavar="NS", help="clk_core period to project to (ns)")
     args = parser.parse_args()
@@ -497,7 +504,7 @@ def main():
             if role(name, cell) == "sram" and name not in sinks:
                 raise InputError(f"SRAM {name}: no clock pin can be traced to a clock port")
         split, counts, sram_clocks, gates_in_series, problems = classify(netlist, power, clock_of, behind_gate,
-                                                                         sinks, args.root_gate)
+                                                                         sinks, args.root_gate, args.spares)
         if problems:
             raise InputError(f"{counted(len(problems), 'register')} without a traced clock, first: {problems[0]}",
                              problems)
