@@ -67,7 +67,7 @@ endef
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
         r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
-        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-frame r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
+        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-frame r40-power-split r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -735,6 +735,11 @@ power-report:
 power-split:
 	python3 scripts/power_split.py --netlist $(R30_FLOW)/final/$(DESIGN).v \
 	  --instances $(SIGNOFF_OUT)/power/instances.tsv --out $(R30)/power_split.rst
+# Release 4.0's power by clock source on its sign-off run, beside release 2.2's classes (design plan, The 1024x32
+# ring: Power goal)
+r40-power-split:
+	python3 scripts/power_split.py --netlist $(R40_SPARED)/final/$(DESIGN).v --spares 'spare_*' \
+	  --instances $(SIGNOFF_OUT_4_0)/power/instances.tsv --out $(R40)/power_split.rst
 power-split-test:
 	SPLIT_NETLIST=$(R22_FLOW)/final/$(DESIGN).v SPLIT_INSTANCES=$(SIGNOFF_OUT_2_2)/power/instances.tsv \
 	  bash tests/power/split.sh
@@ -829,6 +834,7 @@ signoff: r40-all-views r20-final r12-source eco-final r40-frame
 	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_0)/bench/run.test=stop_restart.log || status=1; \
 	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_4_0) POWER_COMPARE=$(SIGNOFF_OUT_2_2) \
 	    POWER_REPORT=$(R40)/power_report.rst || status=1; \
+	  $(MAKE) --no-print-directory r40-power-split || status=1; \
 	  $(MAKE) --no-print-directory r40-unit-test || status=1; \
 	  bash tests/bench/run_faults.sh $(R40_SRC) $(R40)/bench_faults release_3_2 release_4_0 || status=1; \
 	  $(MAKE) --no-print-directory checks-test $(R40_FAULT) || status=1; \
