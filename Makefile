@@ -704,9 +704,20 @@ view-equivalence:
 
 # Release 1.2's final DEF without its six ring macros, against which sign-off's frozen check holds release 4.0's ports, pins,
 # pin order and outline: sign-off reads the start with release 4.0's macro list, which has no 512x32 two-port.
-$(R40)/release_1_2_frame.def: $(ECO)/final/final.odb scripts/frame_def.py
-	mkdir -p $(dir $@)
-	python3 scripts/frame_def.py --def $(ECO)/final/$(DESIGN).def --drop-master RM_IHPSG13_2P_512x32_c2_bm_bist --out $@
+# The frame must read with release 4.0's views as the DEF reads with its own: the same die, core and pins.
+$(R40)/release_1_2_frame.def: $(ECO)/final/final.odb scripts/frame_def.py flow/frame_compare.tcl
+	mkdir -p $(R40)/frame
+	python3 scripts/frame_def.py --def $(ECO)/final/$(DESIGN).def --drop-master RM_IHPSG13_2P_512x32_c2_bm_bist \
+	  --out $(R40)/frame/frame.def
+	FRAME_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" FRAME_DEF=$(ECO)/final/$(DESIGN).def \
+	  FRAME_TABLE=$(R40)/frame/release_1_2.txt $(PNR_TOOL) -exit -no_splash flow/frame_compare.tcl \
+	  > $(R40)/frame/release_1_2.log 2>&1 || { tail -5 $(R40)/frame/release_1_2.log; exit 1; }
+	FRAME_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach m,$(R40_MACROS),$(SRAM)/lef/$(m).lef)" \
+	  FRAME_DEF=$(R40)/frame/frame.def FRAME_TABLE=$(R40)/frame/frame.txt $(PNR_TOOL) -exit -no_splash \
+	  flow/frame_compare.tcl > $(R40)/frame/frame.log 2>&1 || { tail -5 $(R40)/frame/frame.log; exit 1; }
+	cmp $(R40)/frame/release_1_2.txt $(R40)/frame/frame.txt || { echo "frame: die, core or pins differ"; exit 1; }
+	echo "frame: die, core and $$(grep -c '^pin' $(R40)/frame/frame.txt) pin shapes as in release 1.2's DEF"
+	cp $(R40)/frame/frame.def $@
 r40-frame: $(R40)/release_1_2_frame.def
 
 # Picture of release 4.0's routed layout
