@@ -20,25 +20,26 @@
    "goal": {"figure": "bench_burst_cycles", "claimed": null},
 --- a/rtl/merak_demod.sv
 +++ b/rtl/merak_demod.sv
-@@ -482,6 +482,25 @@
+@@ -482,6 +482,26 @@
      .rd_data  (ring_rd_data)
    );
  
 +  // The ring ends at word 3,071, so neither side addresses bank 3. A domain is judged only once it has been in
-+  // reset, since a random start state may hold any address until then.
++  // reset, since a random start state may hold any address until then, and never in test mode, where scan loads
++  // any state.
 +`ifndef SYNTHESIS
 +  logic ring_fe_checked = 1'b0;
 +  logic ring_core_checked = 1'b0;
 +
 +  always @(posedge clk_fe_root) begin
 +    if (!fe_rst_n) ring_fe_checked <= 1'b1;
-+    else if (ring_fe_checked && ring_wr_en && ring_wr_addr[11:10] == 2'd3)
++    else if (ring_fe_checked && !test_mode && ring_wr_en && ring_wr_addr[11:10] == 2'd3)
 +      $error("sample ring: write to word %0d, past the ring's end", ring_wr_addr);
 +  end
 +
 +  always @(posedge clk_core_gated) begin
 +    if (!core_rst_n) ring_core_checked <= 1'b1;
-+    else if (ring_core_checked && ring_rd_en && ring_rd_addr[11:10] == 2'd3)
++    else if (ring_core_checked && !test_mode && ring_rd_en && ring_rd_addr[11:10] == 2'd3)
 +      $error("sample ring: read of word %0d, past the ring's end", ring_rd_addr);
 +  end
 +`endif
