@@ -42,13 +42,16 @@ expect unreset_response 1 "hresp unknown" \
 
 # Four-state on the netlist: a copy of the latest one whose decoder link count has lost its reset. The judged run
 # must fail on it; the run with hready from hreadyout is outside rule R-a and only listed.
+# Release 1.0's netlist, the default, takes release 1.0's macro list.
 netlist=${CHECK_NETLIST:-$(ls build/flow/{final,route,stitch}/merak_demod.v 2>/dev/null | head -1)}
+netlist_macros=$CHECK_MACROS
+[[ -n ${CHECK_NETLIST:-} ]] || netlist_macros="RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist"
 mkdir -p $work/count_unreset
 sed '/\\u_decoder_link\.count\[0\]\$/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' "${netlist:-missing}" \
     > $work/count_unreset/merak_demod.v
 judged="misses in judged runs together, hready fabric, first: "
 expect count_unreset 1 "${judged}source of dec_valid: .*no reset, unknown D: u_decoder_link.count\[0\]" \
-    python3 scripts/checks/four_state.py --netlist $work/count_unreset/merak_demod.v --orders together \
+    env CHECK_MACROS="$netlist_macros" python3 scripts/checks/four_state.py --netlist $work/count_unreset/merak_demod.v --orders together \
     --hready own fabric --integration-rules --out $work/count_unreset
 found count_unreset_listed "LISTED reset order together, hready own: FAIL, outside R-a" \
     $work/count_unreset/four_state.rpt
