@@ -1078,3 +1078,85 @@ the ECO gives the figures.
        counted in the record. None was needed: the spare stage moved the
        worst SRAM input hold by less than 1 ps
      - the SRAM hold check and sign-off's slack check on releases 3.1 and 3.2
+
+1024x32 ring review (release 4.0)
+---------------------------------
+
+Release 4.0 moves the sample ring from six two-port 512x32 macros to three
+two-port 1024x32 macros at 117.5 MHz, with release 3.2's function and spare
+cells, on release 1.2's outline and pins. We worked the cases below through
+the plan of the release (design plan, The 1024x32 ring and Release 4.0
+floorplan), the kit's views of the new macro and the project's own checks
+before the layout. The run record of release 4.0 gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 22 25
+
+   * - id
+     - severity
+     - case worked
+     - fix or reason
+     - covered by
+   * - Q1
+     - high
+     - The own checks knew only the 512x32 two-port. Without a Liberty cell
+       the clock-tree check dropped macro clock pins silently and judged skew
+       and insertion on flops alone, the SRAM hold check found no hold path on
+       the ring's inputs, and the four-state, scan and bench simulations did
+       not compile.
+     - each release has its own macro list (the Makefile's ``MACROS``, the
+       checks' kit module, the flow's settings, the design description and
+       the bench script's model list in release 4.0's testbench patch); the
+       clock-tree check fails unless each clock's macro sinks equal the macro
+       clock pins found in the layout (five on clk_core, three on clk_fe in
+       release 4.0) and on a macro without a Liberty cell; the SRAM hold check
+       counts its paths against the live macro inputs
+     - the clock-tree check and SRAM hold on release 4.0, the check tests'
+       bad copies (ring macro's B_CLK cut, list without the ring macro's
+       Liberty), and the simulations and bench on release 4.0
+   * - Q2
+     - medium
+     - The start utilization with 951,942 um2 of macros is about 47.5%, within
+       about 16,500 um2 of the floorplan stage's stop at 47%, so one synthesis
+       swing could stop the flow. A pair of 1024x32 facing one channel takes
+       about 856 um of an arm's 899.64 um.
+     - release 4.0's settings give the start its own bounds (45% to 51%), with
+       the outline that the chip fixes as the reason; the start below 52% is
+       listed at its measured figure; one pair per arm and the third macro on
+       the north edge
+     - the floorplan stage's report (47.5%) and the floorplan check on release
+       4.0
+   * - Q3
+     - medium
+     - A power goal built on release 2.2's goal (40.0 mW) rather than its
+       measured 38.87 mW, without the SRAM clock pads, would let about 1 mW of
+       regression pass.
+     - goal 41.0 mW: 38.87 mW measured, at most 1.61 mW of access energy and
+       0.41 mW of pads, rounded up; the plan gives the expected figure by class
+     - sign-off's power goal and the power report on release 4.0, and the
+       power by class in the run record
+   * - Q4
+     - medium
+     - A ring read of the word being written in the same cycle has no outcome
+       that the macro promises: the clocks are unrelated and the macro's views
+       have no collision timing, so a test written to the kit's model would
+       check what the silicon does not promise.
+     - the case is not tested; the interface document states that such a
+       read returns an undefined word and can only happen in an overrun,
+       which is flagged
+     - the ring's unit test (reads 32 words behind the writer and at the
+       overrun guard) and the locked ``overrun`` run on release 4.0
+   * - Q5
+     - medium
+     - Release 3.2's two bench parts with two searches of zeros behind a
+       pending descriptor expect no flag. At 8.51 ns the second search's window
+       start falls 6,080 samples behind the writer before the search ends, so
+       the overrun rule ends it with the overrun flag, and release 2.2's RTL
+       does the same. The parts were written and run at 7.5 ns only.
+     - release 4.0's testbench patch has these events expect the overrun flag
+       exactly when the window start is past the guard as the header ends (no
+       flag at 7.5 ns, the flag at 8.51 ns), beside the model list
+     - ``stops`` and ``overrun`` on release 4.0 at 8.51 ns and at 7.5 ns, and
+       scratch copies of the RTL with the guard moved to 6,300 samples (fails
+       at 8.51 ns) and to 5,400 samples (fails at both periods)

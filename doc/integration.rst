@@ -190,8 +190,33 @@ to Via4 differ (``make r32-layers``: 18 nets with other wires). TopMetal1,
 TopMetal2 and their vias are release 3.1's. The chip takes release 3.2 at
 133.3 MHz, and a chip already taped out on release 3.1's base layers takes it
 with new Metal1 to Metal5 and Via1 to Via4 masks. Release 3.0 stays signed off
-but has no spares. At 117.5 MHz the chip takes release 2.2, which lacks the fix
-of O2.
+but has no spares. Up to release 3.2, the chip took release 2.2 at 117.5 MHz,
+which lacks the fix of O2.
+
+Release 4.0 is the 117.5 MHz part from now on, for the chip's memory list that
+keeps one two-port macro. Its ring is three ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+and its search grid two ``RM_IHPSG13_1P_512x32_c2_bm_bist``, and it has no
+512x32 two-port. It has release 3.2's function with the fix of O2, release
+1.2's outline, pins and pin order, and 512 spare cells in 32 clusters, and it
+is a new layout with a full mask set. Its port-register means stay within
+0.1 ns of release 1.2's (the project's clock-tree check at the slow corner: clk_core
+-0.051, clk_fe -0.015 and hclk +0.075 ns; fast: -0.013, -0.017 and -0.037 ns),
+so it drops into release 2.2's
+place, and the port budgets of the next section hold for it too. The
+1024x32's read takes about 7.8 ns at the slow corner with the derate, more
+than 7.5 ns, so there is no 133.3 MHz grade with that memory list.
+
+=============  ==============  =======================================================
+clk_core       release         memory list
+=============  ==============  =======================================================
+117.5 MHz      4.0             2P 1024x32 (ring, three), 1P 512x32 (grid, two)
+117.5 MHz      2.2             2P 512x32 (ring, six), 1P 512x32 (grid, two), no O2 fix
+133.3 MHz      3.2             2P 512x32 (ring, six), 1P 512x32 (grid, two)
+=============  ==============  =======================================================
+
+``make r40-all-views`` builds release 4.0's hand-off views from its final
+database: the Liberty view of each corner, each written in a session of its
+own, the LEF abstract, the GDS, the routed netlist and the capture mode's SDC.
 
 Port timing
 -----------

@@ -98,6 +98,16 @@ burst's last sample, the ring is no longer checked for that burst (release
 1.1), and a stall of any length delivers every symbol (see Decoder stall at the
 end of a burst).
 
+The ring's two ports run on unrelated clocks, and the SRAM promises no outcome
+for a read of the word that the front end writes at the same moment. Such a read
+returns an undefined word. A read never reaches the writer from behind, since
+the search's first pass waits for the write count that crosses into the core,
+which lags the writer. So such a read can only happen once a burst's reads have
+fallen a whole ring behind, and the overrun guard flags the burst 64 samples
+before that (6,080 samples behind). The burst then ends with the overrun report
+above and none of its symbols comes from such a word. This holds for the six 512x32 banks of releases
+1.0 to 3.2 and the three 1024x32 banks of release 4.0 alike.
+
 AHB-Lite slave
 --------------
 

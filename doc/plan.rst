@@ -343,6 +343,9 @@ instances                         macro                             use
 ``u_search_grid.u_bank[0..1]``    RM_IHPSG13_1P_512x32_c2_bm_bist   search grid, one bank per burst in turn
 ================================  ================================  ==========================================================
 
+From release 4.0 on, the ring is ``u_sample_ring.u_bank[0..2]``, three
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (section The 1024x32 ring).
+
 Port A of the ring never reads and port B never writes. The ring is written a
 whole word at a time with the bit mask tied high. Every ``*_DLY`` pin is tied to
 1 and the BIST inputs are tied off. Each read data pin goes straight to a
@@ -777,6 +780,127 @@ adds. A goal scaled whole (44.1 mW) would be loose (review K2). Release 2.2's
 release 2.2: the accumulator and rotation power is set per burst, so its miss
 is expected again.
 
+The 1024x32 ring (release 4.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub chip's memory list keeps one two-port macro,
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``, and drops the 512x32 two-port. Release
+4.0 is release 3.2's function with the ring's 3,072 words in three of those
+macros, at release 2.2's clocks (clk_core at 8.51 ns) and on release 1.2's
+outline, pins and pin order, so the chip takes it in release 2.2's place. The
+search grid keeps its two single-port 512x32 macros.
+
+=================================  ==================  ==================
+figure (kit's LEF and Liberty)     2P 512x32           2P 1024x32
+=================================  ==================  ==================
+size, um                           685.49 x 219.77     685.49 x 385.37
+ring macros, area                  six, 0.904 mm2      three, 0.793 mm2
+B_CLK to B_DOUT, slow, rise/fall   6.56 / 6.45 ns      7.41 / 7.30 ns
+read energy, typical               36.01 pJ            48.27 pJ
+write energy, typical              42.32 pJ            58.92 pJ
+=================================  ==================  ==================
+
+The input setup and hold tables of the two macros are equal at every corner.
+
+Ring banks
+^^^^^^^^^^
+
+Word address bits [11:10] pick the bank and bits [9:0] the row. The ring ends
+at word 3,071, so bank 3 never occurs, and the top level checks in simulation
+that neither clock addresses it once its domain has been in reset. Only the
+addressed bank's ``B_MEN`` and ``B_REN`` rise on a read and only the written
+bank's ``A_MEN`` and ``A_WEN`` on a write. Each data pin still goes straight to
+one capture register at its macro (96 in all, 96 fewer than before), and the
+three-to-one multiplexer follows a cycle later, so a ring read returns its data
+in a register two cycles after the request and no other unit changes. BIST
+stays tied off and every ``*_DLY`` pin is tied to 1.
+
+A read of the word that the front end writes in the same cycle has no outcome
+that the macro promises, because the two ports run on unrelated clocks. It can
+only happen in an overrun, which the overrun guard flags (interface document,
+section Decoder link), so the burst that could see it is reported as overrun
+and its symbols are not used.
+
+SRAM read budget
+^^^^^^^^^^^^^^^^
+
+An SRAM read is launched at B_CLK and captured one cycle later in a scan flop
+at the macro, so with the capture register's clock at ``t_c``::
+
+    B_CLK + 1.05 t_cq(B_DOUT) <= 8.51 + t_c - 0.2553 - t_setup + crpr
+
+The 1024x32's access is 0.85 ns longer than the 512x32's at the slow corner,
+0.89 ns with the 5% late derate. On release 2.2's layout the worst read has
++0.803 ns at 8.51 ns, which leaves about -0.09 ns with the larger macro.
+Release 3.0's layout timed at 8.51 ns has +1.061 ns with its SRAM clock
+arrangement (a ``sg13g2_buf_16`` pad at each SRAM clock pin, padded to 0.2 ns
+short of the domain's target), which leaves about +0.17 ns. At 7.5 ns the
+access alone (7.8 ns derated) exceeds the period, so release 4.0 is a 117.5 MHz
+part only. With ``t_cq`` 7.45 ns at the pin (7.82 ns derated), ``t_setup``
+0.32 ns and a pessimism credit of about 0.12 ns, the read meets timing while
+B_CLK comes at most about 0.23 ns after its capture register's clock.
+
+Release 4.0 starts from release 3.0's arrangement and moves B_CLK earlier
+still, within the clock-tree check's 0.6 ns skew and 2.7 ns insertion. The
+ring and grid macros join clk_core's tree one level higher than in release 3.0
+(level three), and their pins are padded up to the domain's target less
+0.3 ns instead of 0.2 ns. A 385 um macro also moved two things that release
+3.0's trees took for granted, so a tree now places a macro pin at the pin's
+own place rather than at the macro's middle, and a tree buffer or pad whose
+place falls on a macro or its halo is moved out beside it, on the side nearest
+its loads. The run record of release 4.0 gives the runs that led there.
+On release 4.0's layout the project's clock-tree check (slow corner) gives
+B_CLK at 2.16, 2.16 and 2.05 ns for banks 0 to 2 and the grid's A_CLK at
+2.09 ns, against capture registers at 2.30 to 2.45 ns. Sign-off gives the
+worst read +0.289 ns (bank 2), which is the release's worst setup path, and
+clk_core's skew in the check is 0.442 ns, with bank 2's B_CLK its earliest
+sink.
+
+Power goal
+^^^^^^^^^^
+
+The goal is at most 41.0 mW on the workload at the typical corner. Release
+2.2 measured 38.87 mW at 8.51 ns. The larger macros add at most 1.61 mW of
+access energy, which is a read in every core cycle (117.5 M/s at 12.26 pJ more,
+1.44 mW) and one word write per two samples at 20 Msps (10 M/s at 16.60 pJ
+more, 0.17 mW). Release 3.0's SRAM clock pads add at most 0.41 mW (0.47 mW at
+7.5 ns). That is 40.89 mW, rounded up. The number of accesses does not change,
+only their energy, so a goal built on release 2.2's 40.0 mW goal rather than
+its measured power would let about 1 mW of regression pass (review Q3).
+
+The expected figure by class starts from release 2.2's measured classes
+(section The 133.3 MHz grade, Power goal) and changes three of them. The
+workload's activity counts the ring's accesses: ``B_MEN`` is high in 0.822 of
+the core cycles over the three banks (96.6 M reads/s) and the front end's
+write enable in 0.124 of clk_fe's (9.9 M writes/s), so the larger macros add
+1.18 mW and 0.16 mW at the energies above. The 96 capture registers that go
+take 0.47 mW of ungated clock pins (4.9 uW each), and release 3.0's SRAM clock
+pads add at most 0.41 mW above the gates. Sign-off's run of release 4.0
+(``make r40-power-split``) gives:
+
+=======================  ===================================  ========  ========
+clock source             class                                expected  measured
+=======================  ===================================  ========  ========
+clk_core, running        ungated registers                    9.55      9.60
+clk_core, running        trees above the gates                8.23      7.06
+clk_core, running        gates                                0.81      0.81
+clk_core, per burst      registers behind gates               7.20      7.21
+clk_core, per burst      trees behind the gates               2.59      2.38
+clk_core, per burst      logic, ties, spares and fill         3.45      3.36
+clk_core, per burst      SRAMs (all five)                     2.36      1.51
+clk_fe, hclk, clk_ncr    registers, trees and gates           5.96      6.19
+total                                                         40.15     38.12
+=======================  ===================================  ========  ========
+
+Two classes come in well under the expectation. The trees above the gates have
+809 cells against release 2.2's 953, since the SRAM pins join one level higher
+and 96 leaves are gone. The SRAMs' figure is sign-off's Liberty power on the
+workload's activity, which gave release 2.2's six ring macros 0.97 mW where
+the counted reads and writes at the datasheet energies give about 3.9 mW, so
+the count-based part of the expectation is an upper bound. The other domains' trees
+and gates have 931 cells against 724 and take 0.23 mW more, which the layout's
+new trees gave and the expectation did not foresee.
+
 Crossings
 ~~~~~~~~~
 
@@ -964,6 +1088,49 @@ ports on the south edge.
 Signals route on Metal1 to Metal5. The power grid is horizontal Metal5 straps
 and vertical TopMetal1 straps, with the block's supply pins on TopMetal1. Metal5
 straps cross the macros' Metal4 supply pins. TopMetal2 belongs to the chip.
+
+Release 4.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 keeps release 1.2's outline and pins, because the chip fixes the
+outline and pins of its four blocks, and a smaller box would shrink the notch
+that holds the channelizer (review A1). Its macros cover 0.952 mm2, 0.111 mm2
+less than before, so with 694,670 um2 of synthesized cells the start falls
+from 52% to 47.5% of the L's core. That lies about 0.5 points, about 16,500 um2,
+above the floorplan stage's stop at 47% (review Q2), so release 4.0's settings
+give the start its own bounds, 45% to 51%, and the freed rows are not filled
+with logic.
+
+A macro's live pins take about 42.5 um of channel each (122 live pins on a
+ring macro, 109 on a grid macro, at 70% of the horizontal tracks, and a band
+of rows for its 32 capture registers at half density), so two 1024x32 macros
+facing one channel take 2 x 385.37 + 85 = 856 um. Each arm of the L has 899.64
+um between the core margins, so an arm holds one such pair and not three
+macros. The front end in the inner corner writes all three ring macros, and
+the reads go west to the search engine and north-west to tracking, so:
+
+- Banks 0 and 1 stand in the east arm under the notch, 150 um east of the
+  inner corner as before: bank 0 as R0 on the arm's north edge and bank 1 as
+  MX on the core's south edge. Their pins face one channel of 128.7 um that
+  opens west to the front end's corner. The two capture bands take 105.1 um of
+  it with their halos, and the 23.7 um of rows between the bands carry a
+  placement blockage, since the placer put about 40 registers there, up to
+  300 um from the channel's mouth and out of every spare cluster's reach.
+- Bank 2 stands as R0 on the core's north edge, 40 um west of the notch, with
+  its own channel below it. At the foot of the north arm it left rows on its
+  far side, which the placer filled with registers of the burst sequencer
+  whose clock tree then spanned the macro (run record of release 4.0).
+- The grid pair stays on the west edge of the south half, MX under R0, facing
+  one channel of exactly the two macros' need.
+
+Every macro is R0 or MX. The floorplan script (``flow/ring1k/floorplan.tcl``)
+finds the ring and grid macros by the unit that holds them and takes their
+masters and sizes by query, and the floorplan check finds them in the DEF.
+
+Release 3.1's spare stage runs on release 4.0's routed database with the same
+mix and rules. With one macro fewer in each arm's channels, 32 clusters reach
+every register outside the capture bands within 190.2 um (512 spares and 160
+tie cells), and the capture bands' 160 registers are left out as before.
 
 Spare cells (release 3.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
