@@ -844,11 +844,12 @@ Release 4.0 starts from release 3.0's arrangement and moves B_CLK earlier
 still, within the clock-tree check's 0.6 ns skew and 2.7 ns insertion. The
 ring and grid macros join clk_core's tree one level higher than in release 3.0
 (level three), and their pins are padded up to the domain's target less
-0.3 ns instead of 0.2 ns. A 385 um macro also moved two things that release
-3.0's trees took for granted, so a tree now places a macro pin at the pin's
-own place rather than at the macro's middle, and a tree buffer or pad whose
-place falls on a macro or its halo is moved out beside it, on the side nearest
-its loads. The run record of release 4.0 gives the runs that led there.
+0.3 ns instead of 0.2 ns. A macro 385 um high also broke two assumptions of
+release 3.0's trees. A tree now places a macro pin at the pin's own place
+rather than at the macro's middle, and a tree buffer or pad whose place falls
+on a macro or its halo is moved out beside it, on the side nearest its loads.
+The run record of release 4.0 gives the runs that led there.
+
 On release 4.0's layout the project's clock-tree check (slow corner) gives
 B_CLK at 2.16, 2.16 and 2.05 ns for banks 0 to 2 and the grid's A_CLK at
 2.09 ns, against capture registers at 2.30 to 2.45 ns. Sign-off gives the
@@ -893,8 +894,8 @@ total                                                         40.15     38.12
 =======================  ===================================  ========  ========
 
 Two classes come in well under the expectation. The trees above the gates have
-809 cells against release 2.2's 953, since the SRAM pins join one level higher
-and 96 leaves are gone. The SRAMs' figure is sign-off's Liberty power on the
+809 cells against release 2.2's 953 and take 0.76 mW less, which the
+expectation did not foresee. The SRAMs' figure is sign-off's Liberty power on the
 workload's activity, which gave release 2.2's six ring macros 0.97 mW where
 the counted reads and writes at the datasheet energies give about 3.9 mW, so
 the count-based part of the expectation is an upper bound. The other domains' trees

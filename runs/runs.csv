@@ -98,3 +98,12 @@ signoff_3_2_clean,1653d64,make signoff --record from a clean checkout (SIGNOFF P
 release_r31_clean,1653d64,signoff run --release for merak_demod_spares on the clean build (SIGNOFF PASS; 31 passed; record 16/16),0.050,0.000,0.060,,0,,48236
 release_r32_clean,1653d64,signoff run --release for merak_demod_metal on the clean build (SIGNOFF PASS; 31 passed; record 16/16),0.050,0.000,0.060,,0,,48236
 ci_r32_final,310089a,bash .ci/run in a fresh clone with an empty HOME (passed in 18 min 13 s),,,,,,,
+r40_layout1_foot,baec135+,release 4.0 final layout 1: bank 2 at the foot of the north arm; its B_CLK pad beside the far edge (2.70 ns); clk_core skew 0.832 ns,-0.307,-2.344,0.102,,,,
+r40_layout2_pins,baec135+,release 4.0 final layout 2: macro pins at their own place; level-two buffer above bank 2; clk_core skew 0.807 ns,-0.286,-2.177,0.108,,,,
+r40_layout3_off_macros,baec135+,release 4.0 final layout 3: tree cells off the macros; SRAM pins at level three with a 0.3 ns advance; clk_core skew 0.796 ns,0.103,0.000,0.052,,,,
+r40_layout4_north_edge,baec135+,release 4.0 final layout 4: bank 2 on the north edge; reset trees through repair's buffers; clk_core skew 0.537 ns; one congested gcell,0.292,0.000,0.100,1,,,
+r40_layout5,66a6def,release 4.0 final layout 5 with the spares: rows between the east bands kept empty; clk_core skew 0.442 ns; 32 clusters at 190.2 um,0.293,0.000,0.061,,0,1883295,46400
+r32_signoff_empty_folder,baec135,make signoff-3.2 --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; own checks pass but the listed accumulator bound 4.941 mW; 54 min),0.050,0.000,0.060,,0,,48236
+r40_signoff_first,bb5a14b,make signoff --record in an empty build folder (SIGNOFF FAIL; 29 passed; frozen could not read release 1.2's DEF with release 4.0's views; power 38.123 mW),0.289,0.000,0.078,,0,,46400
+ci_r40_first,8735462,bash .ci/run in a fresh clone with an empty HOME (passed in 18 min 28 s beside a sign-off run),,,,,,,
+ci_r40,efe1634,bash .ci/run in a fresh clone with an empty HOME (passed in 19 min 26 s beside a sign-off run),,,,,,,
