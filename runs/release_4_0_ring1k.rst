@@ -145,6 +145,79 @@ The ring's unit test (``tests/unit/run_sample_ring.sh``) passed 132 checks in th
 four-state run) and its three bad copies each failed (``run_sample_ring_fault.sh``: bank select on bits [10:9], the
 multiplexer switched by the first bank register, the multiplexer one edge early).
 
+Sign-off
+--------
+
+In a fresh clone of 5156fcc with ``build`` linked to an empty folder, ``make signoff SIGNOFF_ARGS=--record`` was the
+first and only target. It built releases 1.0, 1.1 and 2.0 for the frozen start, the port reference and the check
+tests, then release 4.0 to its hand-off views, and took 52 minutes::
+
+    PASS  frozen       4 of 4 items passed, 147 s
+    PASS  bench        19 of 19 items passed, 307 s
+    PASS  mutants      2 of 2 items passed, 856 s
+    SIGNOFF PASS merak_demod_ring1k: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: bench_burst_cycles=21361 synth_cells=36317 power_mw=38.123 period_ns=8.51 setup_slack_ns=0.28859
+             hold_slack_ns=0.077853 timed_endpoints=72267 exceptions=36 excepted_endpoints=10634
+
+The mutant draw of release 4.0's RTL left survivors 0, 27 and 109 of release 3.2's draw (93% of 30, 95% of 20
+control), and set aside 15 by rule (a RAM's idle pins, unused reads or the order of words). Coverage is 99.5% of lines
+and 99.3% of branches. The worst setup path is bank 2's read (+0.289 ns); the next class is the ring's read data
+into the derotator (+0.536 ns). Recovery in func is +3.36 ns, removal +0.142 ns (capture, fast), IR drop 0.099%.
+
+=======================================  ==========================================================================
+own check (``make signoff``)             result on release 4.0's layout
+=======================================  ==========================================================================
+frame of release 1.2's DEF               die, core and 152 pin shapes as in release 1.2's DEF
+scan shift                               pass: 8 chains of 419 to 1,450 flops (8,548), 576 gate enables held low,
+                                         64 spare flops off the chains
+scan capture                             pass: 1,004 patterns, 8,580,192 bits and 1,504 strobes, 0 bits differ
+four-state, RTL and routed netlist       pass in the runs that meet the power-up rules
+clock tree                               pass: skew 0.553 ns (clk_scan), insertion 2.488 ns, reset spread 0.464 ns;
+                                         macro clock pins clk_core 5, clk_fe 3, clk_scan 8; port means within
+                                         0.076 ns of release 1.2's
+SRAM hold                                pass: 320 pins timed and 294 tied of 614 live inputs on 5 macros, +0.319 ns
+                                         slow, +0.061 ns fast
+gate closures                            pass: a closure in each of 4 idle gaps, 100 clk_fe and 102 hclk stops
+floorplan check                          pass: 0.543 over the L at the end, 5 macros, spares 191.4 um at most
+power report                             accumulator and rotation power 4.900 mW over 4.6 mW (listed); open cycles
+                                         16,602.5 per search
+power split                              38.12 mW by class (design plan, The 1024x32 ring, Power goal)
+unit tests on release 4.0's copy         sample ring 132 passed, its bad copies 9 passed, tracking 31 passed
+fault copies                             6 of 6 fail as expected at 8.51 ns, the clean copy passes
+check tests, floorplan check's tests     pass
+proof in two steps                       EQUIVALENT, EQUIVALENT
+=======================================  ==========================================================================
+
+Power by class
+^^^^^^^^^^^^^^
+
+``make r40-power-split`` on the recorded run, against the expected figures that the design plan derives from
+release 2.2's classes and the workload's counted accesses (The 1024x32 ring, Power goal), in mW at the typical
+corner:
+
+=======================  ==================================  ========  ========  ===========
+clock source             class                               expected  measured  release 2.2
+=======================  ==================================  ========  ========  ===========
+clk_core, running        ungated registers                   9.55      9.60      10.02
+clk_core, running        trees above the gates               8.23      7.06      7.82
+clk_core, running        gates                               0.81      0.81      0.81
+clk_core, per burst      registers behind gates              7.20      7.21      7.20
+clk_core, per burst      trees behind the gates              2.59      2.38      2.59
+clk_core, per burst      logic, ties, spares and fill        3.45      3.36      3.45
+clk_core, per burst      SRAMs                               2.36      1.51      1.02
+clk_fe, hclk, clk_ncr    registers, trees and gates          5.96      6.19      5.96
+total                                                        40.15     38.12     38.87
+=======================  ==================================  ========  ========  ===========
+
+The three ring macros take 0.88, 0.32 and 0.27 mW against 0.97 mW for release 2.2's six. ``B_MEN`` is high in
+0.388, 0.226 and 0.208 of the core cycles at banks 0 to 2. The power report's accumulator and rotation power is
+4.900 mW (release 2.2: 4.885 mW), over its 4.6 mW bound as in every release since 2.2.
+
+RELEASE40_RELEASE_RUN
+
+The run's layout equals the project's build of release 4.0 byte for byte (final DEF and netlist), so
+``doc/routed_r40.png`` shows it.
+
 The frozen start
 ----------------
 

@@ -97,6 +97,20 @@ merak_demod_power,setup_slack_ns,0.542867
 merak_demod_power,synth_cells,36361
 merak_demod_power,timed_endpoints,73411
 merak_demod_power,wire_length_um,3.65643e+06
+merak_demod_ring1k,bench_burst_cycles,21361
+merak_demod_ring1k,cell_area_um2,931353
+merak_demod_ring1k,core_area_um2,4.65606e+06
+merak_demod_ring1k,die_area_um2,4.7512e+06
+merak_demod_ring1k,excepted_endpoints,10634
+merak_demod_ring1k,exceptions,36
+merak_demod_ring1k,hold_slack_ns,0.077853
+merak_demod_ring1k,max_delays_ns,81.01
+merak_demod_ring1k,period_ns,8.51
+merak_demod_ring1k,power_mw,38.1234
+merak_demod_ring1k,setup_slack_ns,0.288592
+merak_demod_ring1k,synth_cells,36317
+merak_demod_ring1k,timed_endpoints,72267
+merak_demod_ring1k,wire_length_um,3.103e+06
 merak_demod_scan_resets,bench_burst_cycles,21361
 merak_demod_scan_resets,cell_area_um2,962537
 merak_demod_scan_resets,core_area_um2,4.65606e+06
