@@ -121,10 +121,11 @@ Sign-off
 for ``merak_demod_133`` yet), every own check passing but the power report's listed bound, and ``make bench-851``
 failing on a script that was still being written.
 
-From a clean clone of dc720e3 (build on ``/var/cache``), ``make signoff SIGNOFF_ARGS=--record`` built every result
-and ran sign-off and the own checks. The first such run gave SIGNOFF PASS and every own check through the bench at
-8.51 ns, then ran out of disk in the check tests and the proof, beside scratch builds of this machine; those were
-removed and the whole ``make signoff SIGNOFF_ARGS=--record`` ran again on the same build::
+In a fresh clone of dc720e3 with a build folder of its own, ``make signoff SIGNOFF_ARGS=--record`` was the first
+target, built every result and ran sign-off and the own checks. That run gave SIGNOFF PASS and every own check through
+the bench at 8.51 ns, then ran out of disk in the check tests and the proof, beside scratch builds of this machine;
+those were removed and the whole ``make signoff SIGNOFF_ARGS=--record`` ran again in the same build folder, the
+second target there::
 
     SIGNOFF PASS merak_demod_133: 30 passed; not applicable: rebuilt, levels, faults, record
     figures: bench_burst_cycles=21331 synth_cells=36402 power_mw=41.536 period_ns=7.5 setup_slack_ns=0.051795

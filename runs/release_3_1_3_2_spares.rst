@@ -3,7 +3,7 @@ Spare cells and the metal-only fix of O2 (releases 3.1 and 3.2)
 
 Release 3.1 adds spare cells to release 3.0's routed database, and release 3.2 fixes design review O2 on release 3.1
 with those spares, metal and vias. Timing figures are sign-off's unless a line names the flow's own report. The
-sign-off runs below are from a clean checkout (``/work/rel32`` with its own build folder), and the layouts there
+sign-off runs below are from one fresh clone of the project with a build folder of its own, and the layouts there
 repeated the project's byte for byte.
 
 Spare insertion (release 3.1)
@@ -71,8 +71,9 @@ the hold moved by less than 1 ps, so none was made.
 Sign-off of release 3.1
 -----------------------
 
-From a clean checkout of 5705293 pulled to db592dd, ``make signoff-3.1 SIGNOFF_ARGS=--record`` built every result and
-gave::
+In the fresh clone, made at 5705293 with an empty build folder and pulled to db592dd, ``make signoff-3.1
+SIGNOFF_ARGS=--record`` built what it needed and gave the result below. Which targets ran in that build folder between
+the clone and this run was not recorded::
 
     SIGNOFF PASS merak_demod_spares: 30 passed; not applicable: rebuilt, levels, faults, record
 
@@ -186,8 +187,11 @@ timing-fragile (``tb/pending``).
 Sign-off of release 3.2
 -----------------------
 
-From the same clean checkout pulled to 1653d64, ``make signoff SIGNOFF_ARGS=--record`` synthesized the patched
-sources, ran the ECO and the final stage, and gave::
+In the same clone and build folder, pulled to 1653d64 after ``make signoff-3.1`` had run there, ``make signoff
+SIGNOFF_ARGS=--record`` (now ``make signoff-3.2``) synthesized the patched sources, ran the ECO and the final stage,
+and gave the result below. It took release 3.1's final database from the run before: from an empty build folder the
+target stopped at once, until release 3.2's targets were made to build release 3.0's and 3.1's final databases
+themselves (run record "The 1024x32 ring (release 4.0)")::
 
     SIGNOFF PASS merak_demod_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
@@ -243,8 +247,8 @@ What failed or was not run
   the few cycles in which marked events drain (``tb/pending``).
 - In the project's own build, a first ``make signoff-3.1`` was stopped after two minutes when the spare sites
   changed (the front end's seed), and the second, without ``--record``, failed only the record check, since
-  runs/signoff.csv had no row of its name yet, and the listed power bound. The clean run above wrote the rows.
+  runs/signoff.csv had no row of its name yet, and the listed power bound. The run in the fresh clone above wrote the rows.
 - The earlier releases' sign-off targets (``make signoff-3.0`` to ``make signoff-1.0``) were not run again with this
   Makefile. Their recipes are unchanged but for ``make signoff-3.0``, which took over release 3.0's recipe from
-  ``make signoff`` as it was. Release 1.0, 1.1/1.2, 2.0, 2.2 and 3.0 rebuilt byte for byte in the clean checkout (final
+  ``make signoff`` as it was. Release 1.0, 1.1/1.2, 2.0, 2.2 and 3.0 rebuilt byte for byte in the fresh clone (final
   DEF and netlist), as did 3.1 and 3.2.
