@@ -213,7 +213,10 @@ The three ring macros take 0.88, 0.32 and 0.27 mW against 0.97 mW for release 2.
 0.388, 0.226 and 0.208 of the core cycles at banks 0 to 2. The power report's accumulator and rotation power is
 4.900 mW (release 2.2: 4.885 mW), over its 4.6 mW bound as in every release since 2.2.
 
-RELEASE40_RELEASE_RUN
+``signoff run signoff/merak_demod_ring1k.toml --release`` on the same build, with its own output folder::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS merak_demod_ring1k: 31 passed; not applicable: rebuilt, levels, faults
 
 The run's layout equals the project's build of release 4.0 byte for byte (final DEF and netlist), so
 ``doc/routed_r40.png`` shows it.

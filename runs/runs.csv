@@ -107,3 +107,5 @@ r32_signoff_empty_folder,baec135,make signoff-3.2 --record as the first target i
 r40_signoff_first,bb5a14b,make signoff --record in an empty build folder (SIGNOFF FAIL; 29 passed; frozen could not read release 1.2's DEF with release 4.0's views; power 38.123 mW),0.289,0.000,0.078,,0,,46400
 ci_r40_first,8735462,bash .ci/run in a fresh clone with an empty HOME (passed in 18 min 28 s beside a sign-off run),,,,,,,
 ci_r40,efe1634,bash .ci/run in a fresh clone with an empty HOME (passed in 19 min 26 s beside a sign-off run),,,,,,,
+r40_signoff,5156fcc,make signoff --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; power 38.123 mW; every own check but the listed accumulator bound 4.900 mW; 52 min),0.289,0.000,0.078,,0,931353,46400
+r40_release,5156fcc,signoff run --release for merak_demod_ring1k on the same build (SIGNOFF PASS; 31 passed; record 16/16),0.289,0.000,0.078,,0,931353,46400
