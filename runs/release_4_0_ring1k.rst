@@ -277,7 +277,10 @@ Every own check passed but the power report's listed accumulator bound (4.941 mW
 8,678,584 bits, 0 differ), scan shift, four-state on the RTL and the routed netlist, the clock tree (skew 0.531 ns,
 insertion 2.551 ns), SRAM hold (+0.054 ns fast), gate closures, the floorplan check (195.3 um), the five fault copies
 (5 of 5), the check tests, the floorplan check's tests, the two-step proof (EQUIVALENT twice) and the layers (18 nets).
-The figures it recorded equal runs/signoff.csv's rows.
+The figures it recorded equal runs/signoff.csv's rows. The first try at 3a2b2a3 stopped on a missing copy of
+release 3.0's sources (``build/r30/design.json``), which ``make -n`` had not shown, so baec135 makes that copy too.
+The other ``make signoff-*`` targets were not run from an empty build folder; ``make -n`` of each from one finds a
+rule for every prerequisite, which is weak evidence for the reason above.
 
 Earlier releases
 ----------------
