@@ -294,6 +294,6 @@ changed), and every final DEF and netlist equals the one before, byte for byte. 
 CI
 --
 
-``bash .ci/run`` in a fresh clone with an empty HOME passed in 19 minutes 26 seconds at efe1634 and in 18 minutes
-28 seconds at 8735462, each beside a sign-off run. An earlier try at bb5a14b stopped at the unit tests on the unit
+``bash .ci/run`` in a fresh clone with an empty HOME passed in 16 minutes 37 seconds at 21f8df0, and in 19 minutes
+26 seconds at efe1634 and 18 minutes 28 seconds at 8735462, each beside a sign-off run. An earlier try at bb5a14b stopped at the unit tests on the unit
 fault test's old item.

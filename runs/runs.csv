@@ -109,3 +109,4 @@ ci_r40_first,8735462,bash .ci/run in a fresh clone with an empty HOME (passed in
 ci_r40,efe1634,bash .ci/run in a fresh clone with an empty HOME (passed in 19 min 26 s beside a sign-off run),,,,,,,
 r40_signoff,5156fcc,make signoff --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; power 38.123 mW; every own check but the listed accumulator bound 4.900 mW; 52 min),0.289,0.000,0.078,,0,931353,46400
 r40_release,5156fcc,signoff run --release for merak_demod_ring1k on the same build (SIGNOFF PASS; 31 passed; record 16/16),0.289,0.000,0.078,,0,931353,46400
+ci_r40_final,21f8df0,bash .ci/run in a fresh clone with an empty HOME (passed in 16 min 37 s),,,,,,,
