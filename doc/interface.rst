@@ -87,9 +87,11 @@ H5    marker, sample count bits 15:0
 ``dec_last`` marks the last beat of the burst: the last symbol, or H5 when no
 symbols follow. H3 and the adjustment field of H4 are zero for a burst that is
 not detected, and H3 and H4 are zero for a lost burst and for one overrun
-before its header. When an overrun ends a burst after its header has left, one
-status beat follows the last good symbol: ``dec_header`` and ``dec_last`` high,
-data in the H0 layout with the detected and overrun flags set.
+before its header. The detected flag of a burst overrun before its header gives
+the peak picker's decision, or 0 if the overrun came before it. When an overrun
+ends a burst after its header has left, one status beat follows the last good
+symbol: ``dec_header`` and ``dec_last`` high, data in the H0 layout with the
+detected and overrun flags set. Symbols not yet in the link queue are dropped.
 
 If ``dec_ready`` stays low while tracking still needs samples, tracking stops
 at the full link queue (8 beats) and the writer eventually overruns the ring.
@@ -168,14 +170,21 @@ and loop settings when its search starts, so a configuration write changes no
 burst in progress.
 
 A write to TP_PUSH pushes ``{TP_TICK, code, nsym}`` into the 8-entry time-plan
-queue. TP_LEADS is read by the network-clock logic directly and may only be
+queue. STATUS 11:8 counts the free entries of that queue. ncr_timer holds one
+more, so up to nine entries can wait. A refused push leaves TP_PUSH as it was.
+TP_LEADS is read by the network-clock logic directly and may only be
 changed while STATUS shows the time plan idle (queue empty, no entry waiting
 and no window open). The window lead must be at least 87 ticks plus 3 ticks of
 synchronizer plus the channelizer's longest retune. The default of 256 ticks
 allows a retune of 6 us.
 
+STATUS bits 0 to 2 are also set while CTRL.SOFT_RESET is set.
+
 The status counters (0x080 to 0x08C) count in the core and wrap at 2^16. The
-core and soft resets clear them. They reach hclk through a transfer that
+core and soft resets clear them. The detected count rises at the peak picker's
+decision and the overrun count at the overrun, so they can lead the headers on
+the link by one burst. A burst that ends as overrun leaves in STAT_CYCLES the
+count that it had reached when the overrun was found. They reach hclk through a transfer that
 repeats continuously, so a read returns values at most about 20 hclk cycles
 old.
 
@@ -191,6 +200,8 @@ write to TP_PUSH, time-plan queue full         ERROR after the wait state and no
 write to TP_PUSH with nsym above 28            ERROR, nothing pushed
 write to TP_PUSH, network clock in reset       ERROR, nothing pushed
 time-plan entry whose tick has passed          start event at once with the late flag, then a header with the lost flag
+entry whose tick is less than three ticks      start event with the late flag, header with the lost flag
+after the previous entry's
 code or loop write during a burst              the burst keeps the values latched at its search start
 configuration write and burst start together   the order is free: the write applies to the next burst at the latest
 stop request inside a burst window             ``fe_stop_ack`` waits until the window closes
@@ -206,6 +217,10 @@ decoder holds ``dec_ready`` low                tracking stalls, and on overrun t
 decoder holds ``dec_ready`` low after the      no overrun, every symbol is delivered once ``dec_ready`` rises (release 1.1)
 burst's last sample is read
 =============================================  =============================================================================
+
+A tick has passed when the network time minus the tick, as a signed 32-bit
+difference, is above zero, so software pushes an entry less than 2^31 ticks
+(79.5 s) ahead of its tick.
 
 Resets
 ------

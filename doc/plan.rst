@@ -215,15 +215,16 @@ the end of its tracking, leaving out the cycles in which the search or tracking
 waits for samples that are not yet in the ring. Bursts are processed one at a time in time-plan order.
 
 With the decoder always ready, the count is exact. The search takes
-``2 x Q x 512 + 92`` cycles (the 92 load the chip lines, fill the pipeline and
-drain the last pass), the peak picker 529, and tracking ``K + 2 x K / 32 + 12``
+``2 x Q x 512 + C + 8 x L + 20`` cycles, with ``L = 128 - (Q - 1) x C`` the
+phases of a group's last pass. C cycles load the chip lines, ``8 x L`` drain
+the last pass and 20 fill the pipeline, 92 in all at C = 8. The peak picker takes 529, and tracking ``K + 2 x K / 32 + 12``
 for ``K = 512 + 128 x nsym`` steps, because each loop update holds the reads
 for two cycles. So at C = 8 a burst of two payload symbols counts
 16,476 + 529 + 828 = 17,833 cycles and a full burst (``nsym`` = 28) 21,369,
 against the 24,064 cycles of a
 4,096-sample slot at 20 Msps. A burst that is not detected stops counting when
 the peak picker decides, three cycles before its end, and counts
-``2 x Q x 512 + 92 + 526`` (17,002 at C = 8). Cycles in which the decoder holds
+``2 x Q x 512 + C + 8 x L + 20 + 526`` (17,002 at C = 8). Cycles in which the decoder holds
 ``dec_ready`` low and stalls tracking do count. A cycle in which tracking waits for a sample
 is left out even when a loop update holds it too, so a full burst in
 consecutive slots, whose tracking catches up with the writer near its end,
