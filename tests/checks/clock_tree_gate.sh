@@ -46,13 +46,17 @@ datapath=u_search_engine.u_datapath_gate.u_cell
 dump='u_search_engine.g_bin[0].u_dump_gate.u_cell'
 dump_pattern='u_search_engine.g_bin\[0\].u_dump_gate.u_cell'
 
+# Release 2.0's reset release spreads over 1.5 ns across clk_core's trees at the slow corner, which is its first miss
+# in every case below, so each case's own miss is looked for in the report.
+spread_miss="first: slow clk_core reset spread [0-9.]* ns > 1.5"
+
 # Release 2.0 has no datapath gate
-expect gate_missing 1 "first: slow func: no instance $datapath in $final/final.odb" \
-    check $final/final.odb --behind-gate $datapath --out $work/gate_missing
+expect gate_missing 1 "$spread_miss" check $final/final.odb --behind-gate $datapath --out $work/gate_missing
+found gate_missing_func "MISS slow func: no instance $datapath in $final/final.odb" $work/gate_missing/clock_tree.rpt
 found gate_missing_shift "MISS fast shift: no instance $datapath" $work/gate_missing/clock_tree.rpt
 
 # One of its dump gates, in both modes at both corners
-expect dump_gate 0 "behind $dump_pattern 288 sinks, latest func clk_core slow 2\.[0-9]*, func clk_core fast" \
+expect dump_gate 1 "behind $dump_pattern 288 sinks, latest func clk_core slow 2\.[0-9]*, func clk_core fast.* 1 misses, $spread_miss" \
     check $final/final.odb --behind-gate "$dump" --out $work/dump_gate
 found dump_gate_func_slow "^func  clk_core  slow  *288 " $work/dump_gate/clock_tree.rpt
 found dump_gate_func_fast "^func  clk_core  fast  *288 " $work/dump_gate/clock_tree.rpt
@@ -65,8 +69,9 @@ found dump_gate_late_shift "MISS slow shift clk_scan latest sink behind $dump_pa
     $work/dump_gate_late/clock_tree.rpt
 
 # A clock buffer named as a gate
-expect not_a_gate 1 "first: slow func: clk_core_tree_164_3_87 is a sg13g2_buf_16, not a clock gate" \
-    check $final/final.odb --behind-gate clk_core_tree_164_3_87 --out $work/not_a_gate
+expect not_a_gate 1 "$spread_miss" check $final/final.odb --behind-gate clk_core_tree_164_3_87 --out $work/not_a_gate
+found not_a_gate_func "MISS slow func: clk_core_tree_164_3_87 is a sg13g2_buf_16, not a clock gate" \
+    $work/not_a_gate/clock_tree.rpt
 
 # Copies of the database with the dump gate's output cut, and with its clock input cut
 cat > $work/cut.tcl <<EOF
@@ -82,10 +87,11 @@ write_db $work/output_cut.odb
 write_db $work/clock_cut.odb
 EOF
 ${TIMER:-} -exit -no_splash $work/cut.tcl > $work/cut.log 2>&1 || echo "cutting the database failed, see $work/cut.log"
-expect output_cut 1 "first: slow func: $dump_pattern drives no register clock pin" \
-    check $work/output_cut.odb --behind-gate "$dump" --out $work/output_cut
-expect clock_cut 1 "first: slow func: 288 of 288 sinks behind $dump_pattern without a clock arrival" \
-    check $work/clock_cut.odb --behind-gate "$dump" --out $work/clock_cut
+expect output_cut 1 "$spread_miss" check $work/output_cut.odb --behind-gate "$dump" --out $work/output_cut
+found output_cut_func "MISS slow func: $dump_pattern drives no register clock pin" $work/output_cut/clock_tree.rpt
+expect clock_cut 1 "$spread_miss" check $work/clock_cut.odb --behind-gate "$dump" --out $work/clock_cut
+found clock_cut_func "MISS slow func: 288 of 288 sinks behind $dump_pattern without a clock arrival" \
+    $work/clock_cut/clock_tree.rpt
 rm -f $work/output_cut.odb $work/clock_cut.odb
 
 echo "$passed passed, $failed failed"

@@ -62,6 +62,27 @@ expect clock_skew 1 "skew 1\.[0-9]* ns > 0.6" \
     --shift-sdc tests/cases/checks/skewed.sdc --shift-clock clk_core --out $work/clock_skew
 found reset_spread "reset spread 2\.[0-9]* ns > 1.5" $work/clock_skew/clock_tree.rpt
 
+# Clock tree: two clk_core synchronizers, each releasing one flop, the second behind four delay cells, and one in hclk.
+# Each tree alone has no spread, and only clk_core's pins taken together miss, at the slow corner. The rows show that
+# hclk's pin stays out of clk_core's figure and that the fast corner is measured too.
+reset_check() {
+    python3 scripts/checks/clock_tree.py --db tests/checks/reset_domains.def --sdc tests/checks/reset_domains.sdc \
+        --shift-sdc tests/checks/reset_domains.sdc --shift-clock clk_core "$@"
+}
+expect reset_domains 1 \
+    "clock tree: FAIL .*1 misses, first: slow clk_core reset spread 2\.[0-9]* ns > 1.5 over 2 trees (worst tree 0\.000 ns)" \
+    reset_check --interfaces --out $work/reset_domains
+found reset_domains_hclk "^hclk  .*  1  *1  *0\.000  *0\.000$" $work/reset_domains/clock_tree.rpt
+found reset_domains_fast "^fast corner" $work/reset_domains/clock_tree.rpt
+
+# A run that writes a reference lists the layout's reset miss and fails only on a missing port-register row.
+expect reference_listed 0 "clock tree: PASS .*first: slow clk_core reset spread .*(1 listed, not judged when writing" \
+    reset_check --interfaces --out $work/reference_listed --write-reference $work/reference_listed/reference.tsv
+expect reference_no_port 1 "clock tree: FAIL .*(1 listed, not judged when writing" \
+    reset_check --interfaces "clk_core=dec_*" --out $work/reference_no_port \
+    --write-reference $work/reference_no_port/reference.tsv
+found reference_no_port_row "MISS slow clk_core: no port matches dec_\*" $work/reference_no_port/clock_tree.rpt
+
 # Clock tree: the port-register means of a small design against its own reference with one mean moved by 0.2 ns
 port_check() {
     python3 scripts/checks/clock_tree.py --db tests/checks/port_registers.def --sdc tests/checks/port_registers.sdc \
@@ -82,6 +103,13 @@ expect sram_hold 1 "A_ADDR\[0\] hold -" \
 expect gap_open 1 "gate stayed open in the gap after tick 5452" \
     python3 scripts/checks/gate_closures.py --log tests/cases/checks/gap_open.log
 expect cut_short 2 "cannot run" python3 scripts/checks/gate_closures.py --log tests/cases/checks/cut_short.log
+
+# Gate closures read over each burst from its wake: release 4.0's readings, in which the gate closes once inside every
+# burst, with the bench's own failure lines taken out, and a log without such readings
+expect gate_in_burst 1 "gate closed inside the burst of tick 1061 (STAT_GATE 8 at the wake, 9 at the last beat)" \
+    python3 scripts/checks/gate_closures.py --in-burst --log tests/checks/gate_in_burst.log
+expect burst_unread 2 "cannot run: no burst read from its wake" \
+    python3 scripts/checks/gate_closures.py --in-burst --log tests/cases/checks/gap_open.log
 
 # Scan shift: the first inferred clock gate with its test pin tied low. The check holds every gate's enable low, so
 # that gate's registers stop in shift whatever the patterns. CHECK_GATED_NETLIST and CHECK_GATED_STITCHED name a
@@ -198,12 +226,16 @@ if [ -n "${CHECK_R20_FINAL:-}" ]; then
         CHECK_MACROS=$macros python3 scripts/checks/clock_tree.py --db $db \
             --spef-slow $r20_final/merak_demod_slow.spef --corners slow "$@"
     }
-    expect macro_sinks 0 "clock tree: PASS .*macro clock pins clk_core 8, clk_fe 6 in func and clk_scan 14 in shift" \
+    # Release 2.0's reset release spreads over 1.5 ns across clk_core's trees at the slow corner, its one miss here.
+    spread_miss="slow clk_core reset spread [0-9.]* ns > 1.5"
+    expect macro_sinks 1 \
+        "clock tree: FAIL .*macro clock pins clk_core 8, clk_fe 6 in func and clk_scan 14 in shift; 1 misses, first: $spread_miss" \
         macro_check "$r20_macros" $r20_final/final.odb --macro-sinks clk_core=8 clk_fe=6 clk_scan=14 \
         --out $work/macro_sinks
     no_liberty="macro u_sample_ring.u_bank\[0\].u_ram.u_macro (RM_IHPSG13_2P_512x32_c2_bm_bist) has no Liberty cell"
-    expect macro_no_liberty 1 "clock tree: FAIL .*first: slow func: $no_liberty in the macro list" \
+    expect macro_no_liberty 1 "clock tree: FAIL .*first: $spread_miss" \
         macro_check $grid_only $r20_final/final.odb --out $work/macro_no_liberty
+    found macro_no_liberty_cell "MISS slow func: $no_liberty in the macro list" $work/macro_no_liberty/clock_tree.rpt
     found macro_no_liberty_sinks "MISS slow func clk_core: 2 macro sinks against 8 macro clock pins in the layout" \
         $work/macro_no_liberty/clock_tree.rpt
     expect hold_no_liberty 1 "SRAM hold: FAIL .*Liberty cell in the macro list, so its 152 live inputs go untimed" \
