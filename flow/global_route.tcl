@@ -59,6 +59,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
+# Reset trees of each domain padded to one release, where a release sets a pad buffer
+if {[info exists reset_pad_buffer]} { balance_reset_release $reports/reset_balance.rpt }
+
 # Antennas
 # Diodes go in on the global routes, where the router can still take them in.
 estimate_parasitics -global_routing
