@@ -67,7 +67,7 @@ endef
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
         r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
-        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-frame r40-power-split r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers
+        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-frame r40-power-split r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers r41-source r41-capture r41-all-views r41-equivalence r41-routed-picture r41-power-split r41-unit-test r41-checks signoff-4.0 ci-signoff-r41 ci-flow-r41 model-test-r41
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -702,6 +702,61 @@ view-equivalence:
 	$(call equivalence_run,$(BUILD)/equivalence_view,$(BUILD)/synth/view/$(DESIGN).v,scan_out,scan_en,\
 	  $(BUILD)/synth/view/hints,$$(cat $(GATING_VIEW)/files.txt))
 
+# Release 4.1: release 4.0 with its functional mends (eco/release_4_1/: the burst window, the wake level, the crossing
+# queues' flags, the loop gains), implemented anew on release 4.0's floorplan with its reset trees balanced per
+# domain. The copy's cases come from its own model, since the loop gains change the expected outputs.
+R41 := build/r41
+R41_SRC := $(R41)/src
+R41_DESIGN := $(R41)/design.json
+R41_PATCHES := $(sort $(wildcard eco/release_4_1/*.patch))
+R41_MACROS := $(R40_MACROS)
+R41_SOURCE_INPUTS := $(R40_SOURCE_INPUTS) $(R41_PATCHES)
+$(R41)/src.sha: $(R41_SOURCE_INPUTS) FORCE
+	$(call stamp,$(R41_SOURCE_INPUTS),$(R41_SRC))
+$(R41_DESIGN): $(R41)/src.sha
+	rm -rf $(R41_SRC) && mkdir -p $(R41_SRC)
+	cp -r rtl tb model design.json $(R41_SRC)/
+	for patch in $(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES) $(R30_PATCHES) $(R32_PATCHES) $(R40_PATCHES) \
+	  $(R41_PATCHES); do patch -s -p1 -d $(R41_SRC) < $$patch || exit 1; done
+	cd $(R41_SRC) && python3 model/gen_cases.py --out tests/cases > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
+	python3 scripts/eco_design.py --design $(R41_SRC)/design.json --prefix $(R41_SRC) --move-data --out $@
+r41-source: $(R41_DESIGN)
+
+R41_FLOW := $(R41)/flow
+R41_FLOW_DIR := flow/release_4_1
+R41_FLOW_SCRIPTS = $(R40_FLOW_SCRIPTS) $(wildcard $(R41_FLOW_DIR)/*.tcl)
+R41_MAKE = $(MAKE) --no-print-directory BUILD=$(R41_FLOW) DESIGN_JSON=$(R41_DESIGN) SYNTH_VARIANT=gated \
+  FLOW_DIR=$(R41_FLOW_DIR) FLOW_SCRIPTS="$(R41_FLOW_SCRIPTS)" PINS_TABLE=flow/gated/release_1_2_pins.tsv \
+  GATING_EXCEPT=$(R30_GATING_EXCEPT) GATING_VIEW_ARGS="$(R22_GATING_VIEW_ARGS)" MACROS="$(R41_MACROS)" \
+  FLOORPLAN_SCRIPT=$(R40_FLOW_DIR)/floorplan.tcl EARLY_CONFIG=signoff/$(DESIGN)_mend.toml
+R41_SPARED := $(R41)/spared
+R41S_MAKE = $(R41_MAKE) BUILD=$(R41_SPARED) SPARES_START=$(R41_FLOW)/final \
+  FINAL_SOURCE=$(R41_SPARED)/spares/spares.odb
+r41-flow-%: $(R41_DESIGN)
+	$(R41_MAKE) $*
+r41-%: $(R41_DESIGN)
+	$(R41_MAKE) final
+	$(R41S_MAKE) $*
+R41_CAPTURE := CAPTURE=$(R41)/capture CAPTURE_FINAL=$(R41_SPARED)/final CAPTURE_SDC=constraints/capture_resets.sdc
+r41-capture: $(R41_DESIGN)
+	$(R41_MAKE) final
+	$(R41S_MAKE) $(R41_CAPTURE) capture-timing reset-paths $(R41)/capture/$(DESIGN)_capture.sdc
+r41-all-views: r41-views r41-capture r41-flow-synth
+r41-equivalence: $(R41_DESIGN)
+	$(R41_MAKE) final
+	$(R41S_MAKE) final
+	$(R41_MAKE) view-equivalence
+	$(R41_MAKE) metal-equivalence-final EQUIVALENCE_FINAL=$(R41_SPARED)/final/$(DESIGN).v \
+	  EQUIVALENCE_OUT=$(R41_SPARED)/equivalence
+
+# Picture of release 4.1's routed layout
+r41-routed-picture: doc/routed_r41.png
+doc/routed_r41.png: $(R41_SPARED)/final/final.odb flow/routed_picture.tcl
+	MACRO_LEFS="$(foreach m,$(R41_MACROS),$(SRAM)/lef/$(m).lef)" PICTURE_DEF=$(R41_SPARED)/final/$(DESIGN).def \
+	  PICTURE_PNG=$(R41_SPARED)/final/routed.png \
+	  $(call gui_run,flow/routed_picture.tcl,$(R41_SPARED)/final/picture.log)
+	convert $(R41_SPARED)/final/routed.png -colors 32 -strip $@
+
 # Release 1.2's final DEF without its six ring macros, against which sign-off's frozen check holds release 4.0's ports, pins,
 # pin order and outline: sign-off reads the start with release 4.0's macro list, which has no 512x32 two-port.
 # The frame must read with release 4.0's views as the DEF reads with its own: the same die, core and pins.
@@ -751,6 +806,10 @@ power-split:
 r40-power-split:
 	python3 scripts/power_split.py --netlist $(R40_SPARED)/final/$(DESIGN).v --spares 'spare_*' \
 	  --instances $(SIGNOFF_OUT_4_0)/power/instances.tsv --out $(R40)/power_split.rst
+# Release 4.1's power by clock source on its sign-off run
+r41-power-split:
+	python3 scripts/power_split.py --netlist $(R41_SPARED)/final/$(DESIGN).v --spares 'spare_*' \
+	  --instances $(SIGNOFF_OUT_4_1)/power/instances.tsv --out $(R41)/power_split.rst
 power-split-test:
 	SPLIT_NETLIST=$(R22_FLOW)/final/$(DESIGN).v SPLIT_INSTANCES=$(SIGNOFF_OUT_2_2)/power/instances.tsv \
 	  bash tests/power/split.sh
@@ -778,6 +837,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)_133
 SIGNOFF_OUT_3_1 ?= build/signoff/$(DESIGN)_spares
 SIGNOFF_OUT_3_2 ?= build/signoff/$(DESIGN)_metal
 SIGNOFF_OUT_4_0 ?= build/signoff/$(DESIGN)_ring1k
+SIGNOFF_OUT_4_1 ?= build/signoff/$(DESIGN)_mend
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R20_CHECKS := CHECK_FLOW=$(R20_FLOW) CHECK_OUT=build/checks_r20 CHECK_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v \
@@ -829,6 +889,18 @@ R40_FAULT := CHECK_GATED_NETLIST=$(R40_FLOW)/final/$(DESIGN).v CHECK_GATED_STITC
   CHECK_R20_FINAL=$(R20_FLOW)/final CHECK_TEST_OUT=build/checks_r40/tests CHECK_SPARE_FINAL=$(R40_SPARED)/final \
   CHECK_SPARE_DESIGN=$(R40_DESIGN) CHECK_SPARE_REGISTERS=$(R40_FLOW)/synth/view/registers.tsv \
   CHECK_SPARE_SDC=constraints/func.sdc $(R40_MACRO_CHECKS)
+# Release 4.1 is checked as release 4.0, on its own layout, settings and bench log.
+R41_MACRO_CHECKS := MACROS="$(R41_MACROS)" CHECK_SETTINGS=$(R41_FLOW_DIR)/settings.tcl
+R41_CHECKS := CHECK_FLOW=$(R41_SPARED) CHECK_OUT=build/checks_r41 CHECK_STITCHED=$(R41_FLOW)/stitch/$(DESIGN).v \
+  CHECK_DESIGN_JSON=$(R41_DESIGN) CHECK_REGISTERS=$(R41_FLOW)/synth/view/registers.tsv \
+  CHECK_PORT_REFERENCE=$(CHECK_R12_OUT)/port_arrival_reference.tsv CHECK_BEHIND_GATES=u_search_engine.u_datapath_gate.u_cell \
+  CHECK_FUNC_SDC=constraints/func.sdc CHECK_SPARES='spare_*' CHECK_SPARE_DISTANCE=$(SPARE_DISTANCE) \
+  CHECK_MACRO_SINKS="clk_core=5 clk_fe=3 clk_scan=8" CHECK_GATE_ARGS=--in-burst $(R41_MACRO_CHECKS)
+R41_FAULT := CHECK_GATED_NETLIST=$(R41_FLOW)/final/$(DESIGN).v CHECK_GATED_STITCHED=$(R41_FLOW)/stitch/$(DESIGN).v \
+  CHECK_CAPTURE_NETLIST=$(R41_FLOW)/final/$(DESIGN).v CHECK_CAPTURE_DESIGN=$(R41_DESIGN) \
+  CHECK_R20_FINAL=$(R20_FLOW)/final CHECK_TEST_OUT=build/checks_r41/tests CHECK_SPARE_FINAL=$(R41_SPARED)/final \
+  CHECK_SPARE_DESIGN=$(R41_DESIGN) CHECK_SPARE_REGISTERS=$(R41_FLOW)/synth/view/registers.tsv \
+  CHECK_SPARE_SDC=constraints/func.sdc $(R41_MACRO_CHECKS)
 r21-views: r20-views r21-capture
 r22-all-views: r22-views r22-capture
 r30-all-views: r30-views r30-capture
@@ -838,7 +910,23 @@ R30_BENCH_851 ?= $(R30)/bench_851
 bench-851: r30-source
 	bash tests/bench/run_patched.sh $(R30_SRC) $(R30_BENCH_851)
 
-signoff: r40-all-views r20-final r12-source eco-final r40-frame
+signoff: r41-all-views r20-final r12-source eco-final r40-frame
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_mend.toml --out $(SIGNOFF_OUT_4_1) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-scan-capture $(R41_CHECKS) \
+	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_1)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_4_1) POWER_COMPARE=$(SIGNOFF_OUT_2_2) \
+	    POWER_REPORT=$(R41)/power_report.rst || status=1; \
+	  $(MAKE) --no-print-directory r41-power-split || status=1; \
+	  $(MAKE) --no-print-directory r41-unit-test || status=1; \
+	  bash tests/bench/run_faults.sh $(R41_SRC) $(R41)/bench_faults release_3_2 release_4_0 || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R41_FAULT) || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-test SPARE_FINAL=$(R41_SPARED)/final $(R41_MACRO_CHECKS) \
+	    FLOORPLAN_TEST_DEF=$(R41_FLOW)/detail/placed.def FLOORPLAN_TEST_SETTINGS=$(R41_FLOW_DIR)/settings.tcl \
+	    FLOORPLAN_TEST_OUT=build/checks_r41/flow_tests || status=1; \
+	  $(MAKE) --no-print-directory r41-equivalence || status=1; exit $$status
+
+signoff-4.0: r40-all-views r20-final r12-source eco-final r40-frame
 	$(MAKE) --no-print-directory port-arrival-reference
 	signoff run signoff/$(DESIGN)_ring1k.toml --out $(SIGNOFF_OUT_4_0) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks check-scan-capture $(R40_CHECKS) \
@@ -868,6 +956,26 @@ r40-unit-test: r40-source
 	echo "== run_tracking"; BUILD_DIR=$(abspath $(R40)/unit/run_tracking) TRACKING_SRC=$(abspath $(R40_SRC)) \
 	  bash tests/unit/run_tracking.sh > $(R40)/unit/run_tracking.log 2>&1 || failed="$$failed run_tracking"; \
 	tail -n 1 $(R40)/unit/run_tracking.log; [ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
+
+# Release 4.1's own checks alone, on the layout as built and the last sign-off run's bench log
+r41-checks:
+	$(MAKE) --no-print-directory checks check-scan-capture $(R41_CHECKS) \
+	  CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_1)/bench/run.test=stop_restart.log
+
+# Release 4.1's unit tests on its copy: the sample ring and its failing copies, the tracking loops against the
+# copy's model, and the queues with one register's reset skewed. The last two must also fail on release 4.0's RTL.
+R41_UNIT_TESTS := run_sample_ring run_sample_ring_fault run_tracking_r41 run_async_fifo_skew
+r41-unit-test: r41-source r40-source
+	@mkdir -p $(R41)/unit
+	@failed=""; for test in $(R41_UNIT_TESTS); do echo "== $$test"; \
+	  BUILD_DIR=$(abspath $(R41)/unit/$$test) R40_SRC=$(abspath $(R41_SRC)) R41_SRC=$(abspath $(R41_SRC)) \
+	    bash tests/unit/$$test.sh > $(R41)/unit/$$test.log 2>&1 || failed="$$failed $$test"; \
+	  tail -n 1 $(R41)/unit/$$test.log; done; \
+	for test in run_tracking_r41 run_async_fifo_skew; do echo "== $$test on release 4.0's RTL (must fail)"; \
+	  BUILD_DIR=$(abspath $(R41)/unit/$${test}_4_0) R41_SRC=$(abspath $(R40_SRC)) \
+	    R41_MODEL=$(abspath $(R41_SRC)/model) bash tests/unit/$$test.sh > $(R41)/unit/$${test}_4_0.log 2>&1 \
+	    && failed="$$failed $${test}_4_0"; tail -n 1 $(R41)/unit/$${test}_4_0.log; done; \
+	[ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
 
 signoff-3.2: r32-all-views r31-final r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
@@ -982,11 +1090,11 @@ model-test:
 # Every unit test runs and prints its own summary, and any failure fails the target.
 # The gated search engine's test runs on release 2.2's patched copy, and the configuration reset test and a second
 # tracking run on release 3.0's, and the sample ring's test on release 4.0's.
-unit-test: r22-source r30-source r40-source
+unit-test: r22-source r30-source r40-source r41-source
 	@mkdir -p build/unit
 	@failed=""; for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$test .sh); echo "== $$name"; \
-	  BUILD_DIR=$(abspath build/unit/$$name) R30_SRC=$(abspath $(R30_SRC)) R40_SRC=$(abspath $(R40_SRC)) bash $$test > build/unit/$$name.log 2>&1 \
+	  BUILD_DIR=$(abspath build/unit/$$name) R30_SRC=$(abspath $(R30_SRC)) R40_SRC=$(abspath $(R40_SRC)) R41_SRC=$(abspath $(R41_SRC)) bash $$test > build/unit/$$name.log 2>&1 \
 	    || failed="$$failed $$name"; \
 	  tail -n 1 build/unit/$$name.log; done; \
 	[ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
@@ -1037,6 +1145,13 @@ model-test-r32: r32-source
 	ln -s $(abspath tests/cases) $(R32)/model_test/tests/cases
 	ln -s $(abspath $(R32_SRC)/rtl) $(R32)/model_test/rtl
 	python3 -m pytest -q -p no:cacheprovider $(R32)/model_test/model/test_model.py
+# Release 4.1's model tests on its copy, against the copy's own cases and RTL
+model-test-r41: r41-source
+	rm -rf $(R41)/model_test && mkdir -p $(R41)/model_test/tests
+	cp -r $(R41_SRC)/model $(R41)/model_test/model
+	ln -s $(abspath $(R41_SRC)/tests/cases) $(R41)/model_test/tests/cases
+	ln -s $(abspath $(R41_SRC)/rtl) $(R41)/model_test/rtl
+	python3 -m pytest -q -p no:cacheprovider $(R41)/model_test/model/test_model.py
 ci-flow-r30: r30-source
 	$(R30_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
 
@@ -1048,6 +1163,14 @@ ci-signoff-r40: r40-source
 ci-flow-r40: r40-source
 	$(R40_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
 
+# Release 4.1's configuration on its copy, and its flow through the stitched placement with the same steps as
+# release 4.0's, which left CI with it
+ci-signoff-r41: r41-source
+	signoff run signoff/$(DESIGN)_mend.toml --only lock,design,bench --out build/signoff/ci_r41
+ci-flow-r41: r41-source
+	$(R41_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
+
 # The test command of the README
-ci: tools-check model-test model-test-r32 unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 \
-  ci-signoff-r22 ci-signoff-r32 ci-signoff-r40 ci-flow equivalence early floorplan-check-test ci-flow-r40
+ci: tools-check model-test model-test-r32 model-test-r41 unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 \
+  ci-signoff-r22 ci-signoff-r32 ci-signoff-r40 ci-signoff-r41 ci-flow equivalence early floorplan-check-test \
+  ci-flow-r41

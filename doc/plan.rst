@@ -135,7 +135,9 @@ The seeds for tracking are:
 - frequency ``f0 = inc(b*) + 16`` when ``E(b*+1, p*) > E(b*-1, p*)``,
   ``inc(b*) - 16`` when ``E(b*-1, p*) > E(b*+1, p*)``, otherwise ``inc(b*)``,
 - timing fraction ``tau0 = +2048`` when ``E(b*, p*-1) > E(b*, p*+1)``,
-  ``-2048`` when ``E(b*, p*+1) > E(b*, p*-1)``, otherwise 0.
+  ``-2048`` when ``E(b*, p*+1) > E(b*, p*-1)``, otherwise 0,
+- loop gain shift ``g = max(6 - (floor(log2(Emax)) >> 1), 0)``, which is 6
+  for a peak energy below 4 and 0 from 4,096 up (see Tracking).
 
 Tracking
 ~~~~~~~~
@@ -171,12 +173,16 @@ partial sum ``(PI, PQ)``:
 - In the payload it is decision directed on the four points: when
   ``|PI| >= |PQ|``, ``e = PQ`` if ``PI >= 0`` and ``-PQ`` otherwise. When
   ``|PI| < |PQ|``, ``e = -PI`` if ``PQ >= 0`` and ``PI`` otherwise.
-- The carrier loop filter updates in one cycle with power-of-two gains:
-  ``f = sat16(f + ((16 e) >>> kf))`` and ``dtheta = (16 e) >>> kp``.
+- The carrier error is scaled to ``e' = e x 2^g``. The carrier loop filter
+  updates in one cycle with power-of-two gains. In the preamble
+  ``f = sat16(f + ((16 e') >>> (kf + 1)))`` and ``dtheta = (16 e') >>> kp``.
+  In the payload the loop is narrower:
+  ``f = sat16(f + ((16 e') >>> (kf + 4)))`` and
+  ``dtheta = (16 e') >>> (kp + 1)``.
 - The timing error is ``et = (|EI| + |EQ|) - (|LI| + |LQ|)``. The timing
-  fraction becomes ``tau = tau + (et >>> kt)``, held in 18 signed bits with
-  saturation. When ``tau >= 4096`` the loop takes ``adj = adj - 1`` and
-  ``tau = tau - 4096``. When ``tau <= -4096`` it takes ``adj = adj + 1`` and
+  fraction becomes ``tau = tau + ((et x 2^g) >>> kt)``, held in 18 signed
+  bits with saturation. When ``tau >= 4096`` the loop takes ``adj = adj - 1``
+  and ``tau = tau - 4096``. When ``tau <= -4096`` it takes ``adj = adj + 1`` and
   ``tau = tau + 4096``. ``adj`` is held between -16 and +15, and at a limit
   the step in ``adj`` is not taken but ``tau`` still moves by 4,096.
 - A positive timing error means that the early replica matches better, so the
@@ -184,7 +190,53 @@ partial sum ``(PI, PQ)``:
 
 ``sat16`` saturates to -32,768 .. 32,767. ``kp``, ``kf`` and ``kt`` are 4-bit
 register fields. The new ``f``, ``dtheta`` and ``adj`` apply from step
-``k + 8`` on, ``dtheta`` for that one step.
+``k + 8`` on, ``dtheta`` for that one step. Both saturations act on the exact
+sum, so no intermediate value may wrap.
+
+The partial sums, and with them ``e`` and ``et``, grow with the burst's
+amplitude, while LOOP sets the gains once for all bursts. The gain shift ``g``
+takes the amplitude out. A +1 chip of complex magnitude ``A`` gives a peak
+energy of at most about ``3.75 A^2`` (512 samples at the rotator's gain of
+31/32), and less for a frequency between bins or a start between samples.
+``2^h``, with ``h = floor(log2(Emax)) >> 1``, therefore lies between about
+``A`` and ``2 A``, and every burst with ``g`` above 0 reaches the loops at an
+``A x 2^g`` of about 32 to 96. For example a burst with ``A = 12`` has a peak
+energy of about 400 to 500, hence ``h = 4`` and ``g = 2``, and its loops run like
+those of a burst with ``A = 48``. Bursts above about ``A = 40`` take ``g = 0``.
+
+Scaling lifts a weak burst's noise together with its signal, so the gains must
+also suit the noise. A frequency gain that pulls a strong burst in within a
+few updates lets a weak burst's frequency wander by hundreds of units. The
+frequency gain therefore takes one more shift in the preamble. In the payload
+the loop only has to hold the lock on a decision-directed error, and its phase
+gain takes one more shift and its frequency gain four more. Releases up to 4.0
+use ``e`` and ``et`` unscaled and no extra shifts.
+
+Because ``(x x 2^a) >>> b`` is ``x << (a - b)`` for ``a >= b`` and
+``x >>> (b - a)`` otherwise, the RTL needs one shifter per gain, with its
+amount fixed for the preamble and for the payload of each burst, and the
+carrier filter still updates in one cycle.
+
+The table gives the model's share of detected bursts with a wrong symbol
+decision (``model/loop_levels.py --bursts 1000``, with and without
+``--whole``), with noise of 12 per component, the reset DETECT and LOOP, 12
+payload symbols, and a random code, payload, carrier phase, frequency and
+start within 40 samples of the marker, on a whole sample or with a fraction of
+a sample. Every burst was detected but for 2 of 1,000 at ``A = 6``. From
+``A = 15`` up the loops lock on every burst but one. Below ``A = 12`` detection
+still accepts bursts that the loops often cannot lock, because the noise of a
+32-step sum limits the lock whatever the gain.
+
+===============  =====  =====  =====  =====  =====  =====  =====  ===========
+``A``            6      8      10     12     15     20     30     40 to 160
+===============  =====  =====  =====  =====  =====  =====  =====  ===========
+``g``            3, 4   2, 3   2, 3   2, 3   2      1, 2   1      0 or 1
+whole sample     47%    15%    1.1%   0      0      0      0      0
+fraction         67%    32%    10%    2.3%   0.1%   0      0      0
+release 4.0      92%    79%    68%    57%    45%    34%    11%    0
+===============  =====  =====  =====  =====  =====  =====  =====  ===========
+
+The last row is release 4.0's loops on the bursts with a fraction of a sample.
 
 At the end of payload symbol ``m`` (step ``512 + 128 m + 127``) its soft value
 is ``{sat8(SI >>> shift), sat8(SQ >>> shift)}``, with ``shift`` the 4-bit
@@ -262,13 +314,17 @@ Burst flow
 2. ``ncr_timer`` raises the wake level ``wake_lead`` ticks before the start
    tick and the window level ``window_lead`` ticks before it. At the start
    tick it pushes a start event (tick, code, ``nsym``, late flag) into the
-   4-entry start queue towards ``fe_ingest``.
+   4-entry start queue towards ``fe_ingest``. The wake level stays high until
+   the start queue's write side sees the event taken.
 3. ``fe_ingest`` takes the event, records the marker, keeps its own burst
    window open until sample ``marker + length + 79`` has been written (63
    samples for the latest start that the search accepts, and 16 for the timing
    loop's adjustment), and
    pushes a burst descriptor (marker count and address, tick, code, ``nsym``,
-   lost flag) into the 4-entry descriptor queue towards the core.
+   lost flag) into the 4-entry descriptor queue towards the core. A burst
+   taken while the window is open moves the window's end only if its own end
+   is later, so a short burst inside a longer one's span leaves the window open
+   until the longer one's end.
 4. ``burst_sequencer`` pops the descriptor, latches the code and the loop
    settings for the burst, and runs the search, the peak picker and tracking in
    turn. It owns the ring's read port and the header.
@@ -384,7 +440,14 @@ with the core reset synchronizer, the synchronizers of every request that
 reaches the core, and the source side of the status transfer to hclk. The gate
 is open while a descriptor, a configuration write or a wake is pending, while
 a burst is in progress, while the decoder link holds a beat, and while the
-core reset or soft reset is asserted or releasing. The status transfer needs no
+core reset or soft reset is asserted or releasing. The wake covers the start
+event's way to the core. ``ncr_timer`` holds the wake level from the wake mark
+until the start queue's write side has seen ``fe_ingest`` take the event,
+which is two clk_ncr cycles (74 ns) after the take at the earliest. By then
+the descriptor has been pushed (two clk_fe cycles after the take) and its
+pointer has crossed into the core's pending flag (three clk_core cycles), 51 ns
+after the take at the latest, so the gate stays open from the wake to the end
+of the burst whatever the clocks' phases. The status transfer needs no
 gated clock: it sends a fresh snapshot of the counters each time the previous
 one is acknowledged, so a stopped hclk only pauses it and never holds the gate
 open. A 16-bit counter of gate closures is readable in the status registers.
@@ -931,6 +994,17 @@ A crossing that two resets can clear takes both raw resets, ANDed, as an
 asynchronous reset on both halves, and each half releases through a
 ``reset_sync`` on its own clock. So a reset of either side clears both halves
 at once, even while the other side's clock is stopped.
+
+The flops of one half take that reset through a tree, up to about half a
+nanosecond apart, while the logic that reads the half may be on the other
+side's reset and keep running. A compare of two pointers that clear at
+different times can then read "not empty" for a moment and hand the reader an
+entry that it took before. So every output of ``async_fifo`` that such logic
+samples is a flop of the half, set by the half's reset: the empty flag and the
+head word on the read side, and the full and empty flags and the free count on
+the write side. The core gate's descriptor and configuration pending flags are
+held the same way in ``core_clock_control``. A flag shows a pointer that has
+crossed one cycle later than a compare of the synchronizer's output would.
 
 Resets
 ------

@@ -12,6 +12,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                     help="a clock's period and target for a speed grade, both set to NS")
 parser.add_argument("--flow-sdc", action="append", default=[], help="the grade's functional constraints")
+parser.add_argument("--move-data", action="store_true", help="the bench's data folders are the copy's own too")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -27,6 +28,8 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
+if args.move_data:
+    design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
 for setting in args.period:
     port, _, value = setting.partition("=")
     clocks = [clock for clock in design["clocks"] if clock["port"] == port]

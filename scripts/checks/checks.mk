@@ -78,7 +78,9 @@ check-sram-hold_command = TIMER="$(PNR_TOOL)" python3 scripts/checks/sram_hold.p
 
 # The log of sign-off's own bench run, which make signoff runs ahead of these checks
 CHECK_BENCH_LOG ?= build/signoff/$(CHECK_DESIGN)/bench/run.test=stop_restart.log
-check-gate-closures_command = python3 scripts/checks/gate_closures.py --log "$(CHECK_BENCH_LOG)"
+# CHECK_GATE_ARGS=--in-burst where the bench reads STAT_GATE from each burst's wake to its last beat
+CHECK_GATE_ARGS ?=
+check-gate-closures_command = python3 scripts/checks/gate_closures.py --log "$(CHECK_BENCH_LOG)" $(CHECK_GATE_ARGS)
 
 # Spare rules, off unless CHECK_SPARES names the spares: placement, tie-offs and every register's distance to a
 # cluster. CHECK_USED_SPARES lists the spares that an ECO has connected.
