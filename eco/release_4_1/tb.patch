@@ -187,7 +187,41 @@
  End stalls
  ~~~~~~~~~~
  
-@@ -567,6 +623,52 @@
+@@ -274,7 +330,7 @@
+         8 ticks apart with the request       bench; the held burst, the four queued bursts and the first event
+         dropped on the first edge after the  give no header, and the second event may give none
+         restart, and ``rst_core_n`` 3 ns
+-        after the third edge (0.6 ms)
++        after the fourth edge (0.6 ms)
+ ======  ===================================  ======================================================================
+ 
+ In O2 the descriptor queue takes four start events and the front end holds a fifth, so the sixth waits in the start
+@@ -326,14 +382,16 @@
+   not move. The bench prints the distance between the two markers (1 sample in the run), which shows that the second
+   event was taken right behind the first.
+ - In ``overrun``, the descriptor queue is full and the front end holds no descriptor when three events come in
+-  during such a stop. The first is taken on the third edge after the restart, when the queue is still full, and
+-  ``rst_core_n`` is asserted 3 ns later, so the queue is empty at every edge at which that event's descriptor is
+-  pending. The two events behind it never waited behind a full descriptor queue, and the third must come back
+-  without the lost flag (the second too, when its descriptor does not meet the queue still in reset). A mark set by
+-  a full queue alone is already set at the first event's take, and one set by a pending descriptor alone at the edge
+-  after it, so both are caught here. The part depends on the pipeline of the start queue and the front end: with an
+-  edge more between the restart and the first take, the reset would come before the take and the part would no
+-  longer tell a full-queue mark from the rule.
++  during such a stop. The synchronizer passes them on at the second edge after the restart, the start queue's empty
++  flag falls at the third, and the first event is taken on the fourth, when the queue is still full. ``rst_core_n``
++  is asserted 3 ns later, so the queue is empty at every edge at which that event's descriptor is pending. The two
++  events behind it never waited behind a full descriptor queue, and the third must come back without the lost flag
++  (the second too, when its descriptor does not meet the queue still in reset). A mark set by a full queue alone is
++  already set at the first event's take, and one set by a pending descriptor alone at the edge after it, so both are
++  caught here. The part depends on the pipeline of the start queue and the front end: with an edge more between the
++  restart and the first take, the reset would come before the take and the part would no longer tell a full-queue
++  mark from the rule. In release 4.0 the empty flag was a compare of the synchronizer's output, and the front end
++  took the first event at the third edge.
+ 
+ Release 4.0 runs both parts at 8.51 ns, where the two searches of zeros are too slow for the ring. The second
+ event's window start falls about 6,080 samples behind the writer before its search ends, and the overrun guard ends
+@@ -567,6 +625,60 @@
  O3 stall's held burst). With the stall of five bursts and no waiting event run alone, on a scratch copy of the bench,
  it fails there (``first burst after a stall with no start event waiting came back lost``).
  
@@ -237,10 +271,18 @@
 +(a word taken again, or shown after it was taken), and ``write_binary`` and the read-pointer synchronizer's second
 +stage in the write half (``wr_free`` up to 15 in a queue of 8). On release 4.1's all 28 pass.
 +
++Release 4.1's empty flag adds an edge between the restart and the first take in the core reset on a take (Long
++stalls), so the bench asserts ``rst_core_n`` after the fourth edge instead of the third. After the third, as in
++release 4.0's bench, the reset came an edge before the take on release 4.1's RTL, and ``mark_without_pending``
++passed the whole ``overrun`` run. On release 4.0's RTL the fourth edge is one after the take, when the second event
++has already waited behind the pending descriptor and the full queue, so there the part fails as the rule requires
++(``burst 0 (tick 19873): lost flag set``, with release 4.0's cases). That failure comes from the bench's edge count,
++not from a fault of release 4.0.
++
  Mutants that no run can catch
  -----------------------------
  
-@@ -674,3 +776,11 @@
+@@ -674,3 +786,11 @@
    samples in 76 us, well within one search, so a burst searched then would end as overrun whatever the stall.
  - The long stalls and the mid-burst overrun are parts of ``overrun``, because sign-off takes no more than twelve runs.
    A failure in them fails that whole run, and a failure before them hides them.
@@ -429,7 +471,36 @@
    endtask
  
    // Two start events come in during a stop held over both ticks. The request is dropped on the first
-@@ -2906,7 +3010,7 @@
+@@ -2822,12 +2926,13 @@
+ 
+   // Four bursts behind the held one fill the descriptor queue, and the front end holds no descriptor.
+   // Three start events then come in during a stop held over their ticks, and the request is dropped on
+-  // the first edge after the restart, so the start queue's synchronizer passes them on at the second
+-  // edge and the first is taken at the third. rst_core_n is asserted 3 ns after that edge and clears
+-  // the descriptor queue before the first event's descriptor has been pending at any edge, so the two
+-  // events behind it never waited behind a full descriptor queue and neither may come back lost. The
+-  // held burst and the four queued descriptors are cleared. The first event's descriptor meets the
+-  // queue still in reset and is dropped, and the second one's may be.
++  // the first edge after the restart. The start queue's synchronizer passes them on at the second edge,
++  // its empty flop falls at the third, and the first event is taken at the fourth. rst_core_n is
++  // asserted 3 ns after that edge and clears the descriptor queue before the first event's descriptor
++  // has been pending at any edge, so the two events behind it never waited behind a full descriptor
++  // queue and neither may come back lost. The held burst and the four queued descriptors are cleared.
++  // The first event's descriptor meets the queue still in reset and is dropped, and the second one's
++  // may be.
+   task automatic long_stall_stop_core_reset();
+     expect_kind_t kinds [$];
+     int held;
+@@ -2874,7 +2979,7 @@
+     fe_running = 1'b1;
+     @(posedge clk_fe);
+     #1 fe_stop_req = 1'b0;
+-    repeat (2) @(posedge clk_fe);
++    repeat (3) @(posedge clk_fe);
+     #3;
+ 
+     // rst_core_n abandons the held burst and clears the queued descriptors
+@@ -2906,7 +3011,7 @@
      int longest;
  
      // Small margins first, from sample count 0, so that a stream index is also a ring sample address
@@ -438,7 +509,7 @@
      load_case("margins");
      load_config();
      if (fe_count % RING_SAMPLES != 0) fail($sformatf("margins case starts at sample count %0d", fe_count));
-@@ -2951,6 +3055,16 @@
+@@ -2951,6 +3056,16 @@
      push_late_entry(late, pushed_at);
      expectations[late].droppable = 1'b0;
      wait_all_done(1500.0, "mixed");
