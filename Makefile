@@ -913,7 +913,7 @@ bench-851: r30-source
 signoff: r41-all-views r20-final r12-source eco-final r40-frame
 	$(MAKE) --no-print-directory port-arrival-reference
 	signoff run signoff/$(DESIGN)_mend.toml --out $(SIGNOFF_OUT_4_1) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory checks check-scan-capture $(R41_CHECKS) \
+	  $(MAKE) -k --no-print-directory checks check-scan-capture $(R41_CHECKS) \
 	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_1)/bench/run.test=stop_restart.log || status=1; \
 	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_4_1) POWER_COMPARE=$(SIGNOFF_OUT_2_2) \
 	    POWER_REPORT=$(R41)/power_report.rst || status=1; \
@@ -959,7 +959,7 @@ r40-unit-test: r40-source
 
 # Release 4.1's own checks alone, on the layout as built and the last sign-off run's bench log
 r41-checks:
-	$(MAKE) --no-print-directory checks check-scan-capture $(R41_CHECKS) \
+	$(MAKE) -k --no-print-directory checks check-scan-capture $(R41_CHECKS) \
 	  CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_1)/bench/run.test=stop_restart.log
 
 # Release 4.1's unit tests on its copy: the sample ring and its failing copies, the tracking loops against the

@@ -9,6 +9,12 @@ if [[ $# -lt 2 ]]; then
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
 source_dir=$(realpath -m "$1")
+copy_path=${1#./}
+if [[ -d $source_dir/tests/cases && $copy_path == /* ]]; then
+  echo "give the copy's path from the project's root, as its bench names it"
+  echo "faults on $1: no copy to run"
+  exit 1
+fi
 out=$(realpath -m "$2")
 sets=("${@:3}")
 [[ ${#sets[@]} -gt 0 ]] || sets=(release_3_2)
@@ -80,6 +86,11 @@ run_copy() {
   ln -s "$copy/src/rtl" "$copy/work/rtl"
   ln -s "$copy/src/tb" "$copy/work/tb"
   ln -s "$root/tests/cases" "$copy/work/tests/cases"
+  # A release whose bench reads its copy's own cases opens them under the copy's path from the project's root.
+  if [[ -d $source_dir/tests/cases ]]; then
+    mkdir -p "$copy/work/$copy_path/tests"
+    ln -s "$source_dir/tests/cases" "$copy/work/$copy_path/tests/cases"
+  fi
   env BENCH_BUILD="$copy" BENCH_ARGS="+period_ns=$period" bash "$copy/work/tb/run.sh" overrun > "$copy/table.txt" 2>&1
   local log=$copy/logs/test_overrun.log
   if [[ ! -f $log ]]; then
