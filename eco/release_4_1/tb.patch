@@ -196,8 +196,12 @@
  ======  ===================================  ======================================================================
  
  In O2 the descriptor queue takes four start events and the front end holds a fifth, so the sixth waits in the start
-@@ -326,14 +382,16 @@
-   not move. The bench prints the distance between the two markers (1 sample in the run), which shows that the second
+@@ -323,17 +379,19 @@
+   window. The request is dropped on the first edge after the restart, so ``fe_stop_ack`` is low again before the start
+   queue's two-flop synchronizer passes the events on. The second event then waits while the first one's descriptor
+   is pending, in front of an empty descriptor queue. Both must come back without the lost flag, and STAT_EVENTS must
+-  not move. The bench prints the distance between the two markers (1 sample in the run), which shows that the second
++  not move. The bench prints the distance between the two markers (0 samples in release 4.1's run), which shows that the second
    event was taken right behind the first.
  - In ``overrun``, the descriptor queue is full and the front end holds no descriptor when three events come in
 -  during such a stop. The first is taken on the third edge after the restart, when the queue is still full, and
@@ -221,7 +225,16 @@
  
  Release 4.0 runs both parts at 8.51 ns, where the two searches of zeros are too slow for the ring. The second
  event's window start falls about 6,080 samples behind the writer before its search ends, and the overrun guard ends
-@@ -567,6 +625,60 @@
+@@ -390,7 +448,7 @@
+ functional mode.
+ 
+ With the bench as it stands, the smallest margins were -4 in test mode (72 trials kept, 16 cleared) and -2 in
+-functional mode (29 kept, 24 cleared), the same in Verilator with seeds 1 to 5 and from a random start state, and in
++functional mode (29 kept, 18 cleared in release 4.1's run), the same in Verilator with seeds 1 to 5 and from a random start state, and in
+ the simulator with seeds 1 to 5. A reset synchronizer whose first stage is stuck high gives -3 in functional mode
+ and fails the run.
+ 
+@@ -567,6 +625,61 @@
  O3 stall's held burst). With the stall of five bursts and no waiting event run alone, on a scratch copy of the bench,
  it fails there (``first burst after a stall with no start event waiting came back lost``).
  
@@ -274,15 +287,16 @@
 +Release 4.1's empty flag adds an edge between the restart and the first take in the core reset on a take (Long
 +stalls), so the bench asserts ``rst_core_n`` after the fourth edge instead of the third. After the third, as in
 +release 4.0's bench, the reset came an edge before the take on release 4.1's RTL, and ``mark_without_pending``
-+passed the whole ``overrun`` run. On release 4.0's RTL the fourth edge is one after the take, when the second event
-+has already waited behind the pending descriptor and the full queue, so there the part fails as the rule requires
-+(``burst 0 (tick 19873): lost flag set``, with release 4.0's cases). That failure comes from the bench's edge count,
-+not from a fault of release 4.0.
++passed the whole ``overrun`` run. With the fourth, ``overrun`` passes on release 4.1's RTL in Verilator and in the
++simulator, and all six fault copies of releases 3.2 and 4.0 fail as ``tests/bench/run_faults.sh`` expects. On
++release 4.0's RTL the fourth edge is one after the take, when the second event has already waited behind the pending
++descriptor and the full queue, so there the part fails as the rule requires (``burst 0 (tick 19873): lost flag
++set``, with release 4.0's cases). That failure comes from the bench's edge count, not from a fault of release 4.0.
 +
  Mutants that no run can catch
  -----------------------------
  
-@@ -674,3 +786,11 @@
+@@ -674,3 +787,11 @@
    samples in 76 us, well within one search, so a burst searched then would end as overrun whatever the stall.
  - The long stalls and the mid-burst overrun are parts of ``overrun``, because sign-off takes no more than twelve runs.
    A failure in them fails that whole run, and a failure before them hides them.
