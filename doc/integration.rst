@@ -168,8 +168,8 @@ Release 3.0 holds them too: its sign-off run gives clk_core 2.350 ns, clk_fe
 the fast one. Its insertion is at most 2.55 ns (clk_core) and 2.46 ns
 (clk_scan in shift).
 
-The chip takes release 2.2 when clk_core runs at 117.5 MHz (8.51 ns) and
-release 3.0 when it runs at 133.3 MHz (7.5 ns). Both have release 1.2's
+Release 2.2 served clk_core at 117.5 MHz (8.51 ns) and release 3.0 at
+133.3 MHz (7.5 ns). Both have release 1.2's
 outline, pins, pin order and port-register means, so either drops into the
 same place, and the port budgets of the next section are the same for both.
 Release 3.0 bounds its raw resets and its crossings into and out of clk_core at
@@ -179,7 +179,7 @@ constraints (``make time-851``), release 3.0's layout has no violating endpoint
 at 8.51 ns: setup +1.061 ns at the slow corner and hold +0.060 ns at the fast
 one on sign-off's parasitics.
 
-Releases 3.1 and 3.2 are the 133.3 MHz grade from now on, with release 3.0's
+Releases 3.1 and 3.2 were the 133.3 MHz grade, with release 3.0's
 outline, pins, pin order, clock trees and port-register means (their sign-off
 runs give the same means as release 3.0's within 1 ps). Release 3.1 is
 release 3.0's layout with 576 spare cells in 36 clusters, a full mask set.
@@ -187,14 +187,14 @@ Release 3.2 fixes design review O2 on release 3.1 with five of those spares,
 metal and vias: its cells and places, fill included, are release 3.1's, so
 every base layer is the same and only the masks of Metal1 to Metal5 and Via1
 to Via4 differ (``make r32-layers``: 18 nets with other wires). TopMetal1,
-TopMetal2 and their vias are release 3.1's. The chip takes release 3.2 at
-133.3 MHz, and a chip already taped out on release 3.1's base layers takes it
-with new Metal1 to Metal5 and Via1 to Via4 masks. Release 3.0 stays signed off
+TopMetal2 and their vias are release 3.1's, so a chip taped out on release
+3.1's base layers could take release 3.2 with new Metal1 to Metal5 and Via1 to
+Via4 masks. Release 3.0 stays signed off
 but has no spares. Up to release 3.2, the chip took release 2.2 at 117.5 MHz,
 which lacks the fix of O2.
 
-Release 4.0 is the 117.5 MHz part from now on, for the chip's memory list that
-keeps one two-port macro. Its ring is three ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+Release 4.0 was the 117.5 MHz part for the chip's memory list that keeps one
+two-port macro. Its ring is three ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
 and its search grid two ``RM_IHPSG13_1P_512x32_c2_bm_bist``, and it has no
 512x32 two-port. It has release 3.2's function with the fix of O2, release
 1.2's outline, pins and pin order, and 512 spare cells in 32 clusters, and it
@@ -206,15 +206,28 @@ place, and the port budgets of the next section hold for it too. The
 1024x32's read takes about 7.8 ns at the slow corner with the derate, more
 than 7.5 ns, so there is no 133.3 MHz grade with that memory list.
 
+Release 4.1 is the part that the chip takes. It is release 4.0 with four
+functional mends (the burst window under nested bursts, the core gate at each
+start tick, the loops on weak bursts, and the crossing queues under a reset of
+one side), laid out anew on release 4.0's floorplan with the same macros, pins,
+pin order and outline, and a full mask set. Against release 1.2's port-register
+means, the project's clock-tree check gives clk_core -0.034, clk_fe -0.002 and
+hclk +0.163 ns at the slow corner, and +0.004, +0.005 and +0.029 ns at the fast
+one. hclk's is beyond the 0.1 ns within which a chip balanced to release 1.2
+takes a release as it is, so the chip either balances its AHB-Lite registers
+to a mean 0.16 ns later at the slow corner or takes that time from the 9 ns
+budgets of the next section. clk_scan's skew in shift is 0.696 ns at the slow
+corner, over the 0.6 ns target (shift runs at 40 ns). Both stand in
+``tb/pending``. Releases 3.2 and 2.2 carry the same four faults and are not
+mended, so the chip no longer takes them, and there is no 133.3 MHz grade.
+
 =============  ==============  =======================================================
 clk_core       release         memory list
 =============  ==============  =======================================================
-117.5 MHz      4.0             2P 1024x32 (ring, three), 1P 512x32 (grid, two)
-117.5 MHz      2.2             2P 512x32 (ring, six), 1P 512x32 (grid, two), no O2 fix
-133.3 MHz      3.2             2P 512x32 (ring, six), 1P 512x32 (grid, two)
+117.5 MHz      4.1             2P 1024x32 (ring, three), 1P 512x32 (grid, two)
 =============  ==============  =======================================================
 
-``make r40-all-views`` builds release 4.0's hand-off views from its final
+``make r41-all-views`` builds release 4.1's hand-off views from its final
 database: the Liberty view of each corner, each written in a session of its
 own, the LEF abstract, the GDS, the routed netlist and the capture mode's SDC.
 
@@ -272,9 +285,15 @@ hresetn     hclk      40.0 ns         two hclk edges, then hreadyout releases a 
 rst_ncr_n   clk_ncr   74.1 ns         two clk_ncr edges
 ==========  ========  ==============  =======================================================
 
-The minimum is two cycles of the domain's clock. The release reaches the
-registers of each reset tree within 0.457 ns of each other at the slow corner,
-against a target of 1.5 ns (the project's checks on the release 1.0 layout). In test mode every
+The minimum is two cycles of the domain's clock. In release 4.1 the release
+reaches every register of a domain within 0.90 ns of each other at the slow
+corner and 0.39 ns at the fast one, against a target of 1.5 ns (the
+project's clock-tree check on release 4.1's layout, over all of a domain's reset
+trees). By the same measure release 4.0 spreads clk_core's release over
+1.195 ns at the slow corner, and release 1.2's layout (release 1.0's with the
+ECO) over 1.808 ns and release 2.0's over 1.561 ns, which miss the target
+although no single tree spreads more than 0.46 ns. Releases 2.2 to 3.2 were not
+measured this way. In test mode every
 synchronizer passes its port straight through, so the test controller holds
 all four resets inactive while the chains shift.
 

@@ -110,3 +110,8 @@ ci_r40,efe1634,bash .ci/run in a fresh clone with an empty HOME (passed in 19 mi
 r40_signoff,5156fcc,make signoff --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; power 38.123 mW; every own check but the listed accumulator bound 4.900 mW; 52 min),0.289,0.000,0.078,,0,931353,46400
 r40_release,5156fcc,signoff run --release for merak_demod_ring1k on the same build (SIGNOFF PASS; 31 passed; record 16/16),0.289,0.000,0.078,,0,931353,46400
 ci_r40_final,21f8df0,bash .ci/run in a fresh clone with an empty HOME (passed in 16 min 37 s),,,,,,,
+ci_r41_first,23499b1,bash .ci/run in a fresh clone with an empty HOME (passed in 25 min 47 s beside a sign-off run),,,,,,,
+r41_first_signoff,23499b1,make signoff --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; scan capture skipped after the clock-tree miss; fault copies could not read the copy's cases; 53 min),0.231,0.000,0.081,,0,961071,48017
+r41_signoff,ba8f4c4,make signoff --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; power 40.11 mW; every own check but the listed accumulator bound 4.913 mW and the clock tree's hclk port mean +0.163 ns and clk_scan skew 0.696 ns; 68 min),0.231,0.000,0.081,,0,961071,48017
+ci_r41,ba8f4c4,bash .ci/run in a fresh clone with an empty HOME (passed in 29 min 23 s beside a sign-off run),,,,,,,
+r41_release,ba8f4c4,signoff run --release for merak_demod_mend on the same build (SIGNOFF PASS; 31 passed; record 16/16),0.231,0.000,0.081,,0,961071,48017

@@ -69,6 +69,20 @@ merak_demod_gated,setup_slack_ns,0.809503
 merak_demod_gated,synth_cells,38756
 merak_demod_gated,timed_endpoints,71272
 merak_demod_gated,wire_length_um,3.72999e+06
+merak_demod_mend,bench_burst_cycles,21361
+merak_demod_mend,cell_area_um2,961071
+merak_demod_mend,core_area_um2,4.65606e+06
+merak_demod_mend,die_area_um2,4.7512e+06
+merak_demod_mend,excepted_endpoints,9666
+merak_demod_mend,exceptions,36
+merak_demod_mend,hold_slack_ns,0.081306
+merak_demod_mend,max_delays_ns,81.01
+merak_demod_mend,period_ns,8.51
+merak_demod_mend,power_mw,40.11
+merak_demod_mend,setup_slack_ns,0.230519
+merak_demod_mend,synth_cells,37652
+merak_demod_mend,timed_endpoints,74026
+merak_demod_mend,wire_length_um,3.3049e+06
 merak_demod_metal,bench_burst_cycles,21331
 merak_demod_metal,cell_area_um2,953625
 merak_demod_metal,core_area_um2,4.65606e+06
