@@ -115,3 +115,4 @@ r41_first_signoff,23499b1,make signoff --record as the first target in an empty 
 r41_signoff,ba8f4c4,make signoff --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; power 40.11 mW; every own check but the listed accumulator bound 4.913 mW and the clock tree's hclk port mean +0.163 ns and clk_scan skew 0.696 ns; 68 min),0.231,0.000,0.081,,0,961071,48017
 ci_r41,ba8f4c4,bash .ci/run in a fresh clone with an empty HOME (passed in 29 min 23 s beside a sign-off run),,,,,,,
 r41_release,ba8f4c4,signoff run --release for merak_demod_mend on the same build (SIGNOFF PASS; 31 passed; record 16/16),0.231,0.000,0.081,,0,961071,48017
+ci_r41_final,53a583e,bash .ci/run in a fresh clone with an empty HOME (passed in 28 min 35 s),,,,,,,
