@@ -67,7 +67,9 @@ endef
         reset-paths r21-capture r21-views signoff-2.0 capture-constraints r22-source r22-capture r22-all-views \
         r22-routed-picture power-report signoff-2.1 capture-constraints-test power-report-test r30-source r30-capture \
         r30-routed-picture r30-all-views signoff-2.2 bench-851 power-split power-split-test r32-source r31-capture r31-all-views spares r32-capture r32-all-views r32-equivalence metal-equivalence metal \
-        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-frame r40-power-split r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers r41-source r41-capture r41-all-views r41-equivalence r41-routed-picture r41-power-split r41-unit-test r41-checks signoff-4.0 ci-signoff-r41 ci-flow-r41 model-test-r41
+        r32-routed-picture r40-source r40-capture r40-all-views r40-equivalence view-equivalence r40-routed-picture r40-frame r40-power-split r40-unit-test r40-checks ci-signoff-r40 ci-flow-r40 signoff-3.2 signoff-3.1 signoff-3.0 time-851 r31-equivalence metal-equivalence-final r32-layers r41-source r41-capture r41-all-views r41-equivalence r41-routed-picture r41-power-split r41-unit-test r41-checks signoff-4.0 ci-signoff-r41 ci-flow-r41 model-test-r41 \
+        r42-source r42-capture r42-all-views r42-equivalence r42-routed-picture r42-power-split r42-unit-test r42-checks \
+        signoff-4.1 ci-signoff-r42 ci-flow-r42 model-test-r42
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -757,6 +759,61 @@ doc/routed_r41.png: $(R41_SPARED)/final/final.odb flow/routed_picture.tcl
 	  $(call gui_run,flow/routed_picture.tcl,$(R41_SPARED)/final/picture.log)
 	convert $(R41_SPARED)/final/routed.png -colors 32 -strip $@
 
+# Release 4.2: release 4.1 with the carrier loop mended for weak bursts (eco/release_4_2/: the loops and the weak
+# scene judged against the sent payload), implemented anew on release 4.0's floorplan with release 4.1's reset
+# padding and its own clock-tree settings. The copy's cases come from its own model.
+R42 := build/r42
+R42_SRC := $(R42)/src
+R42_DESIGN := $(R42)/design.json
+R42_PATCHES := $(sort $(wildcard eco/release_4_2/*.patch))
+R42_MACROS := $(R40_MACROS)
+R42_SOURCE_INPUTS := $(R41_SOURCE_INPUTS) $(R42_PATCHES)
+$(R42)/src.sha: $(R42_SOURCE_INPUTS) FORCE
+	$(call stamp,$(R42_SOURCE_INPUTS),$(R42_SRC))
+$(R42_DESIGN): $(R42)/src.sha
+	rm -rf $(R42_SRC) && mkdir -p $(R42_SRC)
+	cp -r rtl tb model design.json $(R42_SRC)/
+	for patch in $(ECO_PATCHES) $(R12_PATCHES) $(R22_PATCHES) $(R30_PATCHES) $(R32_PATCHES) $(R40_PATCHES) \
+	  $(R41_PATCHES) $(R42_PATCHES); do patch -s -p1 -d $(R42_SRC) < $$patch || exit 1; done
+	cd $(R42_SRC) && python3 model/gen_cases.py --out tests/cases > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
+	python3 scripts/eco_design.py --design $(R42_SRC)/design.json --prefix $(R42_SRC) --move-data --out $@
+r42-source: $(R42_DESIGN)
+
+R42_FLOW := $(R42)/flow
+R42_FLOW_DIR := flow/release_4_2
+R42_FLOW_SCRIPTS = $(R40_FLOW_SCRIPTS) $(wildcard $(R42_FLOW_DIR)/*.tcl)
+R42_MAKE = $(MAKE) --no-print-directory BUILD=$(R42_FLOW) DESIGN_JSON=$(R42_DESIGN) SYNTH_VARIANT=gated \
+  FLOW_DIR=$(R42_FLOW_DIR) FLOW_SCRIPTS="$(R42_FLOW_SCRIPTS)" PINS_TABLE=flow/gated/release_1_2_pins.tsv \
+  GATING_EXCEPT=$(R30_GATING_EXCEPT) GATING_VIEW_ARGS="$(R22_GATING_VIEW_ARGS)" MACROS="$(R42_MACROS)" \
+  FLOORPLAN_SCRIPT=$(R40_FLOW_DIR)/floorplan.tcl EARLY_CONFIG=signoff/$(DESIGN)_loops.toml
+R42_SPARED := $(R42)/spared
+R42S_MAKE = $(R42_MAKE) BUILD=$(R42_SPARED) SPARES_START=$(R42_FLOW)/final \
+  FINAL_SOURCE=$(R42_SPARED)/spares/spares.odb
+r42-flow-%: $(R42_DESIGN)
+	$(R42_MAKE) $*
+r42-%: $(R42_DESIGN)
+	$(R42_MAKE) final
+	$(R42S_MAKE) $*
+R42_CAPTURE := CAPTURE=$(R42)/capture CAPTURE_FINAL=$(R42_SPARED)/final CAPTURE_SDC=constraints/capture_resets.sdc
+r42-capture: $(R42_DESIGN)
+	$(R42_MAKE) final
+	$(R42S_MAKE) $(R42_CAPTURE) capture-timing reset-paths $(R42)/capture/$(DESIGN)_capture.sdc
+r42-all-views: r42-views r42-capture r42-flow-synth
+r42-equivalence: $(R42_DESIGN)
+	$(R42_MAKE) final
+	$(R42S_MAKE) final
+	$(R42_MAKE) view-equivalence
+	$(R42_MAKE) metal-equivalence-final EQUIVALENCE_FINAL=$(R42_SPARED)/final/$(DESIGN).v \
+	  EQUIVALENCE_OUT=$(R42_SPARED)/equivalence
+
+# Picture of release 4.2's routed layout
+r42-routed-picture: doc/routed_r42.png
+doc/routed_r42.png: $(R42_SPARED)/final/final.odb flow/routed_picture.tcl
+	MACRO_LEFS="$(foreach m,$(R42_MACROS),$(SRAM)/lef/$(m).lef)" PICTURE_DEF=$(R42_SPARED)/final/$(DESIGN).def \
+	  PICTURE_PNG=$(R42_SPARED)/final/routed.png \
+	  $(call gui_run,flow/routed_picture.tcl,$(R42_SPARED)/final/picture.log)
+	convert $(R42_SPARED)/final/routed.png -colors 32 -strip $@
+
 # Release 1.2's final DEF without its six ring macros, against which sign-off's frozen check holds release 4.0's ports, pins,
 # pin order and outline: sign-off reads the start with release 4.0's macro list, which has no 512x32 two-port.
 # The frame must read with release 4.0's views as the DEF reads with its own: the same die, core and pins.
@@ -810,6 +867,10 @@ r40-power-split:
 r41-power-split:
 	python3 scripts/power_split.py --netlist $(R41_SPARED)/final/$(DESIGN).v --spares 'spare_*' \
 	  --instances $(SIGNOFF_OUT_4_1)/power/instances.tsv --out $(R41)/power_split.rst
+# Release 4.2's power by clock source on its sign-off run
+r42-power-split:
+	python3 scripts/power_split.py --netlist $(R42_SPARED)/final/$(DESIGN).v --spares 'spare_*' \
+	  --instances $(SIGNOFF_OUT_4_2)/power/instances.tsv --out $(R42)/power_split.rst
 power-split-test:
 	SPLIT_NETLIST=$(R22_FLOW)/final/$(DESIGN).v SPLIT_INSTANCES=$(SIGNOFF_OUT_2_2)/power/instances.tsv \
 	  bash tests/power/split.sh
@@ -838,6 +899,7 @@ SIGNOFF_OUT_3_1 ?= build/signoff/$(DESIGN)_spares
 SIGNOFF_OUT_3_2 ?= build/signoff/$(DESIGN)_metal
 SIGNOFF_OUT_4_0 ?= build/signoff/$(DESIGN)_ring1k
 SIGNOFF_OUT_4_1 ?= build/signoff/$(DESIGN)_mend
+SIGNOFF_OUT_4_2 ?= build/signoff/$(DESIGN)_loops
 ECO_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_eco CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R12_CHECKS := CHECK_FLOW=$(ECO) CHECK_OUT=build/checks_r12 CHECK_STITCHED=$(BUILD)/stitch/$(DESIGN).v
 R20_CHECKS := CHECK_FLOW=$(R20_FLOW) CHECK_OUT=build/checks_r20 CHECK_STITCHED=$(R20_FLOW)/stitch/$(DESIGN).v \
@@ -901,6 +963,10 @@ R41_FAULT := CHECK_GATED_NETLIST=$(R41_FLOW)/final/$(DESIGN).v CHECK_GATED_STITC
   CHECK_R20_FINAL=$(R20_FLOW)/final CHECK_TEST_OUT=build/checks_r41/tests CHECK_SPARE_FINAL=$(R41_SPARED)/final \
   CHECK_SPARE_DESIGN=$(R41_DESIGN) CHECK_SPARE_REGISTERS=$(R41_FLOW)/synth/view/registers.tsv \
   CHECK_SPARE_SDC=constraints/func.sdc $(R41_MACRO_CHECKS)
+# Release 4.2 is checked as release 4.1, on its own layout, settings and bench log.
+R42_MACRO_CHECKS := MACROS="$(R42_MACROS)" CHECK_SETTINGS=$(R42_FLOW_DIR)/settings.tcl
+R42_CHECKS := $(subst $(R41),$(R42),$(subst checks_r41,checks_r42,$(subst $(R41_FLOW_DIR),$(R42_FLOW_DIR),$(R41_CHECKS))))
+R42_FAULT := $(subst $(R41),$(R42),$(subst checks_r41,checks_r42,$(subst $(R41_FLOW_DIR),$(R42_FLOW_DIR),$(R41_FAULT))))
 r21-views: r20-views r21-capture
 r22-all-views: r22-views r22-capture
 r30-all-views: r30-views r30-capture
@@ -910,7 +976,23 @@ R30_BENCH_851 ?= $(R30)/bench_851
 bench-851: r30-source
 	bash tests/bench/run_patched.sh $(R30_SRC) $(R30_BENCH_851)
 
-signoff: r41-all-views r20-final r12-source eco-final r40-frame
+signoff: r42-all-views r20-final r12-source eco-final r40-frame
+	$(MAKE) --no-print-directory port-arrival-reference
+	signoff run signoff/$(DESIGN)_loops.toml --out $(SIGNOFF_OUT_4_2) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) -k --no-print-directory checks check-scan-capture $(R42_CHECKS) \
+	    CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_2)/bench/run.test=stop_restart.log || status=1; \
+	  $(MAKE) --no-print-directory power-report POWER_OUT=$(SIGNOFF_OUT_4_2) POWER_COMPARE=$(SIGNOFF_OUT_2_2) \
+	    POWER_REPORT=$(R42)/power_report.rst || status=1; \
+	  $(MAKE) --no-print-directory r42-power-split || status=1; \
+	  $(MAKE) --no-print-directory r42-unit-test || status=1; \
+	  bash tests/bench/run_faults.sh $(R42_SRC) $(R42)/bench_faults release_3_2 release_4_0 || status=1; \
+	  $(MAKE) --no-print-directory checks-test $(R42_FAULT) || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-test SPARE_FINAL=$(R42_SPARED)/final $(R42_MACRO_CHECKS) \
+	    FLOORPLAN_TEST_DEF=$(R42_FLOW)/detail/placed.def FLOORPLAN_TEST_SETTINGS=$(R42_FLOW_DIR)/settings.tcl \
+	    FLOORPLAN_TEST_OUT=build/checks_r42/flow_tests || status=1; \
+	  $(MAKE) --no-print-directory r42-equivalence || status=1; exit $$status
+
+signoff-4.1: r41-all-views r20-final r12-source eco-final r40-frame
 	$(MAKE) --no-print-directory port-arrival-reference
 	signoff run signoff/$(DESIGN)_mend.toml --out $(SIGNOFF_OUT_4_1) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) -k --no-print-directory checks check-scan-capture $(R41_CHECKS) \
@@ -976,6 +1058,26 @@ r41-unit-test: r41-source r40-source
 	    R41_MODEL=$(abspath $(R41_SRC)/model) bash tests/unit/$$test.sh > $(R41)/unit/$${test}_4_0.log 2>&1 \
 	    && failed="$$failed $${test}_4_0"; tail -n 1 $(R41)/unit/$${test}_4_0.log; done; \
 	[ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
+
+# Release 4.2's own checks alone, on the layout as built and the last sign-off run's bench log
+r42-checks:
+	$(MAKE) -k --no-print-directory checks check-scan-capture $(R42_CHECKS) \
+	  CHECK_BENCH_LOG=$(SIGNOFF_OUT_4_2)/bench/run.test=stop_restart.log
+
+# Release 4.2's unit tests on its copy: release 4.1's, with the tracking loops against the copy's model, which must
+# also fail on release 4.1's RTL
+R42_UNIT_TESTS := run_sample_ring run_sample_ring_fault run_tracking_r42 run_async_fifo_skew
+r42-unit-test: r42-source r41-source
+	@mkdir -p $(R42)/unit
+	@failed=""; for test in $(R42_UNIT_TESTS); do echo "== $$test"; \
+	  BUILD_DIR=$(abspath $(R42)/unit/$$test) R40_SRC=$(abspath $(R42_SRC)) R41_SRC=$(abspath $(R42_SRC)) \
+	    R42_SRC=$(abspath $(R42_SRC)) bash tests/unit/$$test.sh > $(R42)/unit/$$test.log 2>&1 \
+	    || failed="$$failed $$test"; tail -n 1 $(R42)/unit/$$test.log; done; \
+	echo "== run_tracking_r42 on release 4.1's RTL (must fail)"; \
+	BUILD_DIR=$(abspath $(R42)/unit/run_tracking_r42_4_1) R42_SRC=$(abspath $(R41_SRC)) \
+	  R42_MODEL=$(abspath $(R42_SRC)/model) bash tests/unit/run_tracking_r42.sh \
+	  > $(R42)/unit/run_tracking_r42_4_1.log 2>&1 && failed="$$failed run_tracking_r42_4_1"; \
+	tail -n 1 $(R42)/unit/run_tracking_r42_4_1.log; [ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
 
 signoff-3.2: r32-all-views r31-final r20-final r12-source eco-final
 	$(MAKE) --no-print-directory port-arrival-reference
@@ -1152,6 +1254,13 @@ model-test-r41: r41-source
 	ln -s $(abspath $(R41_SRC)/tests/cases) $(R41)/model_test/tests/cases
 	ln -s $(abspath $(R41_SRC)/rtl) $(R41)/model_test/rtl
 	python3 -m pytest -q -p no:cacheprovider $(R41)/model_test/model/test_model.py
+# Release 4.2's model tests on its copy, against the copy's own cases and RTL
+model-test-r42: r42-source
+	rm -rf $(R42)/model_test && mkdir -p $(R42)/model_test/tests
+	cp -r $(R42_SRC)/model $(R42)/model_test/model
+	ln -s $(abspath $(R42_SRC)/tests/cases) $(R42)/model_test/tests/cases
+	ln -s $(abspath $(R42_SRC)/rtl) $(R42)/model_test/rtl
+	python3 -m pytest -q -p no:cacheprovider $(R42)/model_test/model/test_model.py
 ci-flow-r30: r30-source
 	$(R30_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
 
@@ -1170,7 +1279,14 @@ ci-signoff-r41: r41-source
 ci-flow-r41: r41-source
 	$(R41_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
 
+# Release 4.2's configuration on its copy, and its flow through the stitched placement with the same steps as
+# release 4.1's, which left CI with it
+ci-signoff-r42: r42-source
+	signoff run signoff/$(DESIGN)_loops.toml --only lock,design,bench --out build/signoff/ci_r42
+ci-flow-r42: r42-source
+	$(R42_MAKE) ci-flow equivalence early capture-constraints capture-constraints-test
+
 # The test command of the README
-ci: tools-check model-test model-test-r32 model-test-r41 unit-test ci-signoff ci-signoff-eco ci-signoff-r12 ci-signoff-r20 \
-  ci-signoff-r22 ci-signoff-r32 ci-signoff-r40 ci-signoff-r41 ci-flow equivalence early floorplan-check-test \
-  ci-flow-r41
+ci: tools-check model-test model-test-r32 model-test-r41 model-test-r42 unit-test ci-signoff ci-signoff-eco \
+  ci-signoff-r12 ci-signoff-r20 ci-signoff-r22 ci-signoff-r32 ci-signoff-r40 ci-signoff-r41 ci-signoff-r42 ci-flow \
+  equivalence early floorplan-check-test ci-flow-r42
