@@ -2,18 +2,23 @@
 source [file join [file dirname [file normalize [info script]]] .. release_4_1 settings.tcl]
 
 # Clock trees
-# hclk's top buffer goes to the middle of its sinks, and its branch groups are bounded like its leaf groups
-# (trees.tcl). Three quarters of hclk's sinks are bus port registers, so their mean follows the tree's latest branch.
+# hclk's top buffer goes to the middle of its sinks, and the groups above the leaves of hclk and clk_ncr are bounded
+# like the leaf groups (trees.tcl). Nearly three quarters of hclk's sinks are bus port registers, so their mean
+# follows the upper levels of the tree. clk_ncr's latest sinks, the start queue's storage, hung behind level-one
+# buffers up to 560 um from their leaves.
 set clock_root_weighted {hclk}
-set clock_branch_span {hclk 300}
+set clock_branch_span {hclk 300 clk_ncr 300}
 
-# The status and time transfers' destination registers stand behind gates of four or five flops each, which as
-# leaves came 0.2 to 0.3 ns after hclk's other sinks, so those gates join one level higher. clk_fe's port gate joins
-# at its own level again: lifted, its 16 registers came 0.10 ns early of release 1.2's unless the global routes gave
-# it a pad, and whether they did turned on a few ps of the gate's estimate.
+# Gates of four or five flops (the status and time transfers' destinations) were hclk's latest sinks as leaves, so
+# those that drive bus port registers join one level higher. clk_fe's port gate joins at its own level again: lifted,
+# its 16 registers came 0.10 ns early of release 1.2's whenever the global routes gave the gate no pad, which turned
+# on a few ps of the gate's estimate. At its own level that pad moves their mean between about -0.05 and +0.06 ns.
 set clock_port_lift {hclk {h*}}
 
 # Scan clock
-# Release 3.0 stopped hclk's scan pads short because its gated registers were clk_scan's latest sinks in shift. On
-# release 4.1's layout hclk held clk_scan's earliest sinks instead, so every domain is padded to the same mean.
-set clock_scan_offsets {}
+# clk_core's SRAM clock pins are advanced, so its registers sit high in its own range: in shift its mean lay 0.39 ns
+# above its earliest sink and 0.16 ns below its latest. The other domains are narrower and fit inside that range
+# when their means sit about 0.1 ns below clk_core's, so their scan pads stop that much short. This replaces release
+# 3.0's offset for hclk alone, which was set when hclk's gated registers were clk_scan's latest sinks. On release
+# 4.1's layout they were its earliest.
+set clock_scan_offsets {hclk 0.10 clk_fe 0.10 clk_ncr 0.10}

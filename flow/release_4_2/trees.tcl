@@ -1,150 +1,136 @@
-# Release 4.1: release 4.0's trees, with the reset trees of each domain padded to one release
-source [file join [file dirname [file normalize [info script]]] .. ring1k trees.tcl]
+# Release 4.2: release 4.1's trees, with a domain's top buffer and branch groups placed by its sinks
+source [file join [file dirname [file normalize [info script]]] .. release_4_1 trees.tcl]
 
-# Reset roots and synchronizers
-# A reset root is the first cell on the way back from a reset pin that is no buffer or inverter, and its
-# synchronizer is the flop that reaches one of the root's inputs through buffers and inverters alone. Here every
-# root is the test-mode bypass behind a reset_sync, and the flop drives its functional input.
-proc is_reset_repeater {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
-
-proc through_repeaters {iterm} {
-    set driver [driver_of [$iterm getNet]]
-    while {$driver ne "" && [is_reset_repeater [$driver getInst]]} {
-        set input [[$driver getInst] findITerm A]
-        if {[$input getNet] eq "NULL"} { return "" }
-        set driver [driver_of [$input getNet]]
-    }
-    return $driver
-}
-
-proc register_clock {inst} {
-    set pin [get_pins -quiet [$inst getName]/CLK]
-    if {![llength $pin]} { return "" }
-    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-    expr {[llength $clocks] == 1 ? [lindex $clocks 0] : ""}
-}
-
-# One entry per synchronized root: the synchronizer's clock, the root, the root's input from the synchronizer and
-# the reset pins below the root whose registers run on that clock
-proc reset_trees {} {
+# Top buffer by weight
+# build_tree puts a top buffer at the middle of the buffers below it, and the root mux goes beside it. In release
+# 4.1 hclk's top buffer had four buffers below it, three of them at the east end for the time-plan queue's 199 sinks,
+# so it landed on a ring macro and was moved out on the east side: the root stood 725 um east of the hclk pin and
+# about 900 um from the 1,590 sinks west of it, the configuration queue and the code table among them. The top
+# buffer of a domain in clock_root_weighted goes to the middle of its loads weighted by the sinks below each. It is
+# kept off the macros' halos and the capture bands, on the side that is nearest by the same weights, because a top
+# buffer inside a band stays there and the legalizer puts the root mux outside it, away from the buffer that it
+# drives (170 um on release 4.0's layout).
+proc root_obstacles {} {
     set block [ord::get_db_block]
-    set roots [dict create]
+    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set boxes {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential]} continue
-        foreach name {RESET_B SET_B} {
-            set pin [$inst findITerm $name]
-            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-            set driver [through_repeaters $pin]
-            if {$driver ne ""} { dict lappend roots [[$driver getInst] getName] $pin }
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+                           [expr {[$box yMax] + $halo}]]
+    }
+    foreach region [$block getRegions] {
+        if {![string match *_capture [$region getName]]} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    set trees {}
-    dict for {name pins} $roots {
-        set root [$block findInst $name]
-        if {[[$root getMaster] isSequential]} continue
-        set input ""
-        foreach iterm [$root getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set driver [through_repeaters $iterm]
-            if {$driver ne "" && [[[$driver getInst] getMaster] isSequential]} {
-                set input $iterm
-                set flop [$driver getInst]
-                break
-            }
-        }
-        if {$input eq ""} continue
-        set clock [register_clock $flop]
-        if {$clock eq ""} continue
-        set domain_pins [lmap pin $pins { if {[register_clock [$pin getInst]] ne $clock} continue; pin_name $pin }]
-        if {[llength $domain_pins]} { lappend trees [list $clock $name $input [$flop getName] $domain_pins] }
-    }
-    return $trees
+    return $boxes
 }
 
-# First and last release at a tree's pins in one scene
-proc release_window {clock pins scene} {
-    set times [dict values [arrivals $pins $clock $scene]]
-    if {![llength $times]} { error "no release arrival from $clock at [lindex $pins 0] in $scene" }
-    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+proc blocked_by {x y width height boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} { return $box }
+    }
+    return ""
 }
 
-# Padding on the global routes
-# Each tree is padded up to the latest release of its domain at the slow corner, in rounds. The target stays that
-# of the first round, and a tree takes pads only while it is short of the target by a whole pad. The pads sit between
-# the synchronizer and its root, so the resets that shift and capture take through the bypass keep their timing.
-proc balance_reset_release {file} {
-    set_scene func_slow
-    estimate_parasitics -global_routing
-    set trees [reset_trees]
-    set windows [dict create]
-    set targets [dict create]
-    foreach tree $trees {
-        lassign $tree clock root input flop pins
-        foreach scene {func_slow func_fast} {
-            dict set windows $root $scene [release_window $clock $pins $scene]
-        }
-        set last [lindex [dict get $windows $root func_slow] 1]
-        if {![dict exists $targets $clock] || $last > [dict get $targets $clock]} { dict set targets $clock $last }
+proc weighted_place {inst} {
+    set loads {}
+    set sum 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set weight [llength [sinks_under $iterm]]
+        lassign [load_location $iterm] pin x y
+        lappend loads [list $weight $x $y]
+        incr sum $weight
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
     }
+    if {!$sum} return
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {round($sum_x / $sum) - $width / 2}]
+    set y [expr {round($sum_y / $sum) - $height / 2}]
 
-    set pads {}
-    set counts [dict create]
-    for {set round 0} {$round < $::reset_balance_rounds} {incr round} {
-        global_route -start_incremental
-        set added 0
-        foreach tree $trees {
-            lassign $tree clock root input flop pins
-            set last [lindex [release_window $clock $pins func_slow] 1]
-            set count [expr {int(([dict get $targets $clock] - $last) / $::reset_pad_delay)}]
-            if {$count < 1} continue
-            lappend pads {*}[insert_chain $input $count $::reset_pad_buffer reset_release_pad]
-            dict incr counts $root $count
-            incr added $count
-        }
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-        puts "reset release: round [expr {$round + 1}], $added pads"
-        if {!$added} break
-    }
-    if {[llength $pads]} {
-        set_dont_touch $pads
-        set_dont_touch [lmap name $pads { [[output_of [[ord::get_db_block] findInst $name]] getNet] getName }]
-    }
-
-    # Before and after, first and last release of each tree, and each domain's spread
-    set report [open $file w]
-    puts $report [format "%-10s %-44s %5s %4s  %-17s %-17s %-17s %-17s" clock synchronizer pins pads \
-                      "slow before" "slow after" "fast before" "fast after"]
-    set domains [dict create]
-    foreach tree [lsort -index 0 $trees] {
-        lassign $tree clock root input flop pins
-        set windows_text {}
-        foreach scene {func_slow func_fast} {
-            set after [release_window $clock $pins $scene]
-            foreach stage {before after} window [list [dict get $windows $root $scene] $after] {
-                lappend windows_text [format "%7.3f %7.3f" {*}$window]
-                dict lappend domains "$clock $scene $stage" {*}$window
+    # Out of each box in turn, to the cheapest side that no other box covers
+    set boxes [root_obstacles]
+    for {set step 0} {$step < 8} {incr step} {
+        set box [blocked_by $x $y $width $height $boxes]
+        if {$box eq ""} break
+        lassign $box x0 y0 x1 y1
+        set best ""
+        foreach place [list [list [expr {$x0 - $width}] $y] [list $x1 $y] [list $x [expr {$y0 - $height}]] \
+                           [list $x $y1]] {
+            lassign $place px py
+            set cost 0.0
+            foreach load $loads {
+                lassign $load weight lx ly
+                set cost [expr {$cost + $weight * (abs($px - $lx) + abs($py - $ly))}]
+            }
+            set free [expr {[blocked_by $px $py $width $height $boxes] eq ""}]
+            if {$best eq ""} {
+                set best [list $free $cost $px $py]
+                continue
+            }
+            lassign $best best_free best_cost
+            if {$free > $best_free || ($free == $best_free && $cost < $best_cost)} {
+                set best [list $free $cost $px $py]
             }
         }
-        set count [expr {[dict exists $counts $root] ? [dict get $counts $root] : 0}]
-        puts $report [format "%-10s %-44s %5d %4d  %-17s %-17s %-17s %-17s" $clock $flop [llength $pins] $count \
-                          {*}$windows_text]
+        lassign $best free cost x y
     }
-    puts $report ""
-    puts $report [format "%-10s %-10s %9s %9s %9s" clock scene target before after]
-    foreach clock [lsort [dict keys $targets]] {
-        foreach scene {func_slow func_fast} {
-            set spreads {}
-            foreach stage {before after} {
-                set times [dict get $domains "$clock $scene $stage"]
-                lappend spreads [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-            }
-            set target -
-            if {$scene eq "func_slow"} { set target [format %.3f [dict get $targets $clock]] }
-            puts $report [format "%-10s %-10s %9s %9.3f %9.3f" $clock $scene $target {*}$spreads]
-        }
+    # A band that took the buffer at its first place would hold it there through legalization.
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { $group removeInst $inst }
+    $inst setLocation $x $y
+}
+
+# Branch span
+# Only the leaf groups are bounded in width. One level up, the cuts fall at multiples of the fan-out along the longer
+# side, so a group can gather loads from far apart: in release 4.1 level-one buffers of hclk drove gates of the status
+# transfer up to 830 um away, and those gates held the domain's latest sinks in both modes. For a domain in
+# clock_branch_span, the groups one level above the leaves are bounded too.
+proc is_branch_group {loads} {
+    foreach item $loads {
+        if {[regexp {_tree_\d+_0_\d+$} [[[lindex $item 0] getInst] getName]]} { return 1 }
     }
-    puts $report "pads [llength $pads]"
-    close $report
+    return 0
+}
+
+set branch_span 0
+rename split_loads split_loads_leaves
+proc split_loads {loads fanout {span 0}} {
+    if {$span == 0 && $::branch_span > 0 && [is_branch_group $loads]} {
+        set span [expr {round($::branch_span * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    }
+    split_loads_leaves $loads $fanout $span
+}
+
+rename build_tree build_tree_centred
+proc build_tree {source pins prefix fanout leaf_master tree_master {joins {}} {leaf_span 0}} {
+    set port ""
+    regexp {^(.+?)_tree_} $prefix -> port
+    set ::branch_span 0
+    if {[info exists ::clock_branch_span] && [dict exists $::clock_branch_span $port]} {
+        set ::branch_span [dict get $::clock_branch_span $port]
+    }
+    set tree [build_tree_centred $source $pins $prefix $fanout $leaf_master $tree_master $joins $leaf_span]
+    set ::branch_span 0
+
+    set driver [driver_of $source]
+    if {![info exists ::clock_root_weighted] || $port ni $::clock_root_weighted || $driver eq "" ||
+        ![is_clock_mux [$driver getInst]] || ![llength [lindex $tree 3]]} {
+        return $tree
+    }
+    set top [[ord::get_db_block] findInst [lindex $tree 3 end]]
+    weighted_place $top
+    lassign [load_location [$top findITerm A]] pin x y
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    puts "clock tree: $port root at [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+    lreplace $tree 0 1 $x $y
 }
