@@ -1192,11 +1192,12 @@ model-test:
 # Every unit test runs and prints its own summary, and any failure fails the target.
 # The gated search engine's test runs on release 2.2's patched copy, and the configuration reset test and a second
 # tracking run on release 3.0's, and the sample ring's test on release 4.0's.
-unit-test: r22-source r30-source r40-source r41-source
+unit-test: r22-source r30-source r40-source r41-source r42-source
 	@mkdir -p build/unit
 	@failed=""; for test in $(UNIT_TESTS); do \
 	  name=$$(basename $$test .sh); echo "== $$name"; \
-	  BUILD_DIR=$(abspath build/unit/$$name) R30_SRC=$(abspath $(R30_SRC)) R40_SRC=$(abspath $(R40_SRC)) R41_SRC=$(abspath $(R41_SRC)) bash $$test > build/unit/$$name.log 2>&1 \
+	  BUILD_DIR=$(abspath build/unit/$$name) R30_SRC=$(abspath $(R30_SRC)) R40_SRC=$(abspath $(R40_SRC)) R41_SRC=$(abspath $(R41_SRC)) \
+	    R42_SRC=$(abspath $(R42_SRC)) bash $$test > build/unit/$$name.log 2>&1 \
 	    || failed="$$failed $$name"; \
 	  tail -n 1 build/unit/$$name.log; done; \
 	[ -z "$$failed" ] || { echo "unit tests failed:$$failed"; exit 1; }
