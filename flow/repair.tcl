@@ -114,6 +114,11 @@ foreach bterm [$block getBTerms] {
         $bterm connect $inner
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $inner
+        # An output's old net keeps the port's name, which a DEF reader takes for the port itself: two drivers and a
+        # loop through the buffer. Only a release that asks for it renames the net, so earlier layouts stay as built.
+        if {[info exists ::port_buffer_rename] && $::port_buffer_rename && [$net getName] eq [$bterm getName]} {
+            $net rename ${name}_in
+        }
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}] \

@@ -1,6 +1,11 @@
 # Release 4.2: release 4.1's settings, with hclk's clock tree placed by its sinks
 source [file join [file dirname [file normalize [info script]]] .. release_4_1 settings.tcl]
 
+# Repair
+# Release 4.2's placement left hrdata[22] driven by an inverter, so repair gave it a port buffer, and the net between
+# them kept the port's name. Sign-off read that DEF net as the port: two drivers and a loop through the buffer.
+set port_buffer_rename 1
+
 # Clock trees
 # hclk's top buffer goes to the middle of its sinks, and the groups above the leaves of hclk and clk_ncr are bounded
 # like the leaf groups (trees.tcl). Nearly three quarters of hclk's sinks are bus port registers, so their mean
