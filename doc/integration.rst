@@ -206,28 +206,29 @@ place, and the port budgets of the next section hold for it too. The
 1024x32's read takes about 7.8 ns at the slow corner with the derate, more
 than 7.5 ns, so there is no 133.3 MHz grade with that memory list.
 
-Release 4.1 is the part that the chip takes. It is release 4.0 with four
-functional mends (the burst window under nested bursts, the core gate at each
-start tick, the loops on weak bursts, and the crossing queues under a reset of
-one side), laid out anew on release 4.0's floorplan with the same macros, pins,
-pin order and outline, and a full mask set. Against release 1.2's port-register
-means, the project's clock-tree check gives clk_core -0.034, clk_fe -0.002 and
-hclk +0.163 ns at the slow corner, and +0.004, +0.005 and +0.029 ns at the fast
-one. hclk's is beyond the 0.1 ns within which a chip balanced to release 1.2
-takes a release as it is, so the chip either balances its AHB-Lite registers
-to a mean 0.16 ns later at the slow corner or takes that time from the 9 ns
-budgets of the next section. clk_scan's skew in shift is 0.696 ns at the slow
-corner, over the 0.6 ns target (shift runs at 40 ns). Both stand in
-``tb/pending``. Releases 3.2 and 2.2 carry the same four faults and are not
-mended, so the chip no longer takes them, and there is no 133.3 MHz grade.
+Release 4.2 is the part that the chip takes. It is release 4.1 with the
+carrier loop rebuilt for weak bursts (design plan, Tracking), laid out anew on release 4.0's floorplan with the
+same macros, pins, pin order and outline, and a full mask set. Against release
+1.2's port-register means, the project's clock-tree check gives clk_core
+-0.090, clk_fe -0.009 and hclk +0.100 ns at the slow corner, and -0.018,
+-0.025 and -0.025 ns at the fast one, so it drops into release 2.2's place and
+the port budgets of the next section hold for it. The check finds hclk's slow
+figure at the bound itself, with no margin. clk_scan's skew in shift is
+0.587 ns at the slow corner.
+
+Release 4.1 was release 4.0 with four functional mends laid out anew. Its loops
+still decided some weak bursts wrong, its hclk port registers arrived 0.163 ns
+after release 1.2's and its clk_scan skew in shift was 0.696 ns, so the chip
+no longer takes it. Releases 3.2 and 2.2 carry release 4.0's faults and are not
+mended, and there is no 133.3 MHz grade.
 
 =============  ==============  =======================================================
 clk_core       release         memory list
 =============  ==============  =======================================================
-117.5 MHz      4.1             2P 1024x32 (ring, three), 1P 512x32 (grid, two)
+117.5 MHz      4.2             2P 1024x32 (ring, three), 1P 512x32 (grid, two)
 =============  ==============  =======================================================
 
-``make r41-all-views`` builds release 4.1's hand-off views from its final
+``make r42-all-views`` builds release 4.2's hand-off views from its final
 database: the Liberty view of each corner, each written in a session of its
 own, the LEF abstract, the GDS, the routed netlist and the capture mode's SDC.
 
@@ -285,11 +286,11 @@ hresetn     hclk      40.0 ns         two hclk edges, then hreadyout releases a 
 rst_ncr_n   clk_ncr   74.1 ns         two clk_ncr edges
 ==========  ========  ==============  =======================================================
 
-The minimum is two cycles of the domain's clock. In release 4.1 the release
-reaches every register of a domain within 0.90 ns of each other at the slow
-corner and 0.39 ns at the fast one, against a target of 1.5 ns (the
-project's clock-tree check on release 4.1's layout, over all of a domain's reset
-trees). By the same measure release 4.0 spreads clk_core's release over
+The minimum is two cycles of the domain's clock. In release 4.2 the release
+reaches every register of a domain within 0.68 ns of each other at the slow
+corner and 0.30 ns at the fast one, against a target of 1.5 ns (the
+project's clock-tree check on release 4.2's layout, over all of a domain's reset
+trees; release 4.1: 0.90 and 0.39 ns). By the same measure release 4.0 spreads clk_core's release over
 1.195 ns at the slow corner, and release 1.2's layout (release 1.0's with the
 ECO) over 1.808 ns and release 2.0's over 1.561 ns, which miss the target
 although no single tree spreads more than 0.46 ns. Releases 2.2 to 3.2 were not

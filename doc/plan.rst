@@ -148,37 +148,55 @@ and takes the ring sample ``S0 + k + adj``, where ``adj`` is the timing
 adjustment, starting at 0.
 
 The carrier NCO holds a 16-bit phase ``theta`` and a 16-bit signed frequency
-``f`` (units of 2^-16 cycles per sample), seeded with ``theta = 0`` and
+``f`` (units of 2^-16 cycles per sample), seeded with ``theta = 512`` and
 ``f = f0``. The sample of step ``k`` is derotated with ``t = theta >> 10`` (0 to
 63), ``cs = round(127 cos(2 pi t / 64))`` and ``sn = round(127 sin(2 pi t /
 64))`` (rounding half away from zero), as ``yI = (I x cs + Q x sn) >>> 7`` and
-``yQ = (Q x cs - I x sn) >>> 7``. Between steps the NCO advances:
+``yQ = (Q x cs - I x sn) >>> 7``. The seed of 512 is half a table step, so the
+table entry is the one nearest the phase and the derotation has no mean error.
+Between steps the NCO advances:
 ``theta(k+1) = theta(k) + f(k+1) + dtheta(k+1)`` modulo 2^16, where
 ``f(k+1)`` and ``dtheta(k+1)`` carry the loop updates described below.
 
 Three despreaders share the derotated sample. The prompt takes the chip of step
 ``k``, the early one the chip of step ``k + 1`` and the late one the chip of
 step ``k - 1`` (all cyclic over 128). Each keeps a 32-step partial sum (15-bit
-signed, complex). The prompt also keeps a 128-step symbol sum (16-bit signed,
-complex) over each payload symbol.
+signed, complex). The prompt also keeps a 128-step symbol sum ``(SI, SQ)``
+(16-bit signed, complex) over each payload symbol.
 
 The loops run once every 32 steps, on the sums of the segment that ends with
 step ``k = 32s + 31``, and their result takes effect at step ``k + 8``, so the
-loop delay is fixed in steps and does not depend on stalls. With the prompt
-partial sum ``(PI, PQ)``:
+loop delay is fixed in steps and does not depend on stalls. Update ``s`` of the
+carrier loop works as follows, with the prompt partial sum ``(PI, PQ)``:
 
-- In the preamble (``k < 512``) the carrier error is data aided:
+- Update 0 sets the coarse phase. ``dtheta`` is 8,192 (an eighth of a turn)
+  times the octant nearest the angle of ``(PI, PQ)``: 0 when
+  ``32 |PQ| <= 13 |PI|`` and ``PI >= 0``, 4 when that holds with ``PI < 0``,
+  2 or 6 (``PQ >= 0`` or not) when ``32 |PI| <= 13 |PQ|``, and otherwise
+  1, 3, 5 or 7 for the quadrant of ``(PI, PQ)``. ``f`` stays.
+- Updates 1 to 15 lie in the preamble, whose error is data aided:
   ``e = PQ`` when ``PI >= 0``, ``e = PQ - PI`` when ``PI < 0`` and ``PQ >= 0``,
   ``e = PQ + PI`` when both are negative.
-- In the payload it is decision directed on the four points: when
-  ``|PI| >= |PQ|``, ``e = PQ`` if ``PI >= 0`` and ``-PQ`` otherwise. When
-  ``|PI| < |PQ|``, ``e = -PI`` if ``PQ >= 0`` and ``PI`` otherwise.
-- The carrier error is scaled to ``e' = e x 2^g``. The carrier loop filter
-  updates in one cycle with power-of-two gains. In the preamble
-  ``f = sat16(f + ((16 e') >>> (kf + 1)))`` and ``dtheta = (16 e') >>> kp``.
-  In the payload the loop is narrower:
-  ``f = sat16(f + ((16 e') >>> (kf + 4)))`` and
-  ``dtheta = (16 e') >>> (kp + 1)``.
+- In the payload the carrier loop updates once per symbol, at the symbol's
+  last step (``k = 512 + 128 m + 127``), decision directed on the symbol sum:
+  when ``|SI| >= |SQ|``, ``e = SQ`` if ``SI >= 0`` and ``-SQ`` otherwise. When
+  ``|SI| < |SQ|``, ``e = -SI`` if ``SQ >= 0`` and ``SI`` otherwise. At the
+  payload's other segment ends ``f`` stays and ``dtheta`` is 0.
+- The error is scaled to ``e' = e x 2^g``, and the filter updates in one
+  cycle: ``f = sat16(f + R(16 e', kf + a))`` and ``dtheta = R(16 e', kp + b)``,
+  where ``R(x, n) = floor((x + 2^(n-1)) / 2^n)`` rounds half up (``R(x, 0) = x``)
+  and the extra shifts ``a`` and ``b`` follow the table below.
+
+=======================  ======  ======  ======  ======  ======  ======  ======
+update                   1 - 3   4 - 7   8 - 15  symbol  symbol  symbol  symbol
+                                                 0       1       2       3 on
+=======================  ======  ======  ======  ======  ======  ======  ======
+``a`` (frequency)        1       2       3       4       5       5       6
+``b`` (phase)            0       1       1       2       2       3       3
+=======================  ======  ======  ======  ======  ======  ======  ======
+
+The timing loop updates at every segment end, preamble and payload alike:
+
 - The timing error is ``et = (|EI| + |EQ|) - (|LI| + |LQ|)``. The timing
   fraction becomes ``tau = tau + ((et x 2^g) >>> kt)``, held in 18 signed
   bits with saturation. When ``tau >= 4096`` the loop takes ``adj = adj - 1``
@@ -204,39 +222,60 @@ energy of at most about ``3.75 A^2`` (512 samples at the rotator's gain of
 energy of about 400 to 500, hence ``h = 4`` and ``g = 2``, and its loops run like
 those of a burst with ``A = 48``. Bursts above about ``A = 40`` take ``g = 0``.
 
-Scaling lifts a weak burst's noise together with its signal, so the gains must
-also suit the noise. A frequency gain that pulls a strong burst in within a
-few updates lets a weak burst's frequency wander by hundreds of units. The
-frequency gain therefore takes one more shift in the preamble. In the payload
-the loop only has to hold the lock on a decision-directed error, and its phase
-gain takes one more shift and its frequency gain four more. Releases up to 4.0
-use ``e`` and ``et`` unscaled and no extra shifts.
+The carrier loop is built as an estimator whose gains fall as it sees more of
+the burst, as a least-squares fit of phase and frequency would. The coarse step
+comes first because the seeds leave the phase anywhere on the circle: a loop
+pulling in from half a turn drives ``f`` tens of units off before the phase
+settles, and the narrow gains that follow could not bring it back. After it the
+phase error is within about 22 degrees. The preamble's gains start wide, so the
+seed's frequency error (up to about 48 units) is taken out within a few
+updates, and fall by a factor of two at updates 4 and 8. In the payload, where
+the frequency is nearly known, the loop runs on the symbol sum, whose decision
+is as good as the symbol's own (a 32-step partial sum of a weak burst is
+decided wrong often), and its gains fall further over the first symbols. The
+increments are rounded because the floor of an arithmetic shift gives a bias of
+half a unit per update, which at the payload's frequency gains was a drift of
+tens of units over a burst.
 
-Because ``(x x 2^a) >>> b`` is ``x << (a - b)`` for ``a >= b`` and
-``x >>> (b - a)`` otherwise, the RTL needs one shifter per gain, with its
-amount fixed for the preamble and for the payload of each burst, and the
-carrier filter still updates in one cycle.
+With the reset LOOP (``kp = 2``, ``kf = 8``) and ``A x 2^g`` near 64, update
+1 turns the phase by about 0.7 of its error and moves ``f`` by about 0.17 of
+the frequency error per segment, and update 8 on by 0.35 and 0.04. The
+payload's first update turns the phase by about 0.7 of the symbol's error and
+moves ``f`` by about 0.35 of its frequency error per symbol.
+
+Because ``(x x 2^c) >>> n`` is ``x << (c - n)`` for ``c >= n`` and
+``x >>> (n - c)`` otherwise, the RTL needs one shifter per gain, whose amount
+comes from the update count, and the rounding bit (bit ``n - 1`` of the
+scaled error) enters the filter's adder as a carry. The carrier filter still
+updates in one cycle, 9 cycles from the SRAM read of a segment's last sample
+to the NCO phase that applies the update.
 
 The table gives the model's share of detected bursts with a wrong symbol
-decision (``model/loop_levels.py --bursts 1000``, with and without
-``--whole``), with noise of 12 per component, the reset DETECT and LOOP, 12
-payload symbols, and a random code, payload, carrier phase, frequency and
-start within 40 samples of the marker, on a whole sample or with a fraction of
-a sample. Every burst was detected but for 2 of 1,000 at ``A = 6``. From
-``A = 15`` up the loops lock on every burst but one. Below ``A = 12`` detection
-still accepts bursts that the loops often cannot lock, because the noise of a
-32-step sum limits the lock whatever the gain.
+decision (``model/loop_levels.py --bursts 2000``, with and without
+``--whole``), with noise of 12 per component, the reset DETECT and LOOP, C = 8,
+12 payload symbols, and a random code, payload, carrier phase, frequency
+(-240 to +240 units) and start within 40 samples of the marker, on a whole
+sample or with a fraction of a sample. The locked despreader derotates with the
+true carrier phase and frequency from the nearest whole-sample start. Every
+burst was detected but for 3 of 2,000 at ``A = 6`` with a fraction.
 
-===============  =====  =====  =====  =====  =====  =====  =====  ===========
-``A``            6      8      10     12     15     20     30     40 to 160
-===============  =====  =====  =====  =====  =====  =====  =====  ===========
-``g``            3, 4   2, 3   2, 3   2, 3   2      1, 2   1      0 or 1
-whole sample     47%    15%    1.1%   0      0      0      0      0
-fraction         67%    32%    10%    2.3%   0.1%   0      0      0
-release 4.0      92%    79%    68%    57%    45%    34%    11%    0
-===============  =====  =====  =====  =====  =====  =====  =====  ===========
+===============================  =====  =====  =====  =====  =====  ===========
+``A``                            6      8      10     12     15     20 to 160
+===============================  =====  =====  =====  =====  =====  ===========
+``g``                            3, 4   2, 3   2, 3   2, 3   2      0 to 2
+whole sample, loops              5.7%   0.3%   0.05%  0      0      0
+fraction, loops                  19.5%  1.9%   0.3%   0.05%  0      0
+fraction, locked despreader      0.7%   0      0      0      0      0
+===============================  =====  =====  =====  =====  =====  ===========
 
-The last row is release 4.0's loops on the bursts with a fraction of a sample.
+From ``A = 15`` up the loops decide every burst right. Below it they still miss
+some bursts that a locked despreader decides right, most of them by one symbol
+rather than a lost lock. The phase that the loop holds over the first payload
+symbols is a prediction from the preamble, and at ``A = 8`` even a
+least-squares fit of the preamble's 512 samples predicts it only to about 10
+degrees rms, which with the symbol's own noise leaves a symbol wrong now and
+then. Only an estimate that also used the symbols after the one being decided
+could come closer to the locked despreader.
 
 At the end of payload symbol ``m`` (step ``512 + 128 m + 127``) its soft value
 is ``{sat8(SI >>> shift), sat8(SQ >>> shift)}``, with ``shift`` the 4-bit
@@ -602,6 +641,25 @@ arrival at each interface's port registers must stay within 0.1 ns of release
 1.2's at the slow and fast corners, as the project's clock-tree check measures
 it (release 1.2: clk_core 2.370 ns, clk_fe 1.387 ns and hclk 1.405 ns late
 arrival at the slow corner, 0.972, 0.576 and 0.632 ns at the fast one).
+
+Release 4.2 keeps these rules and places hclk's tree by its sinks. The tree
+builder put a top buffer at the middle of the buffers below it, and in release
+4.1 three of hclk's four level-3 buffers served the time-plan queue at the east
+end. The top buffer then landed on a ring macro, was moved out east, and the
+root stood about 900 um from the 1,590 sinks west of it, so the bus port
+registers came 0.16 ns after release 1.2's. Release 4.2's settings
+(``flow/release_4_2``) therefore:
+
+- put hclk's top buffer at the middle of its loads weighted by the sinks below
+  each, off the macros' halos and the capture bands;
+- bound the width of hclk's and clk_ncr's groups one level above the leaves to
+  300 um, as the leaf groups are, since level-1 buffers drove the status
+  transfer's small gates up to 830 um away;
+- lift hclk's small gates that drive bus port registers one level, so their
+  four or five flops are no longer hclk's latest sinks;
+- stop the scan pads of hclk, clk_fe and clk_ncr 0.10 ns short of clk_core's
+  mean in shift. clk_core's advanced SRAM clock pins put its registers high in
+  its own range, and the narrower domains fit inside that range from there.
 
 Each functional enable gets a clock-gating check, setup and hold at the gate's
 GATE pin, in func and capture, which the timer infers from the gate cell's

@@ -116,3 +116,8 @@ r41_signoff,ba8f4c4,make signoff --record as the first target in an empty build 
 ci_r41,ba8f4c4,bash .ci/run in a fresh clone with an empty HOME (passed in 29 min 23 s beside a sign-off run),,,,,,,
 r41_release,ba8f4c4,signoff run --release for merak_demod_mend on the same build (SIGNOFF PASS; 31 passed; record 16/16),0.231,0.000,0.081,,0,961071,48017
 ci_r41_final,53a583e,bash .ci/run in a fresh clone with an empty HOME (passed in 28 min 35 s),,,,,,,
+r42_layout_41_settings,7a984c7,release 4.2 final layout with release 4.1's flow settings (clock-tree check FAIL: hclk port mean +0.129 ns; clk_scan skew in shift 0.730 ns),0.321,0.000,0.069,,,,
+r42_layout,db5f948,release 4.2 final layout with its clock-tree settings (clock-tree check PASS: hclk +0.100 ns; clk_core -0.090 ns; skew 0.587 ns; reset spread 0.679 ns per domain),0.320,0.000,0.097,,,,
+r42_first_signoff,db5f948,make signoff --record in an empty build folder (run stopped by hand after the rtl group; FAIL structure; equiv; rtl; gatesim 12 of 24 on hrdata[22]: repair left the port's name on its buffer's inner net; lvs; slack; clocks; coverage; mutants passed),0.320,0.000,0.097,,,,
+r42_layout_rename,6de43e2,release 4.2 final layout with port_buffer_rename (signoff --only structure; equiv; rtl; gatesim: 4 passed; clock-tree check and timing as before; release 4.1's repair to final byte for byte),0.320,0.000,0.097,,,,
+ci_r42_first,6de43e2,bash .ci/run in a fresh clone with an empty HOME (passed in 28 min 20 s beside a sign-off run),,,,,,,

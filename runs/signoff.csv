@@ -69,6 +69,20 @@ merak_demod_gated,setup_slack_ns,0.809503
 merak_demod_gated,synth_cells,38756
 merak_demod_gated,timed_endpoints,71272
 merak_demod_gated,wire_length_um,3.72999e+06
+merak_demod_loops,bench_burst_cycles,21361
+merak_demod_loops,cell_area_um2,957751
+merak_demod_loops,core_area_um2,4.65606e+06
+merak_demod_loops,die_area_um2,4.7512e+06
+merak_demod_loops,excepted_endpoints,9678
+merak_demod_loops,exceptions,36
+merak_demod_loops,hold_slack_ns,0.081623
+merak_demod_loops,max_delays_ns,81.01
+merak_demod_loops,period_ns,8.51
+merak_demod_loops,power_mw,39.3292
+merak_demod_loops,setup_slack_ns,0.328601
+merak_demod_loops,synth_cells,37609
+merak_demod_loops,timed_endpoints,74118
+merak_demod_loops,wire_length_um,3.33065e+06
 merak_demod_mend,bench_burst_cycles,21361
 merak_demod_mend,cell_area_um2,961071
 merak_demod_mend,core_area_um2,4.65606e+06

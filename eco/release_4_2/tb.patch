@@ -460,7 +460,7 @@
  End stalls
  ~~~~~~~~~~
  
-@@ -669,6 +701,25 @@
+@@ -669,6 +701,29 @@
  (a word taken again, or shown after it was taken), and ``write_binary`` and the read-pointer synchronizer's second
  stage in the write half (``wr_free`` up to 15 in a queue of 8). On release 4.1's all 28 pass.
  
@@ -482,6 +482,10 @@
 +of that run is ``BENCH FAIL mixed: weak burst 6 (tick 33980, magnitude 8): 11 of 12 symbols decided wrong``. The part
 +alone takes 8.4 s in Verilator and 7.4 s in the simulator. The whole ``mixed`` run takes 11.6 s in Verilator against
 +6.7 s for release 4.1's bench on the same machine, since the case now spans 4.96 ms instead of 2.5 ms.
++
++On release 4.2's RTL and cases all 24 weak bursts are detected, bit exact and decided right (``weak: 24 of 24 bursts
++detected and judged, 0 decided wrong, 0 not detected``), and the whole bench passes 19 of 19 under sign-off, 42 s of
++simulation in all.
 +
  Mutants that no run can catch
  -----------------------------
