@@ -30,27 +30,27 @@ The loops
 Each change was judged on 2,000 bursts at magnitudes 8 and 12 with a fractional start (scratch copies of the model,
 seed 42), and kept only where it helped:
 
-=========================================================  ============  =============  ==================
-loops                                                      wrong at 8    wrong at 12    frequency at 8
-=========================================================  ============  =============  ==================
-release 4.1                                                29.4%         1.6%           20.8 units rms
-increments rounded half up                                 25.2%         1.1%           20.7
-and a coarse phase (nearest eighth turn) at update 0       24.9%         0.8%           20.6
-and preamble gains falling at updates 4 and 8              12.9%         0.2%           7.3
-and the payload updating once per symbol on its sum        3.1%          0.1%           7.3
-and payload gains falling over symbols 0 to 3              1.9%          0.1%           7.3
-and theta seeded at half a table step (release 4.2)        1.9%          0.1%           7.2
-release 4.2 fed the sent symbols in place of its decisions 1.9%          0.1%           7.2
-=========================================================  ============  =============  ==================
+============================================================  ============  =============  ==================
+loops                                                         wrong at 8    wrong at 12    frequency at 8
+============================================================  ============  =============  ==================
+release 4.1                                                   29.4%         1.6%           20.8 units rms
+increments rounded half up                                    25.2%         1.1%           20.7
+and a coarse phase (nearest eighth turn) at update 0          24.9%         0.8%           20.6
+and preamble gains falling at updates 4 and 8                 12.9%         0.2%           7.3
+and the payload updating once per symbol on its sum           3.1%          0.1%           7.3
+and payload gains falling over symbols 0 to 3                 1.9%          0.1%           7.3
+and theta seeded at half a table step (release 4.2)           1.9%          0.1%           7.2
+release 4.2 fed the sent symbols in place of its decisions    1.9%          0.1%           7.2
+============================================================  ============  =============  ==================
 
 Tried and dropped: decisions on the running symbol sum at each segment (13% at 8 with the old preamble), skipping
 each symbol's first segment, least-squares gains ``6 / (n (n + 1))`` from update 2 (unstable with the 8-step loop
 delay, 4% to 8%), gains falling sooner in the preamble (the frequency had not pulled in, up to 24% at magnitude 40),
-finer normalisation of the errors by the peak energy (no change), a smaller timing gain in the payload (1.9% against
+finer normalization of the errors by the peak energy (no change), a smaller timing gain in the payload (1.9% against
 2.1%, within the spread), and a despreader running one symbol behind the loop with the loop's phase projected back
 (1.2%; it would delay every symbol on the decoder link by a symbol, so it was not taken).
 
-The last row shows that the remaining wrong bursts are not lost decisions. Scratch runs with the true carrier phase
+The last row shows that the remaining wrong bursts do not come from the loop's own decisions. Scratch runs with the true carrier phase
 traced them: at magnitude 8 the loop's phase error over the first payload symbol is 11 degrees rms and 6 by the
 twelfth, and a least-squares fit of the preamble's 512 samples predicts the first symbol's phase to about 10 degrees
 at that level, so no loop that decides a symbol when it ends holds it much closer. 14 of the 16 wrong bursts of 1,000
@@ -155,8 +155,8 @@ clk_scan skew in shift (check, slow)               0.696 ns        0.587 ns
 clk_core skew (check, slow)                        0.553 ns        0.587 ns
 hclk port registers against release 1.2 (slow)     +0.163 ns       +0.100 ns
 clk_core and clk_fe port registers (slow)          -0.034, -0.002  -0.090, -0.009
-port registers, fast corner (core, fe, hclk)       +0.004, +0.005, -0.018, -0.025,
-                                                   +0.029          -0.025
+port registers, fast corner (clk_core)             +0.004          -0.018
+port registers, fast corner (clk_fe, hclk)         +0.005, +0.029  -0.025, -0.025
 reset release per domain, slow and fast            0.90, 0.39 ns   0.68, 0.30 ns
 insertion (check)                                  2.53 ns         2.50 ns
 =================================================  ==============  ==============
@@ -211,8 +211,16 @@ The project's own checks on that layout:
 - fault copies: 6 of 6 failed as expected, the clean copy passed; check tests PASS; floorplan check tests PASS;
 - two-step proof of the routed netlist: EQUIVALENT at both steps.
 
-Release 4.2 is therefore not signed off: its sign-off run passes, and the power report's accumulator bound misses,
-as in every release since 2.2.
+``signoff run --release`` on the same build (17 minutes)::
+
+  SIGNOFF PASS merak_demod_loops: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``record`` 16 of 16 against the recorded figures. Release 4.2 is nevertheless not signed off: its sign-off run
+passes, and the power report's accumulator bound misses, as in every release since 2.2.
+
+The ``tool:`` row of the frozen start was tried again: ``signoff run --only frozen`` with release 1.2's final DEF as the
+start stopped as before (``ODB-0092 unknown library cell referenced (RM_IHPSG13_2P_512x32_c2_bm_bist)``), so release
+4.0's frame stays the start.
 
 Not run
 -------

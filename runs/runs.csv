@@ -121,3 +121,6 @@ r42_layout,db5f948,release 4.2 final layout with its clock-tree settings (clock-
 r42_first_signoff,db5f948,make signoff --record in an empty build folder (run stopped by hand after the rtl group; FAIL structure; equiv; rtl; gatesim 12 of 24 on hrdata[22]: repair left the port's name on its buffer's inner net; lvs; slack; clocks; coverage; mutants passed),0.320,0.000,0.097,,,,
 r42_layout_rename,6de43e2,release 4.2 final layout with port_buffer_rename (signoff --only structure; equiv; rtl; gatesim: 4 passed; clock-tree check and timing as before; release 4.1's repair to final byte for byte),0.320,0.000,0.097,,,,
 ci_r42_first,6de43e2,bash .ci/run in a fresh clone with an empty HOME (passed in 28 min 20 s beside a sign-off run),,,,,,,
+r42_signoff,6de43e2,make signoff --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; power 39.33 mW; every own check but the listed accumulator bound 4.931 mW; clock tree PASS with hclk port mean +0.100 ns and skew 0.587 ns; 60 min),0.329,0.000,0.082,,0,957751,47487
+r42_release,6de43e2,signoff run --release for merak_demod_loops on the same build (SIGNOFF PASS; 31 passed; record 16/16),0.329,0.000,0.082,,0,957751,47487
+r42_frozen_retry,3898722+,signoff run --only frozen with release 1.2's final DEF as the start (ERROR: ODB-0092 unknown library cell RM_IHPSG13_2P_512x32_c2_bm_bist; the tool: row stays),,,,,,,
