@@ -124,3 +124,4 @@ ci_r42_first,6de43e2,bash .ci/run in a fresh clone with an empty HOME (passed in
 r42_signoff,6de43e2,make signoff --record as the first target in an empty build folder (SIGNOFF PASS; 30 passed; power 39.33 mW; every own check but the listed accumulator bound 4.931 mW; clock tree PASS with hclk port mean +0.100 ns and skew 0.587 ns; 60 min),0.329,0.000,0.082,,0,957751,47487
 r42_release,6de43e2,signoff run --release for merak_demod_loops on the same build (SIGNOFF PASS; 31 passed; record 16/16),0.329,0.000,0.082,,0,957751,47487
 r42_frozen_retry,3898722+,signoff run --only frozen with release 1.2's final DEF as the start (ERROR: ODB-0092 unknown library cell RM_IHPSG13_2P_512x32_c2_bm_bist; the tool: row stays),,,,,,,
+ci_r42_final,91764aa,bash .ci/run in a fresh clone with an empty HOME (passed in 29 min 29 s),,,,,,,
